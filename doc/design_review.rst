@@ -1,0 +1,138 @@
+==========================
+Chabahar-CGM design review
+==========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets. A second review covered the later changes to the row barrier, the lane loop, the TAP reset and the error handling. Each row gives the failing case, its severity, the fix now in Chabahar-CGM specification and the testbench run or flow step that covers it. Results are reported in the README.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A row held in one run could be reported only with two cells left, and the report and release crossed four registers, so a k-cell row cost k+3 cycles (57% of full rate at four cells per row). A report without a remaining count also let a short lane start while a long lane was still in the row.
+     - high
+     - Rows are broadcast ahead into a six-entry row FIFO per lane. Each lane reports a row when at most two entries remain before it and they cannot stall. Reports and grants cross one register each way, and all lanes start a row in the same cycle.
+     - ``+test=workload``, ``+test=barrier``
+   * - DR-02
+     - With the end-of-row flag on the last surviving cell, a kept cell followed by 12 expired cells of the same row could leave only at edge 17, against 11.
+     - high
+     - Kept cells leave as soon as they are resolved. An end-of-row beat without a cell closes a row whose last cells were dropped.
+     - ``+test=latency``
+   * - DR-03
+     - A job with fewer runs than ``FANIN``, or an enabled run with no rows, never released a row, because an absent run looked like a slow one.
+     - high
+     - Each job has a run-enable mask, and runs outside it count as ended. An end marker ends a run with no rows.
+     - ``+test=jobs``
+   * - DR-04
+     - Equal column and timestamp in two runs gave two output cells and used two versions. With a version limit of 1 the survivor depended on an undefined run order.
+     - medium
+     - Run index is age order, run 0 the newest and first. A cell equal in column, timestamp and type to the previous one is dropped before versions are counted.
+     - ``+test=resolve``
+   * - DR-05
+     - The minor-compaction row-delete marker written first in a family broke timestamp order in column 0, or duplicated an existing delete family.
+     - medium
+     - The marker goes first unless the family's first cell is a delete family at or above its timestamp, in which case it is dropped.
+     - ``+test=resolve``
+   * - DR-06
+     - A dropped or malformed cell (write to a full queue, mixed TKEEP, TDEST at or above ``FANIN``) shifted every later row of its run and finally hung the block.
+     - high
+     - These are job errors. A sticky cause bit is set, no further row is released, the queues are emptied and the job's output is void.
+     - ``+test=errors``
+   * - DR-07
+     - A core reset alone left the senders' credit counts at 0 and the encoders inside an open row, so the first row after reset hung.
+     - high
+     - ``rst_core_n`` resets the whole ``clk_core`` domain. The decompressors and encoders restart at 16 credits and drop the open row, and so do the testbench's models.
+     - ``+test=resets``
+   * - DR-08
+     - A ring reset, or a start written during a job, reloaded the running job's configuration, since a toggle returning to 0 looked like a start.
+     - high
+     - START is a level request with an acknowledge and a reset value of 0, taken only between jobs. Configuration writes are ignored while START is 1.
+     - ``+test=jobs``
+   * - DR-09
+     - Gated registers were never reset. Reset is synchronous because ASAP7 scan flops have no reset pin, but a root gate closed during reset passed no edge (X in four-state simulation, garbage from a random start). ``cin_tready`` stayed high at the first edge of reset.
+     - high
+     - Every clock gate enable is forced open by reset and by MBIST. Ready, valid and credit outputs are ANDed with the asynchronously asserted reset.
+     - ``+test=resets``, the sign-off gate-level runs from random starts, and the four-state reset simulation of the netlist (project script)
+   * - DR-10
+     - In a minor compaction a row delete was lost for every family with no cells in the row, so an older put outside the compaction reappeared.
+     - high
+     - Every row goes to every lane, and in a minor compaction each lane selects the marker, empty families included.
+     - ``+test=resolve``
+   * - DR-11
+     - A tournament tree of three 85-bit compare-and-mux levels in the single-cycle select loop needed about 1.4 ns at SS in LVT and 1.16 ns in SLVT, against 1.078 ns. The row merge's tree had the same problem.
+     - high
+     - Each lane keeps a registered precedence matrix, updated from compares of the changed heads only. The row merge recomputes a pairwise matrix over its registered heads.
+     - Placed timing at SS of the lane select loop and the row merge loop (placement run record in ``runs/``)
+   * - DR-12
+     - With three bumps per rail and a grid of stock density, a sheet estimate gave about 23% drop against 3%. M9 straps under the bumps would cross the other rail's landings on a checkerboard, and the macro Liberty's power would be added to the 1.8 mW.
+     - high
+     - Interleaved VDD and VSS meshes on M8 and M9, each rail taking at least 40% of each layer. Landings tie only to their own rail. The drop is estimated at the floorplan, and macro power is the 1.8 mW alone.
+     - IR estimate at the floorplan (floorplan run record in ``runs/``) and the sign-off IR run
+   * - DR-13
+     - Four registers in the barrier's round trip idled the lanes on every short row (one-cell rows at 25%).
+     - high
+     - One register each way, as in DR-01. The output FIFO covers the credit round trip plus the two entries a report may commit.
+     - As DR-01
+   * - DR-14
+     - The row-index macro pair did not fit east of the lane macros without covering the lane 1 and lane 2 read-data pins (about 138 facing pins per 11 um gap).
+     - medium
+     - One west column of five pairs when the core is tall enough. Otherwise the row-index pair moves east and the lane 1 and lane 2 pairs are mirrored. All four orientations with pins on a vertical edge are allowed.
+     - Floorplan script and the CI floorplan check of macro positions and orientations
+   * - DR-15
+     - An average of 0.12 um2 per cell could not hold the plan's own 13,700 scan flops (5,000 um2 of the 6,000 planned).
+     - medium
+     - Area is planned from a flop count by unit at 0.36 um2 per scan flop, now about 28,200 flops. The first synthesis replaces the estimate.
+     - Cell and area count of the first synthesis (synthesis run record in ``runs/``)
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Two heads change in one cycle. Run 0 wins and takes its prefetch while read data for run 3 fills run 3's empty head. With one compare set, run 3's order against run 0's new head is never computed, and a later cell of run 0 can be taken ahead of an earlier cell of run 3.
+     - high
+     - Two compare sets per cycle. Set A compares the winner's new head with every head. Set B compares the arriving data with every head, with the winner's new head in the winner's place.
+     - ``+test=barrier``
+   * - R2-2
+     - Long-row deadlock. A long row started only when all four lanes held its first cells. Run 2 sends the 40 family-0 cells of a row first, its queue fills at 16, and the sender never reaches the row's first family-1 cell, so the row never starts.
+     - high
+     - Rows are synchronized only at their boundaries. A row is reported without its own cells and may stall inside itself. There is no separate long-row mode.
+     - ``+test=barrier``
+   * - R2-3
+     - The TAP reset was synchronous to ``tck``. With ``tck`` stopped after power-up, the MBIST start register could keep a random 1, and MBIST would overwrite the queues in functional use.
+     - high
+     - Every TAP flop is reset asynchronously by ``trst_n``. MBIST runs only while ``test_mode`` is 1.
+     - ``+test=mbist``
+   * - R2-4
+     - Credits were lost after a job error. The flush emptied a queue holding 10 cells without returning their credits, so the sender stayed 10 credits short in the next job and stalled.
+     - high
+     - A job error halts the block until a core reset. Input is discarded, no credit is returned and no job start is taken. The senders reset with the core and restart at 16 credits.
+     - ``+test=errors``
+   * - R2-5
+     - Long rows ran below full rate. A long row's end had to be reported before the next row could start, which cost about three cycles per long row (20-cell rows at 87%).
+     - medium
+     - As R2-2. Every row, long or short, is reported with at most two entries left before it.
+     - ``+test=barrier``
+   * - R2-6
+     - It was open whether a deleted put uses up a version. With a version limit of 1, a put at timestamp 10 removed by a delete cell at 10 would, if counted, drop the surviving put at 9.
+     - high
+     - The version count advances only for puts that survive duplicate removal, every delete and TTL.
+     - ``+test=resolve``

@@ -1,0 +1,84 @@
+===============================
+Chabahar-CGM integration notes
+===============================
+
+The chip carries four copies of ``cgm``, one per DDR5 channel. Each copy sits between its channel's decompressors, which abut its west edge, and its channel's encoders, which sit across a routing channel east of it. The block is hardened flat. The Makefile builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode). Timing and power of the macro paths rest on a typical-only macro model and are estimates.
+
+
+Pins
+====
+
+Pins are grouped by interface and placed on the edge that faces the neighbour they serve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Interface
+     - Edge
+     - Order
+   * - Cell slots 0 to 3 (``cin_tdata`` and ``cin_tkeep`` of slot f, ``cin_credit_valid[f]``, ``cin_credit_run[3f+2:3f]``)
+     - West
+     - Slot 0 northmost, each slot beside its lane's band
+   * - Cell control (``cin_tvalid``, ``cin_tready``, ``cin_tdest``) and the row-index input with its credits
+     - West
+     - Centre, between slots 1 and 2, beside the row-index macros
+   * - Family outputs ``fam0`` to ``fam3``
+     - East
+     - Family 0 northmost, each family in its band
+   * - ``clk_core``, ``rst_core_n``, ``ring_clk``, ``ring_rst_n``
+     - South
+     - ``clk_core`` at the centre, where the clock trunk starts
+   * - Control ring, TAP, scan, ``test_mode``
+     - South
+     - Beside the ring node and TAP
+
+West and east pins are on horizontal layers and south pins on vertical layers, all within M1 to M7. M8 and M9 carry the block's power mesh and hold no pin. The decompressors abut the west edge, so their pins should follow the same order.
+
+The machine-readable pin order, with each pin's edge, layer and position, is generated with the floorplan and delivered as a hand-off file beside the LEF. Port budgets and loads are given in Chabahar-CGM interface, Ports.
+
+
+Bumps
+=====
+
+VDD and VSS bumps alternate on a 50 um checkerboard over the block, with the first VDD bump at (25, 25) um from the block's origin. Each bump lands on a 16 um square of M9 that ties only to its own rail. The chip must place each copy with its origin on its bump grid so that a VDD bump falls at (25, 25) um. Every copy is placed unrotated and unmirrored, because a rotated or mirrored copy would no longer have each landing under a bump of its own rail.
+
+On the estimated outline of about 156 x 234 um there are 15 bumps, 8 for VDD and 7 for VSS. The count follows the outline, which is fixed at RTL freeze. The chip routes nothing over the block on M8 and M9.
+
+
+Clocks and resets
+=================
+
+``clk_core`` is the channel's 1:4 controller clock, shared with the decompressors and encoders of that channel. The port budgets assume that the neighbours' flops and the block's port flops see the same edge. The block's clock insertion delay is given in the hand-off Liberty view, and the chip balances its tree to it. ``ring_clk`` (100 MHz) and ``tck`` (50 MHz) are asynchronous to ``clk_core`` and need no phase relation to it.
+
+``rst_core_n`` is the reset of the channel's whole ``clk_core`` domain. It may be asserted at any time and released at any time, since the block synchronizes the release. The neighbours must reset with it:
+
+* The decompressors restart with 16 credits for every cell queue and every row-index queue. A sender that kept its old counts would wait for credits that the block will never return, because a core reset empties the queues.
+* The encoders drop any open row. The block starts after reset with no row open, and a row left open would never see its ``famN_tlast``.
+* The ring master writes ``START`` 0 before it asserts ``rst_core_n``, because the ring keeps its configuration through a core reset and a ``START`` still at 1 would start a new job at once.
+
+A core reset is also the only recovery from a job error, so the same reset must reach the channel's decompressors and encoders for that case too.
+
+``ring_rst_n`` is the reset of the chip's ring domain, shared by every node on the ring. A frame in flight during a ring reset is dropped by every node alike. ``trst_n`` comes from the chip's test controller and must be asserted at power-up. It resets the TAP even with ``tck`` stopped, so MBIST cannot start by itself. ``test_mode`` and ``scan_en`` are 0 in functional use.
+
+Each copy has its own TAP pins and answers with the same IDCODE. How the chip chains or selects the four TAPs is the chip's choice.
+
+
+Control ring with four copies
+=============================
+
+The ring runs from the ring master through the four copies in series and back to the master. Each copy's ``ring_out`` drives the next copy's ``ring_in``. Counting from the master, copy k (0 to 3) is addressed with HOP = k, because every node it passes lowers HOP by one.
+
+* Each node delays every word by exactly one ``ring_clk`` cycle, so a frame comes back to the master four cycles after it left, plus any registers the chip adds between nodes.
+* A frame that comes back with DONE 0 was sent with HOP of 4 or more, and returns with HOP 4 lower.
+* HOP counts nodes, not registers. A register stage added between two copies adds one cycle and changes no address.
+* If the chip puts other nodes with the same frame format on the ring, HOP counts them as well. HOP is 4 bits wide, so one ring holds at most 16 nodes.
+* The two words of a frame must stay in consecutive cycles all the way round, so any stage between nodes must be a plain register.
+
+Each copy uses at most half the ``ring_clk`` period on each side of its ring ports. Its own paths are much shorter, and the wire and skew between copies must fit in the slack shown by the hand-off timing views. A path between copies that does not close gets a register stage.
+
+
+IR budget share
+===============
+
+The limit is a static drop of 3% per rail at 1.25 times the virus power, which is 2.4% (16.8 mV at 0.7 V) at the virus power itself. The block is flat and has no levels of its own, so its single level takes the whole limit, from the M9 landings under the bumps to every instance pin. The chip adds no on-die grid between its bumps and the block, so the chip's share inside the block is zero. The drop in the package and bumps belongs to the chip's own supply budget, because the block's check is fed at the M9 landings. The per-rail IR maps at 1.25 times the virus power are part of the hand-off.

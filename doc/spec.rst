@@ -1,0 +1,559 @@
+==========================
+Chabahar-CGM specification
+==========================
+
+Chabahar-CGM (block ``cgm``) is the column-group compaction merger of the database offload chip. It takes up to ``FANIN`` sorted runs of cells (planned at eight) from the decompressors, merges them row by row and, within each column family, column by column. It applies row, family, column and cell deletes, TTL expiry and the per-family version limit, and streams the surviving cells of each family to that family's encoder. The chip carries four copies, one per DDR5-7200 channel. Each copy runs on the channel's 1:4 controller clock ``clk_core`` at 900 MHz, where one 512-bit beat per cycle matches the channel's 57.6 GB/s.
+
+We build the block in ASAP7 and harden it flat as one level. It holds about 28,000 flops and ten ``fakeregfile_128x64`` two-port macros. Values stay in DRAM, so the block only moves 128-bit descriptors.
+
+At full rate each of the four family lanes resolves one cell per cycle, so the block resolves four cells per cycle. The lanes advance row by row together.
+
+The port-level behaviour (ports, the register ring, the TAP, credits and every case where requests meet) is specified in Chabahar-CGM interface. Chip-level placement, bumps and neighbours are in Chabahar-CGM integration notes.
+
+
+Data formats
+============
+
+A cell descriptor is 128 bits. Fields are given LSB first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Field
+     - Bits
+     - Notes
+   * - Value handle
+     - [45:0]
+     - Points to the value in DRAM, passed through unchanged
+   * - Type
+     - [47:46]
+     - 0 put, 1 delete cell, 2 delete column, 3 delete family
+   * - Timestamp
+     - [95:48]
+     - 0 is reserved (means none in the resolver's state)
+   * - Column ID
+     - [127:96]
+     - Normalized, column 0 is reserved for delete-family cells
+
+A row-index entry is 128 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Field
+     - Bits
+     - Notes
+   * - Cell count of family f
+     - [8f+7:8f]
+     - Cells of this run in this row and family, 0 to 255
+   * - Row-delete timestamp
+     - [79:32]
+     - 0 means no row delete
+   * - Row key
+     - [127:80]
+     - Normalized, strictly ascending within a run
+
+Because column 0 holds only delete-family cells, they sort first in a family's row. Every cell carries a non-zero timestamp, because 0 stands for "none" in the resolver.
+
+Run index is age order, and run 0 is the newest run.
+
+
+Merge order
+===========
+
+Within a family and row, cells are taken in this order:
+
+#. column ascending,
+#. timestamp descending,
+#. type descending (delete family, delete column, delete cell, put),
+#. lower run index first.
+
+The first three keys form an 82-bit order key ``{column, ~timestamp, ~type}`` (``cgm_pkg::order_key``), which is compared unsigned. A cell whose column, timestamp and type equal those of the previous cell in the same row and family is an older copy. It is dropped before versions are counted, so the copy from the newest run survives.
+
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Job
+   * - ``cgm_ingest``
+     - Input registers at the west edge, slot split (slot f of a beat goes to lane f), protocol checks, credit port registers
+   * - ``cgm_row_merge``
+     - Row-index queues in two macros, FANIN-way minimum of the runs' head row keys, run mask, newest row delete, per-run counts
+   * - ``cgm_row_seq``
+     - Broadcasts rows to the lanes, joins their reports into grants (the row barrier), job control, configuration copies, errors, counters
+   * - ``cgm_lane`` (x4)
+     - Cell queues of one family in two macros, per-run head and prefetch registers, precedence matrix and winner select, read choice
+   * - ``cgm_resolver`` (x4)
+     - Deletes, TTL, versions and the tombstone policy of one family, in three stages
+   * - ``cgm_out`` (x4)
+     - Eight-entry output FIFO and the valid/ready port registers of one family
+   * - ``cgm_ring``
+     - Register ring node on ``ring_clk``, configuration and counter shadows
+   * - ``cgm_tap``, ``cgm_mbist``
+     - 1149.1 TAP on ``tck``, March C- engine on ``clk_core`` for all ten macros
+   * - ``cgm_sram_2p``, ``cgm_clock_gate``, ``cgm_sync``, ``cgm_reset_sync``
+     - Wrappers, the only modules that instantiate macros or kit cells
+
+A cell beat is registered at the west edge, split into its four slots and written into the queue of (run, family) in lane f. Each lane keeps a head and a prefetch register per run. Every cycle it selects the head that comes first in merge order among the runs that still owe cells to the current row, and passes it to its resolver. Kept cells go through the output FIFO to the family port.
+
+Row-index entries go into per-run queues in the row merge, which releases rows in key order. The sequencer hands every row to all four lanes and starts it in all of them in the same cycle.
+
+Each (run, family) queue holds 16 cells and each run's row-index queue holds 16 entries. Every queue store is a pair of macros used as one 128 x 128-bit memory with address ``{run, pointer}``. The low half of each entry is in the first macro and the high half in the second. Both ports of every macro run on ``clk_core``, and the write mask is tied to all ones.
+
+
+Row merge
+=========
+
+Each run has a head and a prefetch register for its row-index entries. The row merge releases a row when every enabled run that has not ended has a valid head. It compares all heads pairwise every cycle (28 less-than and equal compares of 48 bits at FANIN 8). The row mask holds every valid, not ended run with no smaller head key. All masked heads pop together, the row's row-delete timestamp is the largest over the masked runs, and the counts of unmasked runs are zero.
+
+A job names its runs in ``RUN_ENABLE``. A run outside it counts as ended from the start. A run inside it ends after its entry marked with ``rin_tlast`` has been consumed. An end marker (all counts 0, row delete 0, ``rin_tlast`` high) ends a run without a row and is not stored.
+
+Refills come from the prefetch register or straight from the macro read data, with one read per cycle. A row held in k runs therefore needs k reads, so rows in k runs are released at most one per k cycles on average. This keeps up with the lanes whenever every masked run has at least one cell per family in the row. Rows that come from single runs in rotation are released at one per cycle, which the power virus relies on.
+
+
+Row barrier
+===========
+
+No lane may select a cell of row n+1 before every lane has selected its last cell of row n. We build this barrier from per-row reports and grants, with no signal that waits for the end of a row.
+
+* The sequencer accepts a row from the row merge when every lane has a free row FIFO entry. It registers the row and broadcasts it to all four lanes with each lane's own counts (one 8-bit count per run) and a marker bit. The marker bit is set for a minor compaction when the row has a row delete.
+* Each lane writes the row into its row FIFO of six entries. An entry is freed, and a row credit returned to the sequencer, when its row starts.
+* Each lane sends one report per row, in row order. The sequencer counts outstanding reports per lane. When every lane has at least one, it pulses ``grant`` with the row's key and row delete, in the same cycle to all four lanes.
+* Reports and grants each cross the block through exactly one register.
+* A lane starts the oldest granted row in the cycle the grant arrives. The report rule guarantees that the previous row has ended by then, and the lane asserts it.
+
+A lane passes one entry per cycle to its resolver, either a popped cell or a row-delete marker. It reports row k, the oldest unreported row in its FIFO, when all of the following hold:
+
+#. Every reported row that has not started has at most one entry in this family (its cells plus its marker).
+#. The remaining entries before row k number at most two. These are the cells still to be selected in the current row, its marker if pending, and the cells and markers of the reported rows that have not started.
+#. Those remaining entries cannot stall. Every run with cells reserved has a valid head, and its head, prefetch and arriving read data cover its reserved cells. The lane's free output credits are at least the remaining count.
+
+On reporting row k, the lane adds the row's count for each run to that run's reserved count. Rows are synchronized only at their boundaries. A row's own cells need not be present when it is reported, so a row may stall inside itself while a lane waits for a cell or for output credit, and the other lanes then wait at the row's end. There is no separate mode for long rows. A row of any length is reported with at most two entries left before it.
+
+A report made with two entries left crosses the report register and the grant register in two cycles, while the lane selects those two entries. The grant therefore arrives in the cycle the row is needed, and rows of one cell per family run at one row per cycle. A bubble appears only when a lane cannot report the next row before the current one ends, which takes a missing cell or a full output FIFO. A row with no cell and no marker in a family selects nothing in that lane and ends there in the cycle its grant arrives.
+
+
+Lane select loop
+================
+
+Each lane keeps, for every run r below FANIN:
+
+* ``head[r]`` and ``pf[r]`` (prefetch), 128 bits and a valid bit each,
+* write and read pointers of 4 bits and ``qcount[r]``, the written entries not yet read (0 to 16),
+* ``reserved[r]``, cells of run r promised to the current row and to reported rows that have not started (11 bits),
+* ``owed[r]``, cells of run r still to be selected in the current row.
+
+A run is eligible when ``owed[r]`` is not zero.
+
+Precedence matrix
+-----------------
+
+A tournament tree of 82-bit compares does not fit a single cycle at the slow corner, so the lane keeps a registered precedence matrix of its heads. ``P[i][j]`` is set when head i comes before head j. For i < j it holds ``key_i <= key_j``, and for i > j it holds ``key_i < key_j``, so equal keys go to the lower run. The winner is found with one AND per run:
+
+.. code-block:: text
+
+   w[i] = eligible[i] & AND over j != i of (P[i][j] | !eligible[j])
+
+Popping the winner moves its prefetch into its head, or else the arriving read data (the SRAM bypass), or else leaves the head empty. The prefetch register takes arriving data when the head took the prefetch and the data is for the winner. Arriving data for another run fills that run's head if it is empty and its prefetch otherwise.
+
+One pop and one fill can change two heads in one cycle, so the matrix is updated from two compare sets:
+
+* Set A compares the winner's new head (its prefetch or the arriving data) with every other head.
+* Set B compares the arriving data with ``X[j]``, which is the winner's new head for j equal to the winner and ``head[j]`` for every other run. It is used when the data fills an empty head.
+
+The row and column of each changed run are rewritten from these results. No more than two heads change per cycle, because the lane reads at most once per cycle.
+
+Read choice and invariant
+-------------------------
+
+The lane starts at most one read per cycle, and its data arrives in the next cycle. Each read advances the read pointer, lowers ``qcount`` and returns a credit for that queue.
+
+#. The winner w is read when ``pf_v[w] + arriving[w] < min(2, reserved[w] - 1)`` and ``qcount[w] > 0``. This condition is computed per run from registered state, and the select only picks it up through the onehot.
+#. Otherwise the lowest-index run r with ``head_v + pf_v + arriving - pop < 2`` and ``qcount > 0`` is read. Runs whose reserved count exceeds ``head_v + pf_v + arriving`` are preferred.
+
+For every run whose cells are in its queue, this keeps ``head_v + pf_v + arriving >= min(2, reserved)``, and a reserved count of one or more implies a valid head. A run can thus be popped in consecutive cycles without a stall.
+
+A read never addresses an entry in the cycle it is written, because ``qcount`` counts an entry only from its write edge.
+
+Loop timing
+-----------
+
+The loop runs from the matrix flops through the winner AND, the new-head mux, the 82-bit compares of both sets and back into the matrix. A second path runs from the winner through the read-run choice and the address mux to the macro's read address. The macro's read data leaves 218 ps after the clock and its address needs 50 ps of setup. Macro paths carry a 10% derate because the macro has a typical view only. Both paths must fit 1,078 ps (1,111 ps less 33 ps of setup uncertainty) at SS, 0.63 V, 100 C, with scan, clock gates and 5% OCV in. The onehot selects are flat AND-OR trees, with no priority encoder in the loop.
+
+Select output
+-------------
+
+While its row is started and not stalled, a lane selects one entry per cycle into its select register. A lane stalls when some run with cells owed has no valid head, or when it has no free output credit.
+
+* A pending marker is selected first and pops nothing. It is a delete-family descriptor (column 0, timestamp equal to the row delete, type 3, handle 0). It is flagged redundant when some run is eligible and the winner's head is a delete family with a timestamp at or above the row delete.
+* Otherwise the winner is popped, and its ``owed`` and ``reserved`` counts drop by one.
+* The first and last entry of the row are flagged, and the row's key and row delete come from its grant.
+
+Each entry takes one output credit. A lane holds eight after reset. The resolver returns one for an entry that produces no beat, and the output returns one when a beat leaves the port.
+
+
+Resolver
+========
+
+The resolver applies these rules to one family's entries in merge order. Its state is cleared at the first entry of each row (``df_ts``) and at each new column (``dc_ts``, ``dcell_ts``, ``versions``), and a value of 0 means none.
+
+#. An entry whose column, timestamp and type equal the previous entry's in the row is a duplicate. It is dropped and changes no state.
+#. A delete family sets ``df_ts`` to the larger of ``df_ts`` and its timestamp. A delete column does the same with ``dc_ts``. A delete cell sets ``dcell_ts`` to its timestamp.
+#. A put is dropped when any of these holds:
+
+   * the row has a row delete and the put's timestamp is at or below it,
+   * its timestamp is at or below ``df_ts`` or ``dc_ts``,
+   * its timestamp equals ``dcell_ts``,
+   * the threshold is not zero and the timestamp is below it,
+   * ``MAX_VERSIONS`` is not zero and ``versions`` has reached it.
+
+   Otherwise the put is kept and ``versions`` counts it. The version count therefore advances only for puts that survive duplicate removal, every delete and TTL.
+#. The family's threshold is the compaction time less the family's TTL when the TTL is not zero and not above the compaction time. Otherwise it is 0 and nothing expires.
+#. A major compaction drops every delete marker after applying it. A minor compaction keeps every delete marker that is not a duplicate.
+#. In a minor compaction, a row with a row delete gets a row-delete marker first in every family, families with no cell in the row included. A marker flagged redundant is dropped and changes no state, not even the previous entry that rule 1 compares with, so the delete family that made it redundant is still kept. A marker that is kept also sets ``df_ts`` to the row delete.
+
+A kept cell is sent at once, so the end-of-row flag cannot wait for later cells. ``famN_tlast`` is set on a kept cell only when it is the row's last entry in that family. When the last entry is dropped after some beat of the row was sent, the family sends an end-of-row beat without a cell in its place. A family with no surviving beat in a row sends nothing for that row.
+
+The three stages are the compares that need no state (duplicate, row delete, threshold, column change), then the single-cycle state loop, then the decision and the end-of-row beat.
+
+
+Job control and errors
+======================
+
+A job is started by a level request (``CONTROL.START``) from the ring domain, which the core acknowledges. The core takes it only when no job is running and its acknowledge is low. At that point it loads its own copies of ``MAJOR``, ``RUN_ENABLE``, the four thresholds and the four version limits, and clears the counters. The configuration cannot change during that load, because the ring ignores configuration writes while ``START`` is 1. A ring reset or a start written during a job therefore never changes a running job.
+
+The job ends when every enabled run has ended and every released row has left the lanes, resolvers and output ports. The handshake as seen at the registers is given in Chabahar-CGM interface, Job control.
+
+These faults are job errors and not counted drops, because a lost cell would shift every later row of its run:
+
+* a cell written to a full queue,
+* a cell slot whose 16 TKEEP bits are mixed,
+* a TDEST at or above ``FANIN`` on either input,
+* a row-index entry written to a full queue, or sent for a run after its last row.
+
+An error sets a sticky cause bit and halts the block until a core reset. The sequencer releases no further row and the lanes stop selecting. All queues, heads and row FIFOs are emptied as in a core reset. Every later input beat is discarded while ``cin_tready`` and ``rin_tready`` stay high, no credit is returned and no job start is taken. Entries already in the resolvers and output FIFOs drain normally, but the job's output is void. Only ``rst_core_n`` clears the error. The senders and encoders reset with the core and restart at 16 credits per queue.
+
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 20 40
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``clk_core``
+     - 1.111 ns (func, mbist), 10 ns (shift)
+     - Port, south centre
+     - Every lane, queue, macro, the row merge, sequencer and MBIST engine
+   * - ``ring_clk``
+     - 10 ns
+     - Port, south
+     - Ring node, configuration and counter shadows
+   * - ``tck``
+     - 20 ns
+     - Port, south
+     - TAP only
+
+The three clocks are asynchronous to each other. Uncertainty is 33 ps for setup and 8 ps for hold, with 5% OCV on cells and nets. Every crossing goes through ``cgm_sync`` (two flops) and is one of these kinds:
+
+* Configuration from the ring to the core. It is quasi-static, and the core loads it only after taking the synchronized ``START``. We constrain these paths to a maximum delay of one core period, so they settle before the synchronizer passes ``START``.
+* Status from the core to the ring (acknowledge, busy, done, error and each cause bit), each a level through its own synchronizer.
+* Counter snapshots, as a level request with a level acknowledge. The core's snapshot registers hold still while the acknowledge is high, and the ring loads its shadows when the synchronized acknowledge rises.
+* MBIST start from ``tck`` to ``clk_core``, and MBIST done back to ``tck``. The fail bits are stable once done is high and are captured only when the synchronized done is 1.
+
+
+Resets
+======
+
+``rst_core_n``, ``ring_rst_n`` and ``trst_n`` are asserted asynchronously and released through ``cgm_reset_sync`` in their own domain, on the second clock edge. ASAP7 has no scan flop with a reset pin, so every functional flop uses a synchronous reset. The reset synchronizers (DFFASRHQNx1) and the TAP flops are the only asynchronously reset flops, and neither is on a scan chain. Each unit re-times its reset through one local flop before fanning it out. The ingest's ready and write-valid registers are the exception and use the synchronized reset directly.
+
+Every clock gate's enable is forced open during its domain's reset, so gated registers see the edges they need to reset. ``cin_tready``, ``rin_tready``, the credit valids and every ``famN_tvalid`` are ANDed with the asynchronously asserted core reset. They fall with ``rst_core_n``, no port takes a transfer while its logic is in reset, and no credit is returned during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Reset alone
+     - Effect
+   * - ``rst_core_n``
+     - Empties every queue, head and row FIFO, aborts the job and any MBIST run, clears the core's status bits, counters and error. The ring keeps its configuration, so a ``START`` still at 1 starts a new job as soon as the reset ends. Software clears ``START`` before resetting the core. The decompressors and encoders share this reset.
+   * - ``ring_rst_n``
+     - Returns the configuration to its defaults, drops ``START`` and ``SNAP_REQ`` to 0 and clears the counter shadows. A running job keeps its copies and runs to its end.
+   * - ``trst_n``
+     - Resets every TAP flop at once, even with ``tck`` stopped. The TAP enters Test-Logic-Reset with IDCODE selected and MBIST start at 0, so the engine returns to idle.
+
+
+Modes and test
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - func
+     - 0
+     - 0
+     - Normal operation, ``clk_core`` at 900 MHz
+   * - shift
+     - 1
+     - 1
+     - Scan shift, ``clk_core`` and ``ring_clk`` at 100 MHz
+   * - mbist
+     - 1
+     - 0
+     - MBIST at 900 MHz, started and read through the TAP
+
+Every functional flop on ``clk_core`` and ``ring_clk`` is a scan flop. The 16 chains are stitched by location after global placement, and each chain holds flops of one clock domain only. The TAP flops and the reset synchronizers stay off the chains, and the TAP is tested by its own simulation.
+
+The MBIST engine runs March C- on all ten macros in parallel, with solid data over 128 addresses: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). It runs only while the synchronized TAP start is 1 and ``test_mode`` is 1. Each macro's wrapper compares its own read data and holds a sticky fail bit. While MBIST runs, the wrappers ignore their functional ports and the lane and row-merge clock gates are held open. Queue state is meaningless afterwards, so the core must be reset before functional use.
+
+
+Clock gating
+============
+
+The idle-power target (standard-cell power at idle at most 15% of that under the sustained workload) pushes gating toward the clock root. Six root gates sit near the root of the ``clk_core`` tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Gate
+     - Enable
+   * - Ingest
+     - Ingest busy, ``cin_tvalid``, ``rin_tvalid``, any credit to return, core reset
+   * - Row merge (and its two macros)
+     - Row merge busy, a row-index write, job start, done or flush, core reset, MBIST
+   * - Lane f (lane, resolver, output and the lane's two macros)
+     - Any of them busy, a cell write for lane f, a row broadcast, a grant, job start or flush, core reset, MBIST
+
+Below the root gates, every wide register group (about 16 bits or more) that is idle most of the time has its own ``cgm_clock_gate``. Its enable is the group's load condition or the local reset. The sequencer, the MBIST engine, the ring node and the TAP are not root-gated. At idle the clocked load is the trunk, the sequencer's ungated control flops, the MBIST engine's control and the ring node, plus leakage. SLVT cells add most of the leakage, so we use them only on the select and row-merge loops and stay under the 28% cap.
+
+Every gate is an ICG cell with its test enable on ``scan_en``, so every gate is open in shift. In capture and in the functional modes a gate follows its enable.
+
+The ingest gate's enable comes from ``cin_tvalid`` and ``rin_tvalid`` within the cycle, after 445 ps of input delay, and the gate's clock arrives earlier than its flops' clock. We therefore place that gate at the west edge, next to those pins.
+
+
+Sizes and margins
+=================
+
+Fan-in
+------
+
+``FANIN`` sets the number of runs per lane and in the row merge. Its range is 6 to 8, and it is planned at 8. The first synthesis at 8 gives the cell count and area, and ``FANIN`` is then set within the range to come nearest the customer's estimate of about 50,000 placed cells (Chabahar-CGM requirements). Lane throughput does not depend on it, but a job with more runs than ``FANIN`` needs more passes. The macros stay at 128 entries, so a lower fan-in leaves entries unused.
+
+.. note::
+
+   The chosen ``FANIN`` and the cell count it rests on are recorded in the run record of the first synthesis (under ``runs/``). Until that record exists, the design and every figure below are at ``FANIN`` = 8.
+
+Flops
+-----
+
+.. list-table:: Flop estimate at FANIN 8
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Unit
+     - Registers
+     - Flops
+   * - Lanes (4)
+     - Heads and prefetch 16 x 129, pointers, counts, reserved and owed 8 x 32, matrix 56, row FIFO 6 x 65, select register 229, credits and control 40
+     - 4 x 3,035 = 12,140
+   * - Resolvers (4)
+     - Three stages of about 230, row and column state 242
+     - 4 x 932 = 3,728
+   * - Outputs (4)
+     - FIFO 8 x 178, port register 178, pointers 8
+     - 4 x 1,610 = 6,440
+   * - Row merge
+     - Heads and prefetch 16 x 129, pointers, counts and end flags 8 x 18, output row 353
+     - 2,561
+   * - Sequencer
+     - Broadcast 258, row context 6 x 96, grant 97, job copies 265, counters and snapshots 576, control 60
+     - 1,832
+   * - Ingest
+     - Input registers 713, beat valid and ready 4, credit port registers 20
+     - 737
+   * - Ring node
+     - Configuration 315, counter shadows 288, frame and synchronizers 60
+     - 663
+   * - MBIST, TAP, reset synchronizers
+     -
+     - about 100
+   * - Total
+     -
+     - about 28,200
+
+The output FIFOs make up nearly a quarter of the flops. An earlier estimate of 13,700 flops (Chabahar-CGM design review, DR-15) left out the output FIFOs, the resolver stages and the row context.
+
+Area and outline
+----------------
+
+The flops as scan flops (SDFHx1, 0.36 um2) take about 10,300 um2. The compares (64 of 82 bits in the lanes, 28 of 48 bits in the row merge), the head and select muxes, the counters, the synchronous-reset gating and about 15% of buffers add about 62,000 cells at an average of 0.10 um2, or 6,200 um2. That gives about 90,000 cells and 16,500 um2 of standard cells. The ten macros add 2,809 um2 (8.36 x 33.6 um each).
+
+At the starting utilization of 53%, the core is (16,500 + 2,809) / 0.53, about 36,400 um2. At 3:2 with the long side north to south, that is about 156 um wide and 234 um tall. At ``FANIN`` = 6 we expect about 12,000 fewer cells, which is still well above 50,000. The first synthesis replaces these estimates. The outline is fixed at RTL freeze, which has not been declared, and it joins the block's limits then.
+
+Latency
+-------
+
+A descriptor accepted at edge 0 must reach ``famN_tvalid`` by edge 11. This applies when its row has been released by the row merge, the row's other cells are queued, the descriptor is first in merge order and ``famN_tready`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Stage
+   * - 0
+     - Beat accepted into the input register
+   * - 1
+     - Queue write into the lane's macro pair (slot split and checks work on the input register), the entry counts in ``qcount``
+   * - 2
+     - Read address into the macros (the run's head is empty)
+   * - 3
+     - Read data into the head, matrix updated through set B
+   * - 4
+     - Selected, lane select register
+   * - 5 to 7
+     - Resolver stages
+   * - 8
+     - Output port register, ``famN_tvalid`` high
+   * - 9 to 11
+     - Margin for registers that distance calls for
+
+The testbench measures the worst case and asserts the bound.
+
+Output FIFO
+-----------
+
+A lane takes an output credit for each entry it selects (edge 4 above). The credit comes back when the beat leaves the port at edge 9 with ``famN_tready`` high, and it can be used for the entry registered at edge 10. Six entries are therefore in flight at full rate. The report rule also needs free credits to cover up to two remaining entries. The output FIFO therefore has 8 entries (6 + 2), and the lane holds 8 credits. Each entry produces at most one beat, so the FIFO cannot overflow.
+
+Row FIFO
+--------
+
+With rows of one cell per family at full rate, a lane holds these rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Rows
+     - Entries
+   * - Current row
+     - 1
+   * - Reported, not started (two rows ahead, one per register of the report and grant path)
+     - 2
+   * - Next row to report, present when the report is due
+     - 1
+   * - Row credit return and the next broadcast (credit register, broadcast register)
+     - 2
+   * - Total
+     - 6
+
+Queues
+------
+
+Sixteen cells per (run, family) queue fill the 128 entries of a macro pair at ``FANIN`` = 8. A run popped in every cycle needs its queue to cover the credit loop, which is about four cycles plus the sender's own delay (read and credit register, credit port register, input register, write). Sixteen entries cover it with room for a run to lead the others by about ten cells.
+
+
+Floorplan
+=========
+
+The core is about 3:2 with its long side north to south. The four family lanes stack as horizontal bands, and data flows west to east.
+
+.. code-block:: text
+
+        west (inputs)                                      east (outputs)
+   +----------------------------------------------------------------+
+   | cin slot 0 |[A0|B0]| lane 0 heads, select | resolver 0 | out 0 | fam0
+   | cin slot 1 |[A1|B1]| lane 1                                   | fam1
+   | rin, cin   |[RA|RB]| row merge, sequencer, MBIST              |
+   | cin slot 2 |[A2|B2]| lane 2                                   | fam2
+   | cin slot 3 |[A3|B3]| lane 3 heads, select | resolver 3 | out 3 | fam3
+   +----------------------------------------------------------------+
+     south: clk_core, resets, ring, TAP, scan, test_mode
+
+* The five macro pairs stand in one column near the west edge, north to south lane 0, lane 1, row index, lane 2, lane 3. The column is 5 x 33.6 um plus four 2 um halos, or 176 um, which fits the estimated 234 um height. A strip west of the column holds the input registers.
+* If the core comes out shorter than the column, the row-index pair moves east of the column at the centre line. The lane 1 and lane 2 pairs are then mirrored so that their pins face away from it.
+* Each pair stands back to back. The first macro's pins face west to the ingest and the second's face east to the heads. The macro pins are M4 stubs on one long edge, so any orientation that keeps them on a vertical edge is allowed (R0, MY, MX, R180). Read data of the first macro and write data of the second cross the pair on M6, the lowest horizontal signal layer above the macros' M1 to M4 obstructions.
+* The row merge and sequencer sit east of the row-index pair, so the row broadcast, the reports and the grants reach all four lanes in under 70 um.
+* Each lane's resolver and output sit east of its select logic, beside the family's east pins, with family 0 northmost.
+* The ring node, TAP, MBIST control and reset synchronizers sit by the south pins.
+* Macros have 2 um halos, and channels under 10 um get soft blockages.
+
+
+Clock distribution
+==================
+
+``clk_core`` enters at the south centre, and a trunk rises through the centre of the core. The lane gates sit at the trunk's taps in their bands, the row-merge gate at the centre, and the ingest gate at the west edge. The register-group gates sit below them, close to their registers. The sequencer and the MBIST engine are ungated and sit at the centre. ``ring_clk`` and ``tck`` drive small trees by the south pins.
+
+The power virus concentrates comparators, macros and clock buffers in the lane bands. The clock buffers of each band are spread along the band rather than clustered at its tap, to keep them out of the hot spot.
+
+
+Power grid and IR
+=================
+
+Signals use M1 to M7. M8 and M9 carry power only. VDD and VSS bumps alternate on a 50 um checkerboard, with the first VDD bump at (25, 25) um from the die origin. Each bump lands on a 16 um square of M9, which ties only to straps of its own rail. On the estimated 156 x 234 um outline there are 15 bumps, 8 for VDD and 7 for VSS.
+
+The target is a static drop of at most 3% per rail at 1.25 times the virus power, on every instance. Static drop scales with current, so this is 2.4% at the virus power itself, or 16.8 mV at 0.7 V at the typical corner. We check the 2.4% figure on the virus run's own power.
+
+We estimate about 75 mW of standard-cell power under the virus, scaled from the cell estimate, plus 18 mW for the ten macros at the specification's 1.8 mW each. That is about 93 mW, or 2.6 W/mm2. At 1.25 times it gives about 21 mA per VDD bump and 24 mA per VSS bump. A grid of stock density misses this by several times, so we build the grid for it from the first floorplan:
+
+* M8 and M9 are interleaved VDD and VSS meshes over the whole core, and each rail takes at least 40% of each layer.
+* M5, M6 and M7 straps are denser over the comparator matrices, the macros and the clock trunk, with via arrays at every crossing within the deck's cut spacing.
+* M5 straps cross each macro to reach its M4 power stripes.
+* M1 followpins join M5 through stacked vias at a pitch short enough that the rail drop stays a small share of the budget.
+* The drop is first estimated at the floorplan, with the real outline and bumps, before placement work goes on. We record the worst drop per rail before and after the hot-spot fixes.
+
+The macro Liberty is a typical view with placeholder clock-pin energies. Power and IR use the 1.8 mW per macro instead, and every figure that rests on the macro model is an estimate. MBIST reads and writes every macro in every cycle with the lanes idle, so it stays below the virus.
+
+
+Verification runs
+=================
+
+The self-checking testbench selects its run with a plusarg. Throughput counts the cells taken by the four select stages, kept or dropped, per 1,000 cycles over a steady window of at least 4,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Purpose
+   * - ``+test=workload``
+     - Sustained workload, throughput figure and activity for power
+   * - ``+test=virus``
+     - Power virus, at most 20,000 cycles, every macro read and written each cycle, the sign-off power workload
+   * - ``+test=idle``
+     - Clock running, no traffic, for idle power
+   * - ``+test=latency``
+     - Worst accept-to-valid latency, with trailing dropped cells
+   * - ``+test=barrier``
+     - Short, unequal and long rows, lockstep check
+   * - ``+test=resolve``
+     - Deletes, TTL, versions, duplicates and markers, minor and major
+   * - ``+test=jobs``
+     - Job sizes, run-enable masks, starts during a job
+   * - ``+test=errors``
+     - Each error cause, the halt and the recovery by core reset
+   * - ``+test=resets``
+     - Each reset alone in mid-traffic, and an access in the first cycle after it
+   * - ``+test=ring``
+     - Register map, hop addressing, snapshots
+   * - ``+test=mbist``
+     - TAP instructions and MBIST on all ten macros
+   * - ``+test=random``
+     - Random traffic against the reference model
