@@ -271,6 +271,7 @@ module cgm #(
   ) u_ingest (
     .clk               (clk_ingest),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .job_error         (job_error),
     .busy              (ingest_busy),
     .cin_tvalid        (cin_tvalid),
@@ -451,6 +452,7 @@ module cgm #(
     ) u_resolver (
       .clk            (clk_lane[f]),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .busy           (res_busy[f]),
       .major          (job_major),
       .threshold      (job_threshold[f]),
@@ -475,6 +477,7 @@ module cgm #(
     cgm_out u_out (
       .clk            (clk_lane[f]),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .busy           (out_busy[f]),
       .res_valid      (res_valid[f]),
       .res_data       (res_data[f]),
