@@ -54,7 +54,7 @@
   "model": "tb/cgm_ref_model.sv",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["flow/sdc/cgm_func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["flow/sdc/cgm.sdc"]},
   "goal": {"figure": "bench_cells_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

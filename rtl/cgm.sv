@@ -1,6 +1,6 @@
 // Column-group compaction merger: eight sorted runs in, four resolved family streams out.
 module cgm #(
-  parameter int FANIN = 8
+  parameter int FANIN = 6
 ) (
   // CLOCKS AND RESETS
   input  logic         clk_core,

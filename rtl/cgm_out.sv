@@ -113,7 +113,15 @@ module cgm_out
     assign entry[i] = stored;
   end
 
-  assign head = entry[read_ptr];
+  // The read pointer never reaches FIFO_DEPTH, so the mux covers only real entries
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (read_ptr == PTR_W'(i)) begin
+        head = entry[i];
+      end
+    end
+  end
 
   // PORT REGISTERS
   logic port_clk;

@@ -1,0 +1,8 @@
+set mode func
+
+# Functional operation holds scan and MBIST off
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+
+source flow/sdc/cgm.sdc

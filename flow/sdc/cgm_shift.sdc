@@ -1,0 +1,8 @@
+set mode shift
+
+# Test mode on for scan shift
+set_case_analysis 1 [get_ports test_mode]
+# Every scan flop shifts, and every clock gate is held open
+set_case_analysis 1 [get_ports scan_en]
+
+source flow/sdc/cgm.sdc
