@@ -1,0 +1,118 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+# PATHS
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD        ?= build/cgm
+LOGS         := $(BUILD)/logs
+NETLIST      ?= $(SYNTH_NETLIST)
+FLOW_SDC     ?= flow/sdc/cgm.sdc
+MODES        := func shift mbist
+
+export PLATFORM_DIR NETLIST FLOW_SDC
+export BUILD_DIR := $(BUILD)
+
+# Every layout run takes eight threads, so that results repeat, and runs alone
+PNR_RUN = $(PNR) -exit -no_init -threads 8
+.NOTPARALLEL:
+SUMMARY = grep -hE '^(outline|floorplan|power|scan|timing|ir):'
+
+# STAGE INPUTS
+# A stage reruns only when the content of its inputs changes. Its .inputs file
+# holds their checksums and is rewritten only when one of them differs.
+.PHONY: FORCE
+.SECONDARY: $(foreach mode,$(MODES),$(BUILD)/reports/3_place_$(mode).inputs)
+define inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+COMMON := flow/scripts/common.tcl flow/scripts/libraries.tcl flow/scripts/floorplan_settings.tcl
+
+$(BUILD)/1_floorplan.inputs: $(NETLIST) $(FLOW_SDC) $(COMMON) flow/scripts/1_floorplan.tcl FORCE
+	$(inputs)
+$(BUILD)/2_power.inputs: $(BUILD)/1_floorplan.odb $(COMMON) flow/scripts/power_settings.tcl flow/scripts/2_power.tcl FORCE
+	$(inputs)
+$(BUILD)/3_place.inputs: $(BUILD)/2_power.odb $(FLOW_SDC) $(COMMON) flow/scripts/place_settings.tcl flow/scripts/3_place.tcl FORCE
+	$(inputs)
+$(BUILD)/reports/3_place_%.inputs: $(BUILD)/3_place.odb flow/sdc/cgm_%.sdc $(FLOW_SDC) $(COMMON) flow/scripts/report_timing.tcl FORCE
+	$(inputs)
+$(BUILD)/ir/estimate.inputs: $(BUILD)/3_place.odb $(BUILD)/bumps.txt $(FLOW_SDC) $(COMMON) scripts/ir_estimate.tcl FORCE
+	$(inputs)
+
+# LAYOUT STAGES
+$(BUILD)/%.odb: $(BUILD)/%.inputs
+	@mkdir -p $(LOGS)
+	$(PNR_RUN) flow/scripts/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -30 $(LOGS)/$*.log; exit 1; }
+	@$(SUMMARY) $(LOGS)/$*.log || true
+
+$(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.odb
+$(BUILD)/3_place.def: $(BUILD)/3_place.odb
+$(BUILD)/bumps.txt: $(BUILD)/2_power.odb
+
+$(BUILD)/reports/3_place_%.rpt: $(BUILD)/reports/3_place_%.inputs
+	@mkdir -p $(LOGS)
+	STAGE=3_place MODE=$* MODE_SDC=flow/sdc/cgm_$*.sdc $(PNR_RUN) flow/scripts/report_timing.tcl \
+	  > $(LOGS)/3_place_$*.log 2>&1 || { tail -30 $(LOGS)/3_place_$*.log; exit 1; }
+	@$(SUMMARY) $(LOGS)/3_place_$*.log
+
+.PHONY: floorplan place
+floorplan: $(BUILD)/2_power.odb
+place: $(BUILD)/3_place.odb $(foreach mode,$(MODES),$(BUILD)/reports/3_place_$(mode).rpt)
+
+# IR ESTIMATE
+.PHONY: ir-estimate
+ir-estimate: $(BUILD)/ir/estimate.txt
+
+$(BUILD)/ir/estimate.txt: $(BUILD)/ir/estimate.inputs
+	@mkdir -p $(LOGS)
+	$(PNR_RUN) scripts/ir_estimate.tcl > $(LOGS)/ir_estimate.log 2>&1 || { tail -30 $(LOGS)/ir_estimate.log; exit 1; }
+	$(SUMMARY) $(LOGS)/ir_estimate.log > $@
+	@cat $@
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_VIEWS = --lef '$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef' \
+              --lef '$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
+              --lef '$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef'
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(BUILD)/3_place.def $(BUILD)/1_floorplan.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/1_floorplan.def \
+	  $(CHECK_VIEWS) --settings 'flow/scripts/*_settings.tcl'
+
+# The bad case must fail on its wrong pin side, its turned macro and its
+# routing layers, and the check itself must not break on it
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/check
+	@status=0; python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def \
+	  --floorplan-def tests/cases/bad_floorplan.def $(CHECK_VIEWS) --settings tests/cases/bad_settings.tcl \
+	  > $(BUILD)/check/bad_floorplan.txt 2>&1 || status=$$?; \
+	cat $(BUILD)/check/bad_floorplan.txt; \
+	if [ $$status -ne 1 ]; then echo "bad floorplan: exit $$status, not 1"; exit 1; fi; \
+	for item in 'pin sides' 'macro orientation' 'routing layers'; do \
+	  grep -q "^FAIL $$item" $(BUILD)/check/bad_floorplan.txt || { echo "bad floorplan: $$item passed"; exit 1; }; \
+	done; \
+	echo "bad floorplan: rejected as expected"
+
+# PICTURE
+# The layout tool draws no pictures, so the placed DEF is drawn by openroad
+.PHONY: picture
+picture: doc/floorplan.png
+
+doc/floorplan.png: $(BUILD)/3_place.def scripts/picture.tcl
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(BUILD)/3_place.def PICTURE=$@ \
+	  $(OPENROAD) -exit -no_init -threads 8 scripts/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# CI
+# The flow through placement stops on a constraint that matches nothing, an
+# illegal macro, an unconnected supply or an unconstrained endpoint.
+.PHONY: ci-flow ci
+ci-flow: place check-floorplan check-floorplan-bad
+ci: ci-flow
