@@ -229,6 +229,17 @@ module cgm #(
 
   // ROOT CLOCK GATES
   // Each gate opens for its unit's own work, for any transfer about to reach it, during reset and during MBIST.
+  // The units copy the reset into local flops behind these gates, so the gates stay open for one more cycle
+  // after the reset ends, or the copies would hold the reset until the next transfer and drop it.
+  logic core_rst_tail_n;
+  logic core_reset_window;
+
+  always_ff @(posedge clk_core) begin
+    core_rst_tail_n <= core_rst_n;
+  end
+
+  assign core_reset_window = !core_rst_n || !core_rst_tail_n;
+
   logic       clk_ingest;
   logic       clk_row_merge;
   logic [3:0] clk_lane;
@@ -236,8 +247,8 @@ module cgm #(
   logic       row_merge_clock_enable;
   logic [3:0] lane_clock_enable;
 
-  assign ingest_clock_enable = ingest_busy | cin_tvalid | rin_tvalid | (|lane_credit_valid) | rm_credit_valid | !core_rst_n;
-  assign row_merge_clock_enable = rm_busy | row_wr_valid | job_start | job_done | job_flush | !core_rst_n | mbist_active;
+  assign ingest_clock_enable = ingest_busy | cin_tvalid | rin_tvalid | (|lane_credit_valid) | rm_credit_valid | core_reset_window;
+  assign row_merge_clock_enable = rm_busy | row_wr_valid | job_start | job_done | job_flush | core_reset_window | mbist_active;
 
   cgm_clock_gate u_ingest_gate (
     .clk         (clk_core),
@@ -255,7 +266,7 @@ module cgm #(
 
   for (genvar f = 0; f < FAMILIES; f++) begin : g_lane_gate
     assign lane_clock_enable[f] = lane_busy[f] | res_busy[f] | out_busy[f] | cell_valid[f] | bcast_valid | grant |
-                                  job_start | job_flush | !core_rst_n | mbist_active;
+                                  job_start | job_flush | core_reset_window | mbist_active;
 
     cgm_clock_gate u_gate (
       .clk         (clk_core),

@@ -582,6 +582,7 @@ module cgm_lane
   // REPORT RULE
   // The oldest unreported row is reported once everything ahead of it takes at most two selects that
   // cannot stall. The grant then reaches the lane no earlier than two cycles later, after those selects.
+  // A row whose grant arrives in this cycle has started, so it may hold two entries.
   logic [COUNT_W-1:0]   report_count [FANIN];
   logic                 report_open;
   logic                 reported_long;
@@ -609,7 +610,7 @@ module cgm_lane
     remaining     = SUM_W'(marker_pending);
     for (int e = 0; e < ROW_FIFO; e++) begin
       if (entry_valid[e] && entry_reported[e]) begin
-        reported_long = reported_long || entry_total[e] > 2'd1;
+        reported_long = reported_long || (entry_total[e] > 2'd1 && !(grant && row_start_select[e]));
         remaining     = remaining + SUM_W'(entry_total[e]);
       end
     end
