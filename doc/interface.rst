@@ -478,7 +478,7 @@ Errors
    * - [3]
      - A row-index entry written to a full queue, or a row-index beat for a run after its last row
 
-An error sets ERROR and its cause bit, and the block halts. It releases no further row, empties its queues and discards every later input beat while ``cin_tready`` and ``rin_tready`` stay high. It returns no credit and takes no job start. Beats already past the lanes still leave on the family ports, but the job's output is void. DONE does not rise for the halted job, and BUSY falls once the entries already past the lanes have drained. Several cause bits are set when causes meet in one beat, and beats accepted in the few cycles before the halt takes effect may add theirs. Later beats are discarded unchecked.
+An error sets ERROR and its cause bit, and the block halts. It releases no further row, empties its queues and discards every later input beat while ``cin_tready`` and ``rin_tready`` stay high. It returns no credit and takes no job start. Beats already past the lanes still leave on the family ports, but the job's output is void. DONE does not rise for the halted job, and BUSY falls once the entries already past the lanes have drained. An error while no job runs leaves DONE as the last job left it. Several cause bits are set when causes meet in one beat, and beats accepted in the few cycles before the halt takes effect may add theirs. Later beats are discarded unchecked.
 
 Only a core reset clears an error. To recover, software writes START 0 and asserts ``rst_core_n``. The decompressors and encoders reset with it and restart at 16 credits per queue with no open row. The ring keeps the configuration, so the job can be started again at once.
 

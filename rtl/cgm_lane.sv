@@ -396,11 +396,21 @@ module cgm_lane
   logic [FANIN-1:0] room_now;
   logic [FANIN-1:0] room_after_pop;
   logic [FANIN-1:0] needy;
+  logic [FANIN-1:0] upcoming;
+  logic [FANIN-1:0] reserved_high;
+  logic [FANIN-1:0] demand_three;                    // reserved plus the next row's cell, at least 3
+  logic [FANIN-1:0] demand_two;                      // the same, exactly 2
   logic [FANIN-1:0] needy_pick;
   logic [FANIN-1:0] spare_pick;
   logic [FANIN-1:0] below_spare;
+  logic [FANIN-1:0] pending;
+  logic [FANIN-1:0] soon_pick;
+  logic [FANIN-1:0] later_pick;
+  logic [FANIN-1:0] below_soon;
+  logic [FANIN-1:0] below_later;
   logic             needy_found;
-  logic             spare_found;
+  logic             soon_found;
+  logic             later_found;
   logic             read_winner;
   logic             read_popped_spare;
   logic             read_use_winner;
@@ -420,28 +430,54 @@ module cgm_lane
       queue_ready[r]    = queue_count[r] != '0;
       room_now[r]       = queue_ready[r] && have[r] < 2'd2;
       room_after_pop[r] = queue_ready[r] && have[r] == 2'd2;
-      needy[r]          = reserved[r] > RESERVE_W'(have[r]);
-      winner_wants[r]   = queue_ready[r] && ((reserved[r] >= RESERVE_W'(3) && !(prefetch_valid[r] && arrive[r])) ||
-                                             (reserved[r] == RESERVE_W'(2) && !prefetch_valid[r] && !arrive[r]));
+      reserved_high[r]  = reserved[r] > RESERVE_W'(2);
+      needy[r]          = reserved[r] > RESERVE_W'(have[r]) || (upcoming[r] && reserved[r] == RESERVE_W'(have[r]));
+      demand_three[r]   = reserved_high[r] || (upcoming[r] && reserved[r] == RESERVE_W'(2));
+      demand_two[r]     = upcoming[r] ? reserved[r] == RESERVE_W'(1) : reserved[r] == RESERVE_W'(2);
+      winner_wants[r]   = queue_ready[r] && ((demand_three[r] && !(prefetch_valid[r] && arrive[r])) ||
+                                             (demand_two[r] && !prefetch_valid[r] && !arrive[r]));
+    end
+  end
+
+  // Spare reads go first to runs that a later row in the FIFO needs, then to the others, lowest run first
+  always_comb begin
+    pending = '0;
+    for (int e = 0; e < ROW_FIFO; e++) begin
+      pending = pending | (entry_nonzero[e] & {FANIN{entry_valid[e] && !entry_reported[e]}});
     end
   end
 
   always_comb begin
-    needy_pick  = '0;
-    spare_pick  = '0;
-    below_spare = '0;
-    needy_found = 1'b0;
-    spare_found = 1'b0;
+    needy_pick   = '0;
+    soon_pick    = '0;
+    later_pick   = '0;
+    below_soon   = '0;
+    below_later  = '0;
+    needy_found  = 1'b0;
+    soon_found   = 1'b0;
+    later_found  = 1'b0;
     for (int r = 0; r < FANIN; r++) begin
-      below_spare[r] = !spare_found;
+      below_soon[r]  = !soon_found;
+      below_later[r] = !later_found;
       if (room_now[r] && needy[r] && !needy_found) begin
         needy_pick[r] = 1'b1;
         needy_found   = 1'b1;
       end
-      if (room_now[r] && !needy[r] && !spare_found) begin
-        spare_pick[r] = 1'b1;
-        spare_found   = 1'b1;
+      if (room_now[r] && !needy[r] && pending[r] && !soon_found) begin
+        soon_pick[r] = 1'b1;
+        soon_found   = 1'b1;
       end
+      if (room_now[r] && !needy[r] && !pending[r] && !later_found) begin
+        later_pick[r] = 1'b1;
+        later_found   = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    spare_pick = soon_found ? soon_pick : later_pick;
+    for (int r = 0; r < FANIN; r++) begin
+      below_spare[r] = pending[r] ? below_soon[r] : (!soon_found && below_later[r]);
     end
   end
 
@@ -584,6 +620,7 @@ module cgm_lane
   // cannot stall. The grant then reaches the lane no earlier than two cycles later, after those selects.
   // A row whose grant arrives in this cycle has started, so it may hold two entries.
   logic [COUNT_W-1:0]   report_count [FANIN];
+  logic [FANIN-1:0]     report_nonzero;
   logic                 report_open;
   logic                 reported_long;
   logic [SUM_W-1:0]     remaining;
@@ -591,13 +628,15 @@ module cgm_lane
   logic                 can_report;
 
   always_comb begin
-    report_open = 1'b0;
+    report_open    = 1'b0;
+    report_nonzero = '0;
     for (int r = 0; r < FANIN; r++) begin
       report_count[r] = '0;
     end
     for (int e = 0; e < ROW_FIFO; e++) begin
       if (row_report_slot == SLOT_W'(e)) begin
-        report_open = entry_valid[e] && !entry_reported[e];
+        report_open    = entry_valid[e] && !entry_reported[e];
+        report_nonzero = entry_nonzero[e];
         for (int r = 0; r < FANIN; r++) begin
           report_count[r] = entry_count[e][r];
         end
@@ -626,6 +665,10 @@ module cgm_lane
                                           (reserved[r] == RESERVE_W'(2) && (prefetch_valid[r] || arrive[r]))));
     end
   end
+
+  // A run in the next row to report asks for its head early, because the grant can follow the report by
+  // two cycles and a read started after the report would fill the head one cycle too late.
+  assign upcoming = report_nonzero & {FANIN{report_open}};
 
   assign can_report = report_open && !reported_long && remaining <= SUM_W'(2) && (&cells_ready) &&
                       SUM_W'(out_credits) >= remaining && !clear;
