@@ -24,7 +24,7 @@ read_rtl {*}$read_options {*}[dict get $settings files]
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
 # SYNTHESIS
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # REPORTS
 report_results > $out/cgm_synth.results
