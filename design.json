@@ -30,7 +30,7 @@
   ],
   "bench": {
     "top": "cgm_tb",
-    "files": [],
+    "files": ["tb/cgm_ref_model.sv", "tb/cgm_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
