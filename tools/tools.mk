@@ -77,3 +77,34 @@ equiv: $(EQUIV_NETLIST)
 
 comma := ,
 space := $() $()
+
+# SIMULATION
+# Every run of the bench in design.json, from the sources that sign-off builds, plus the macro model and the
+# kit's sequential cells for the clock gate. A run passes on exit 0 with BENCH PASS as its last line.
+SIM_DIR     ?= build/cgm/sim
+SIM_CELLS   ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_MODELS  := model/fakeregfile_128x64.sv
+BENCH_TOP   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS  := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: sim
+sim:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(firstword $(RTL_FILES)) $(SIM_MODELS) '-v $(SIM_CELLS)' $(wordlist 2,999,$(RTL_FILES)) \
+	  $(BENCH_FILES) > $(SIM_DIR)/sim.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(SIM_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
+	  status=0; \
+	  $(SIM) sim -f $(SIM_DIR)/sim.f --top $(BENCH_TOP) $${run//,/ } +period_ns=$(SIM_PERIOD) \
+	    --threads $(THREADS) --cache $(SIM_DIR)/cache > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    echo "pass  $$run"; \
+	  else \
+	    echo "FAIL  $$run (exit $$status, $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$failed of $(words $(BENCH_RUNS)) runs failed"; \
+	[ $$failed -eq 0 ]
