@@ -136,3 +136,34 @@ Second review
      - high
      - The version count advances only for puts that survive duplicate removal, every delete and TTL.
      - ``+test=resolve``
+
+
+Found later
+===========
+
+These faults were found by the top-level testbench on the first integrated RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - The units copy the core reset into local flops behind the root clock gates. The gates closed as the reset ended, so a lane's copy held the reset until the next transfer opened its gate, and the first cell of a job sent straight after reset was dropped. Every run with traffic failed.
+     - high
+     - The root gates stay open for one cycle after the core reset ends.
+     - ``+test=resets`` and every run with traffic
+   * - L-2
+     - The report rule counted the row whose grant arrives in the same cycle as a reported row that has not started, so a row of two entries could not be followed without a one-cycle bubble. The sustained workload ran at 3,673 cells per 1,000 cycles.
+     - high
+     - A row whose grant arrives in the cycle may hold two entries.
+     - ``+test=workload`` (FIGURE ``cells_per_kcycle``)
+   * - L-3
+     - An emptied head was refilled in run order after the other runs, so a row granted two cycles after its report could find its run's head still empty. The workload ran at 3,979 cells per 1,000 cycles, against the goal of 3,990.
+     - medium
+     - The next row's cells count in a run's demand, and spare reads go first to runs needed by rows in the FIFO (Chabahar-CGM specification, Read choice and invariant).
+     - ``+test=workload`` (FIGURE ``cells_per_kcycle``)

@@ -176,7 +176,9 @@ Read choice and invariant
 The lane starts at most one read per cycle, and its data arrives in the next cycle. Each read advances the read pointer, lowers ``qcount`` and returns a credit for that queue.
 
 #. The winner w is read when ``pf_v[w] + arriving[w] < min(2, reserved[w] - 1)`` and ``qcount[w] > 0``. This condition is computed per run from registered state, and the select only picks it up through the onehot.
-#. Otherwise the lowest-index run r with ``head_v + pf_v + arriving - pop < 2`` and ``qcount > 0`` is read. Runs whose reserved count exceeds ``head_v + pf_v + arriving`` are preferred.
+#. Otherwise the lowest-index run r with ``head_v + pf_v + arriving - pop < 2`` and ``qcount > 0`` is read, in three classes of priority. Runs whose demand exceeds ``head_v + pf_v + arriving`` come first. The demand is the reserved count, plus one when the run has cells in the next row to be reported. Then come runs with cells in any unreported row of the row FIFO, and last all others.
+
+In both rules the winner counts the next row's cell in its demand as well. The next row's cell is counted early because a report is followed by its grant after two cycles, and a read started only after the report would fill an empty head one cycle late. With the runs ordered by index alone, the sustained workload lost 25 of 4,000 cycles in lane 0 to empty heads, and with these classes it loses 7.
 
 For every run whose cells are in its queue, this keeps ``head_v + pf_v + arriving >= min(2, reserved)``, and a reserved count of one or more implies a valid head. A run can thus be popped in consecutive cycles without a stall.
 
