@@ -1320,11 +1320,11 @@ module cgm_tb;
       cgm_job  job;
       realtime first_time;
       realtime last_time;
-      int      start_beats [4];
-      int      rows;
+      int      beats;
+      int      cycles;
+      int      rate;
       job = new();
-      rows = 12;
-      for (int k = 0; k < rows; k++) begin
+      for (int k = 0; k < 24; k++) begin
         cgm_row rows_one [];
         int     counts [];
         rows_one = new[1];
@@ -1338,50 +1338,65 @@ module cgm_tb;
       expect_job(job);
       feed(job);
       repeat (100) @(posedge clk_core);
-      for (int f = 0; f < FAMILIES; f++) start_beats[f] = cell_beats_seen[f];
       clear_log();
       logging_on = 1;
       start_job();
       wait_outputs(5000, "long rows at full rate");
       logging_on = 0;
+
+      // every lane's select-to-port delay is the same, so the port span is the select span
+      beats = 0;
+      first_time = 1.0e12;
+      last_time = 0;
       for (int f = 0; f < FAMILIES; f++) begin
-        int cycles;
-        int rate;
+        beats += log_time[f].size();
         if (log_time[f].size() == 0) continue;
-        first_time = log_time[f][0];
-        last_time = log_time[f][log_time[f].size() - 1];
-        cycles = $rtoi((last_time - first_time) / core_period_ns + 0.5) + 1;
-        rate = log_time[f].size() * 1000 / cycles;
-        $display("long rows at full rate: fam%0d %0d beats in %0d cycles", f, log_time[f].size(), cycles);
-        if (rate < 990) fail($sformatf("rows of 20 cells: fam%0d %0d beats in %0d cycles, below full rate", f,
-                                       log_time[f].size(), cycles));
+        if (log_time[f][0] < first_time) first_time = log_time[f][0];
+        if (log_time[f][log_time[f].size() - 1] > last_time) last_time = log_time[f][log_time[f].size() - 1];
+      end
+      cycles = $rtoi((last_time - first_time) / core_period_ns + 0.5) + 1;
+      rate = beats * 1000 / cycles;
+      $display("long rows at full rate: %0d beats in %0d cycles", beats, cycles);
+      $display("FIGURE long_row_cells_per_kcycle %0d", rate);
+      if (beats != 4 * 24 * 20 || rate < 3990) begin
+        fail($sformatf("rows of 20 cells: %0d beats in %0d cycles, %0d per 1000 against 3990", beats, cycles, rate));
       end
       check_barrier(job, "long rows at full rate");
       finish_job(job, 100, 1, "long rows at full rate");
     endtask
 
-    // review case 1: an empty head fills while another run pops every cycle
+    // review case 1: an empty head fills from the macro while another run pops from its prefetch
+    // In row A run 1 waits with its last cell while run 2 pops, so its prefetch already holds its cell of row B.
+    // Run 0's cell of row B sorts after that one and is sent at a delay swept against run 2's cells, so that its
+    // fill meets run 1's last pop of row A. Ordered against run 1's old head it would go first.
     task automatic test_head_fill_during_pops();
       cgm_job job;
+      cgm_row trigger [$];
       cgm_row late [$];
       int     pairs;
       job = new();
-      pairs = 10;
+      pairs = 32;
       for (int p = 0; p < pairs; p++) begin
-        cgm_row long_row;
-        cgm_row shared_new;
+        cgm_row lead_old;
+        cgm_row lead_mid;
         cgm_row shared_old;
-        long_row = new(48'h4000 + 4*p, 0);
-        shared_new = new(48'h4000 + 4*p + 2, 0);
+        cgm_row shared_new;
+        lead_old = new(48'h4000 + 4*p, 0);
+        lead_mid = new(48'h4000 + 4*p, 0);
         shared_old = new(48'h4000 + 4*p + 2, 0);
+        shared_new = new(48'h4000 + 4*p + 2, 0);
         for (int f = 0; f < FAMILIES; f++) begin
-          for (int i = 0; i < 14; i++) long_row.cells[f].push_back(make_desc(10 + 2*i, 48'h5000, TYPE_PUT, random48()));
-          for (int i = 0; i < 3; i++) shared_old.cells[f].push_back(make_desc(2 + 2*i, 48'h5000, TYPE_PUT, random48()));
-          shared_new.cells[f].push_back(make_desc(1 + 2*((p + f) % 4), 48'h5000, TYPE_PUT, random48()));
+          lead_old.cells[f].push_back(make_desc(40, 48'h5000, TYPE_PUT, random48()));
+          lead_old.cells[f].push_back(make_desc(44, 48'h5000, TYPE_PUT, random48()));
+          for (int i = 0; i < 3; i++) lead_mid.cells[f].push_back(make_desc(41 + i, 48'h5000, TYPE_PUT, random48()));
+          shared_old.cells[f].push_back(make_desc(2, 48'h5000, TYPE_PUT, random48()));
+          shared_new.cells[f].push_back(make_desc(3, 48'h5000, TYPE_PUT, random48()));
         end
-        job.add_row(1, long_row);
+        job.add_row(1, lead_old);
+        job.add_row(2, lead_mid);
         job.add_row(1, shared_old);
         job.add_row(0, shared_new);
+        trigger.push_back(lead_mid);
         late.push_back(shared_new);
       end
       configure(job);
@@ -1391,14 +1406,22 @@ module cgm_tb;
       start_job();
       for (int p = 0; p < pairs; p++) begin
         int waited;
-        // wait for the long row's first beat, then let the new run's cell land while the old run pops
+        if (p > 0) begin
+          waited = 0;
+          while (!cin_accept_time.exists(400 + p - 1) && waited < 2000) begin
+            @(posedge clk_core);
+            waited++;
+          end
+          repeat (16) @(posedge clk_core);
+        end
+        push_row_cells(2, trigger[p], 4'b1111, 500 + p);
         waited = 0;
-        while (waited < 2000 && !(last_key_seen[0] >= 48'h4000 + 4*p && last_key_seen[0] < 48'h5000)) begin
+        while (!cin_accept_time.exists(500 + p) && waited < 2000) begin
           @(posedge clk_core);
           waited++;
         end
         repeat (p % 8) @(posedge clk_core);
-        push_row_cells(0, late[p], 4'b1111, 0);
+        push_row_cells(0, late[p], 4'b1111, 400 + p);
       end
       finish_job(job, 3000, 0, "head fill during pops");
     endtask
@@ -1801,6 +1824,22 @@ module cgm_tb;
       end
       if (status[2] !== done_before) begin
         fail($sformatf("%s: DONE %b after the error, expected %b", what, status[2], done_before));
+      end
+      if (status[1] !== 1'b0) fail($sformatf("%s: BUSY still set after the halt (STATUS %h)", what, status));
+
+      // later beats are discarded unchecked: an overrun, mixed TKEEP and a bad TDEST add no cause and no credit
+      cin_accept_time.delete(699);
+      for (int i = 0; i < 20; i++) push_cell_beat(2, {4{make_desc(1 + i, 48'h60, TYPE_PUT, i)}}, '1, 600 + i, 1);
+      push_cell_beat(3, {4{make_desc(9, 48'h60, TYPE_PUT, 9)}}, 64'hFFFF_FFFF_0FFF_FFFF, 620, 1);
+      if (fanin < 8) push_cell_beat(fanin, {4{make_desc(9, 48'h60, TYPE_PUT, 9)}}, '1, 621, 1);
+      for (int i = 0; i < 20; i++) push_row_beat(4, {48'h900 + i, 48'h0, 32'h0101_0101}, i == 19, 1'b1, 1'b1);
+      push_cell_beat(5, {4{make_desc(9, 48'h60, TYPE_PUT, 9)}}, '1, 699, 1);
+      while (!cin_accept_time.exists(699) || rin_pending[4].size() != 0) @(posedge clk_core);
+      repeat (10) @(posedge clk_core);
+      repeat (3) @(posedge ring_clk);
+      read_status(status);
+      if (status[3] !== 1'b1 || status[7:4] !== cause) begin
+        fail($sformatf("%s: STATUS %h after discarded beats, expected cause %b alone", what, status, cause));
       end
 
       // no job start until a core reset
