@@ -108,3 +108,5 @@ sim:
 	done; \
 	echo "$$failed of $(words $(BENCH_RUNS)) runs failed"; \
 	[ $$failed -eq 0 ]
+
+include tools/netsim.mk
