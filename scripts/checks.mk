@@ -1,0 +1,67 @@
+# NETLIST CHECKS
+PLATFORM_DIR   ?= /opt/orfs/flow/platforms/asap7
+BUILD          ?= build/cgm
+CHECK_DIR      ?= build/nsim
+CHECK_NETLIST  ?= $(BUILD)/3_place.v
+CHECK_DEF      ?= $(CHECK_NETLIST:.v=.def)
+MACRO_MODEL    := model/fakeregfile_128x64.sv
+SCAN_PERIOD_NS := 10
+
+stem = $(notdir $(basename $(1)))
+
+# A check whose input is missing fails, and the layout stages are never started from here
+need = @for file in $(1); do test -s $$file || { echo "FAIL  missing $$file"; exit 1; }; done
+
+# CELL MODELS
+# The kit models its RVT cells only. The LVT and SLVT models are renamed copies without the shared primitives.
+KIT_MODELS   := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+NETSIM_CELLS := $(foreach flavour,R L SL,$(CHECK_DIR)/cells/$(flavour).v)
+
+$(CHECK_DIR)/cells/R.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(CHECK_DIR)/cells/L.v $(CHECK_DIR)/cells/SL.v: $(CHECK_DIR)/cells/%.v: $(CHECK_DIR)/cells/R.v
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< \
+	  | awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' > $@
+
+# SIMULATION RUNS
+# $(call simulate,WORD,FILES,TOP,PLUSARGS,LOG) passes on exit 0 with "WORD PASS" as the last line.
+# $(call simulate_bad,WORD,FILES,TOP,PLUSARGS,LOG,TEXT) passes only when the run fails and its log holds TEXT.
+simulate = mkdir -p $(dir $(5)) && status=0 && \
+  { $(call netsim,$(NETSIM_CELLS),$(2),tests,$(3),$(4),$(5)) || status=$$?; } && \
+  { grep -v 'warning\|^ *Time:' $(5) | tail -40 || true; } && \
+  if [ $$status -eq 0 ] && [ "$$(tail -1 $(5))" = "$(1) PASS" ]; then \
+    echo "pass  $(3) on $(lastword $(2))"; \
+  else \
+    echo "FAIL  $(3) on $(lastword $(2)) (exit $$status, $(5))"; false; \
+  fi
+
+simulate_bad = mkdir -p $(dir $(5)) && status=0 && \
+  { $(call netsim,$(NETSIM_CELLS),$(2),tests,$(3),$(4),$(5)) || status=$$?; } && \
+  { grep -v 'warning\|^ *Time:' $(5) | tail -40 || true; } && \
+  if [ $$status -ne 0 ] && tail -1 $(5) | grep -q '^$(1) FAIL' && grep -q '$(6)' $(5); then \
+    echo "pass  $(3) rejects $(lastword $(2)) ($(6))"; \
+  else \
+    echo "FAIL  $(3) did not reject $(lastword $(2)) as expected (exit $$status, $(5))"; false; \
+  fi
+
+# SCAN SHIFT
+# Chain lengths and polarities come from the DEF, so an edited netlist is judged against its layout
+SCAN_RUN   = $(CHECK_DIR)/scan-$(call stem,$(CHECK_NETLIST))
+SCAN_FILES = $(MACRO_MODEL) tests/scan_tb.sv
+SCAN_ARGS  = $$(cat $(1)) +period_ns=$(SCAN_PERIOD_NS)
+
+.PHONY: scan-sim scan-sim-bad
+scan-sim: $(NETSIM_CELLS)
+	$(call need,$(CHECK_NETLIST) $(CHECK_DEF))
+	@mkdir -p $(SCAN_RUN)
+	python3 scripts/scan_chains.py $(CHECK_DEF) --plusargs $(SCAN_RUN)/chains.txt
+	@$(call simulate,SCAN,$(SCAN_FILES) $(CHECK_NETLIST),scan_tb,$(call SCAN_ARGS,$(SCAN_RUN)/chains.txt),$(SCAN_RUN)/sim.log)
+
+scan-sim-bad: $(NETSIM_CELLS)
+	$(call need,$(CHECK_NETLIST) $(CHECK_DEF))
+	@mkdir -p $(CHECK_DIR)/bad/scan
+	python3 scripts/edit_netlist.py $(CHECK_NETLIST) tests/cases/scan_broken_chain.edit $(CHECK_DIR)/bad/scan.v
+	python3 scripts/scan_chains.py $(CHECK_DEF) --plusargs $(CHECK_DIR)/bad/scan/chains.txt > /dev/null
+	@$(call simulate_bad,SCAN,$(SCAN_FILES) $(CHECK_DIR)/bad/scan.v,scan_tb,$(call SCAN_ARGS,$(CHECK_DIR)/bad/scan/chains.txt),$(CHECK_DIR)/bad/scan/sim.log,SCAN FAIL: 1 of 16 chains)
