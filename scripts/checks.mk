@@ -4,7 +4,9 @@ BUILD          ?= build/cgm
 CHECK_DIR      ?= build/nsim
 CHECK_NETLIST  ?= $(BUILD)/3_place.v
 CHECK_DEF      ?= $(CHECK_NETLIST:.v=.def)
+XPROP_NETLISTS ?= $(SYNTH_NETLIST) $(CHECK_NETLIST)
 MACRO_MODEL    := model/fakeregfile_128x64.sv
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SCAN_PERIOD_NS := 10
 
 stem = $(notdir $(basename $(1)))
@@ -65,3 +67,20 @@ scan-sim-bad: $(NETSIM_CELLS)
 	python3 scripts/edit_netlist.py $(CHECK_NETLIST) tests/cases/scan_broken_chain.edit $(CHECK_DIR)/bad/scan.v
 	python3 scripts/scan_chains.py $(CHECK_DEF) --plusargs $(CHECK_DIR)/bad/scan/chains.txt > /dev/null
 	@$(call simulate_bad,SCAN,$(SCAN_FILES) $(CHECK_DIR)/bad/scan.v,scan_tb,$(call SCAN_ARGS,$(CHECK_DIR)/bad/scan/chains.txt),$(CHECK_DIR)/bad/scan/sim.log,SCAN FAIL: 1 of 16 chains)
+
+# FOUR-STATE RESET
+XPROP_FILES = $(MACRO_MODEL) tests/xprop_tb.sv
+XPROP_ARGS  = +period_ns=$(CORE_PERIOD_NS)
+
+.PHONY: xprop-sim xprop-sim-bad
+xprop-sim: $(NETSIM_CELLS)
+	$(call need,$(XPROP_NETLISTS))
+	@failed=0; \
+	$(foreach netlist,$(XPROP_NETLISTS),{ $(call simulate,XPROP,$(XPROP_FILES) $(netlist),xprop_tb,$(XPROP_ARGS),$(CHECK_DIR)/xprop-$(call stem,$(netlist))/sim.log); } || failed=1;) \
+	[ $$failed -eq 0 ]
+
+xprop-sim-bad: $(NETSIM_CELLS)
+	$(call need,$(CHECK_NETLIST))
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/edit_netlist.py $(CHECK_NETLIST) tests/cases/xprop_reset_tied.edit $(CHECK_DIR)/bad/xprop.v
+	@$(call simulate_bad,XPROP,$(XPROP_FILES) $(CHECK_DIR)/bad/xprop.v,xprop_tb,$(XPROP_ARGS),$(CHECK_DIR)/bad/xprop/sim.log,fam0_tvalid is x)
