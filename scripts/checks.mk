@@ -84,3 +84,19 @@ xprop-sim-bad: $(NETSIM_CELLS)
 	@mkdir -p $(CHECK_DIR)/bad
 	python3 scripts/edit_netlist.py $(CHECK_NETLIST) tests/cases/xprop_reset_tied.edit $(CHECK_DIR)/bad/xprop.v
 	@$(call simulate_bad,XPROP,$(XPROP_FILES) $(CHECK_DIR)/bad/xprop.v,xprop_tb,$(XPROP_ARGS),$(CHECK_DIR)/bad/xprop/sim.log,fam0_tvalid is x)
+
+# MBIST AND TAP
+MBIST_FILES = $(MACRO_MODEL) tests/mbist_tb.sv
+MBIST_ARGS  = +period_ns=$(CORE_PERIOD_NS)
+
+.PHONY: mbist-sim mbist-sim-bad
+mbist-sim: $(NETSIM_CELLS)
+	$(call need,$(CHECK_NETLIST))
+	@$(call simulate,MBIST,$(MBIST_FILES) $(CHECK_NETLIST),mbist_tb,$(MBIST_ARGS),$(CHECK_DIR)/mbist-$(call stem,$(CHECK_NETLIST))/sim.log)
+
+# Fail bit 5 is the high half of lane 2, the macro that the case gives a stuck read bit
+mbist-sim-bad: $(NETSIM_CELLS)
+	$(call need,$(CHECK_NETLIST))
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 scripts/edit_netlist.py $(CHECK_NETLIST) tests/cases/mbist_stuck_macro.edit $(CHECK_DIR)/bad/mbist.v
+	@$(call simulate_bad,MBIST,tests/cases/fakeregfile_128x64_stuck.sv $(MBIST_FILES) $(CHECK_DIR)/bad/mbist.v,mbist_tb,$(MBIST_ARGS),$(CHECK_DIR)/bad/mbist/sim.log,macros 0000100000)
