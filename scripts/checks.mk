@@ -8,6 +8,8 @@ XPROP_NETLISTS ?= $(SYNTH_NETLIST) $(CHECK_NETLIST)
 MACRO_MODEL    := model/fakeregfile_128x64.sv
 CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SCAN_PERIOD_NS := 10
+SLVT_LIMIT     := 28
+PIN_ORDER      ?= $(BUILD)/cgm_pin_order.csv
 
 stem = $(notdir $(basename $(1)))
 
@@ -100,3 +102,45 @@ mbist-sim-bad: $(NETSIM_CELLS)
 	@mkdir -p $(CHECK_DIR)/bad
 	python3 scripts/edit_netlist.py $(CHECK_NETLIST) tests/cases/mbist_stuck_macro.edit $(CHECK_DIR)/bad/mbist.v
 	@$(call simulate_bad,MBIST,tests/cases/fakeregfile_128x64_stuck.sv $(MBIST_FILES) $(CHECK_DIR)/bad/mbist.v,mbist_tb,$(MBIST_ARGS),$(CHECK_DIR)/bad/mbist/sim.log,macros 0000100000)
+
+# SLVT SHARE
+.PHONY: slvt-share slvt-share-bad
+slvt-share:
+	$(call need,$(CHECK_NETLIST))
+	python3 scripts/slvt_share.py $(CHECK_NETLIST) --limit $(SLVT_LIMIT)
+
+slvt-share-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@status=0; python3 scripts/slvt_share.py tests/cases/slvt_heavy.v --limit $(SLVT_LIMIT) \
+	  > $(CHECK_DIR)/bad/slvt.txt 2>&1 || status=$$?; \
+	cat $(CHECK_DIR)/bad/slvt.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL SLVT share' $(CHECK_DIR)/bad/slvt.txt; then \
+	  echo "pass  slvt-share rejects tests/cases/slvt_heavy.v"; \
+	else \
+	  echo "FAIL  slvt-share did not reject tests/cases/slvt_heavy.v (exit $$status)"; exit 1; \
+	fi
+
+# PIN ORDER
+.PHONY: pin-order pin-order-bad
+pin-order:
+	$(call need,$(CHECK_DEF))
+	python3 scripts/pin_order.py $(CHECK_DEF) $(PIN_ORDER)
+
+# The case has two pins on one spot, a pin inside the die and an unplaced pin
+pin-order-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@rm -f $(CHECK_DIR)/bad/pins.csv
+	@status=0; python3 scripts/pin_order.py tests/cases/bad_pins.def $(CHECK_DIR)/bad/pins.csv \
+	  > $(CHECK_DIR)/bad/pins.txt 2>&1 || status=$$?; \
+	cat $(CHECK_DIR)/bad/pins.txt; \
+	if [ $$status -eq 1 ] && [ ! -e $(CHECK_DIR)/bad/pins.csv ] && \
+	   [ "$$(grep -c '^FAIL' $(CHECK_DIR)/bad/pins.txt)" -eq 3 ]; then \
+	  echo "pass  pin-order rejects tests/cases/bad_pins.def"; \
+	else \
+	  echo "FAIL  pin-order did not reject tests/cases/bad_pins.def (exit $$status)"; exit 1; \
+	fi
+
+# ALL
+.PHONY: netlist-checks netlist-checks-bad
+netlist-checks: scan-sim xprop-sim mbist-sim slvt-share pin-order
+netlist-checks-bad: scan-sim-bad xprop-sim-bad mbist-sim-bad slvt-share-bad pin-order-bad
