@@ -72,7 +72,7 @@ module xprop_tb;
     $timeformat(-9, 1, " ns", 0);
 
     // RESET FROM AN UNKNOWN STATE
-    // No flop, latch or clock-gate enable is initialised, so every gate starts with an unknown enable
+    // No flop, latch or clock-gate enable is initialized, so every gate starts with an unknown enable
     idle_inputs();
     test_mode  = 1'b0;
     scan_en    = 1'b0;
