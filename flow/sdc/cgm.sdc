@@ -1,5 +1,7 @@
+# The layout flow reads this file without a mode. It then times the
+# functional period with the tightest hold budgets of all modes.
 if {![info exists mode]} {
-  set mode func
+  set mode flow
 }
 
 # DRIVERS AND LOADS
@@ -57,6 +59,11 @@ if {$mode eq "shift"} {
   set east_input_max 555
   set east_output_max 555
 }
+if {$mode eq "flow"} {
+  # Inputs may change right at the clock edge in shift, so the flow repairs hold for that
+  set west_input_min 0
+  set east_input_min 0
+}
 set outside [at_mean_arrival clk_core]
 
 # Cell and row-index inputs
@@ -82,6 +89,11 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_input_delay {*}$outside -max [expr {0.50 * $core_period}] $scan_inputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 set_output_delay {*}$outside -max [expr {0.50 * $core_period}] $scan_outputs
+if {$mode eq "flow"} {
+  # The flow leaves scan_en free so that shift paths get hold repair. It switches only in shift, at 10 ns,
+  # and every sign-off mode holds it constant, so its setup at the functional period is no real path.
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # RING_CLK PORTS
 set outside [at_mean_arrival ring_clk]
