@@ -10,6 +10,7 @@ import sys
 UTILIZATION_TARGET = 53.0
 UTILIZATION_BAND = 3.0
 MACRO_HALO = 2.0
+PAIR_SPLIT_UM = 0.11             # the halves of a pair abut or stand up to two sites apart
 NARROW_CHANNEL = 10.0
 TOP_SIGNAL_LAYER = 7
 SCAN_DOMAINS = ("clk_core",) * 15 + ("ring_clk",)    # by scan_in index, as the flow constraints time them
@@ -205,7 +206,7 @@ def check_macros(report, design, cells):
         if 0 in halves and 1 in halves:
             first, second = box_of(halves[0], cells), box_of(halves[1], cells)
             spans[pair] = (first[0], first[1], second[2], second[3])
-            if abs(first[2] - second[0]) > 0.001 or abs(first[1] - second[1]) > 0.001:
+            if not -0.001 <= second[0] - first[2] <= PAIR_SPLIT_UM or abs(first[1] - second[1]) > 0.001:
                 back_to_back.append(pair)
     report.item("macro pairs", not back_to_back and len(spans) == 5,
                 "not back to back: " + " ".join(back_to_back) if back_to_back else "%d pairs back to back" % len(spans))

@@ -129,14 +129,18 @@ proc snap {value origin step} {
 
 # Half 0 (macro A) keeps its pins on the west edge and half 1 (macro B)
 # turns them east. A pair turned north-south keeps that split.
+# B stands a site or so east of A. Abutted, its pins lie 16 nm off an M5 track,
+# the router lands a via there, and the via's M4 patch reaches into the macro's
+# own supply bars, 24 nm inside the pins.
+set pair_split [expr {$pair_split_sites * $site_width}]
 proc place_pair {pair x y flipped} {
-  global macros macro_width site_width row_height core_left core_bottom
+  global macros macro_width site_width row_height core_left core_bottom pair_split
   set x [snap $x $core_left $site_width]
   set y [snap $y $core_bottom $row_height]
   set orients [expr {$flipped ? {MX R180} : {R0 MY}}]
   foreach half {0 1} orient $orients {
     set inst [dict get $macros $pair $half]
-    place_macro -macro_name [$inst getName] -location [list [expr {$x + $half * $macro_width}] $y] -orientation $orient
+    place_macro -macro_name [$inst getName] -location [list [expr {$x + $half * ($macro_width + $pair_split)}] $y] -orientation $orient
   }
 }
 
@@ -145,7 +149,7 @@ proc place_pair {pair x y flipped} {
 # share, so that every lane's band lines up with its macros. They stand at least
 # one halo apart.
 set column_left [expr {$core_left + $ingest_channel}]
-set column_right [expr {$column_left + 2 * $macro_width}]
+set column_right [expr {$column_left + 2 * $macro_width + $pair_split}]
 set centre_y [expr {($core_bottom + $core_top) / 2.0}]
 set column_layout column
 set column_pairs {lane0 lane1 row lane2 lane3}

@@ -7,6 +7,7 @@ set site_name          asap7sc7p5t
 # MACROS
 set macro_master       fakeregfile_128x64
 set macro_halo         2.0
+set pair_split_sites   1       ;# between the two halves of a pair
 set ingest_channel     16.0    ;# west of the column, halo included
 set row_pair_gap       10.0    ;# between the column and a displaced row-index pair
 set narrow_channel     10.0    ;# channels under this get a soft blockage
