@@ -52,7 +52,7 @@ $(BUILD)/%.odb: $(BUILD)/%.inputs
 	@$(SUMMARY) $(LOGS)/$*.log || true
 
 $(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.odb
-$(BUILD)/3_place.def: $(BUILD)/3_place.odb
+$(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 $(BUILD)/bumps.txt: $(BUILD)/2_power.odb
 
 $(BUILD)/reports/3_place_%.rpt: $(BUILD)/reports/3_place_%.inputs
@@ -64,6 +64,20 @@ $(BUILD)/reports/3_place_%.rpt: $(BUILD)/reports/3_place_%.inputs
 .PHONY: floorplan place
 floorplan: $(BUILD)/2_power.odb
 place: $(BUILD)/3_place.odb $(foreach mode,$(MODES),$(BUILD)/reports/3_place_$(mode).rpt)
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# The placed netlist has its scan chains, so scan_en is held at 0 and scan_out
+# leaves both designs, as for the synthesized netlist.
+.PHONY: equiv-place
+equiv-place: $(BUILD)/3_place.v
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/3_place.v EQUIV_DIR=$(BUILD)/equiv-place
+
+# EARLY SIGN-OFF
+# Constraints and taps of every mode on the placed DEF, before the tree
+EARLY_DEF ?= $(BUILD)/3_place.def
+.PHONY: early
+early: $(EARLY_DEF)
+	$(SIGNOFF) run signoff/cgm.toml --early $(EARLY_DEF) --out build/signoff-early
 
 # IR ESTIMATE
 .PHONY: ir-estimate

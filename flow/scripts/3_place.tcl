@@ -162,3 +162,6 @@ report_worst_slack -max
 report_tns
 
 write_stage 3_place
+
+# Taps have no logic view, so the netlist for the equivalence check leaves them out
+write_verilog -remove_cells [list $tap_master] $build/3_place.v
