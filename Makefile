@@ -12,6 +12,8 @@ LOGS         := $(BUILD)/logs
 NETLIST      ?= $(SYNTH_NETLIST)
 FLOW_SDC     ?= flow/sdc/cgm.sdc
 MODES        := func shift mbist
+REPORTED     := 3_place 4_cts 5_route 6_final 7_eco
+FINAL        := $(BUILD)/7_eco
 
 export PLATFORM_DIR NETLIST FLOW_SDC
 export BUILD_DIR := $(BUILD)
@@ -19,13 +21,13 @@ export BUILD_DIR := $(BUILD)
 # Every layout run takes eight threads, so that results repeat, and runs alone
 PNR_RUN = $(PNR) -exit -no_init -threads 8
 .NOTPARALLEL:
-SUMMARY = grep -hE '^(outline|floorplan|power|scan|timing|ir):'
+SUMMARY = grep -hE '^(outline|floorplan|power|scan|timing|ir|cts|route|finish|eco):'
 
 # STAGE INPUTS
 # A stage reruns only when the content of its inputs changes. Its .inputs file
 # holds their checksums and is rewritten only when one of them differs.
 .PHONY: FORCE
-.SECONDARY: $(foreach mode,$(MODES),$(BUILD)/reports/3_place_$(mode).inputs)
+.SECONDARY: $(foreach stage,$(REPORTED),$(foreach mode,$(MODES),$(BUILD)/reports/$(stage)_$(mode).inputs))
 define inputs
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -40,7 +42,14 @@ $(BUILD)/2_power.inputs: $(BUILD)/1_floorplan.odb $(COMMON) flow/scripts/power_s
 	$(inputs)
 $(BUILD)/3_place.inputs: $(BUILD)/2_power.odb $(FLOW_SDC) $(COMMON) flow/scripts/place_settings.tcl flow/scripts/3_place.tcl FORCE
 	$(inputs)
-$(BUILD)/reports/3_place_%.inputs: $(BUILD)/3_place.odb flow/sdc/cgm_%.sdc $(FLOW_SDC) $(COMMON) flow/scripts/report_timing.tcl FORCE
+$(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb $(FLOW_SDC) $(COMMON) flow/scripts/place_settings.tcl flow/scripts/cts_settings.tcl flow/scripts/4_cts.tcl FORCE
+	$(inputs)
+$(BUILD)/5_route.inputs: $(BUILD)/4_cts.odb $(FLOW_SDC) $(COMMON) flow/scripts/place_settings.tcl flow/scripts/route_settings.tcl flow/scripts/5_route.tcl FORCE
+	$(inputs)
+$(BUILD)/6_final.inputs: $(BUILD)/5_route.odb $(FLOW_SDC) $(COMMON) flow/scripts/finish_settings.tcl flow/scripts/6_finish.tcl FORCE
+	$(inputs)
+$(BUILD)/7_eco.inputs: $(BUILD)/6_final.odb $(FLOW_SDC) $(COMMON) flow/scripts/place_settings.tcl flow/scripts/route_settings.tcl \
+  flow/scripts/finish_settings.tcl flow/scripts/eco_settings.tcl flow/scripts/7_eco.tcl FORCE
 	$(inputs)
 $(BUILD)/ir/estimate.inputs: $(BUILD)/3_place.odb $(BUILD)/bumps.txt $(FLOW_SDC) $(COMMON) scripts/ir_estimate.tcl FORCE
 	$(inputs)
@@ -55,15 +64,51 @@ $(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.odb
 $(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 $(BUILD)/bumps.txt: $(BUILD)/2_power.odb
 
-$(BUILD)/reports/3_place_%.rpt: $(BUILD)/reports/3_place_%.inputs
+$(BUILD)/6_final.odb: $(BUILD)/6_final.inputs
 	@mkdir -p $(LOGS)
-	STAGE=3_place MODE=$* MODE_SDC=flow/sdc/cgm_$*.sdc $(PNR_RUN) flow/scripts/report_timing.tcl \
-	  > $(LOGS)/3_place_$*.log 2>&1 || { tail -30 $(LOGS)/3_place_$*.log; exit 1; }
-	@$(SUMMARY) $(LOGS)/3_place_$*.log
+	$(PNR_RUN) flow/scripts/6_finish.tcl > $(LOGS)/6_final.log 2>&1 || { tail -30 $(LOGS)/6_final.log; exit 1; }
+	@$(SUMMARY) $(LOGS)/6_final.log || true
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+$(BUILD)/7_eco.def $(BUILD)/7_eco.v: $(BUILD)/7_eco.odb
+
+# GDS
+# KLayout streams a routed DEF and puts each library cell's own layout in. The
+# register file has no layout and stays an empty cell.
+PYTHON_EXE ?= python3
+GDS_LIBS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(BUILD)/%.gds: $(BUILD)/%.def scripts/merge_gds.py
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(CHECK_VIEWS) $(addprefix --gds ,$(GDS_LIBS)) --empty fakeregfile_128x64 --top cgm --out $@ \
+	  > $(LOGS)/$*_gds.log 2>&1 || { tail -20 $(LOGS)/$*_gds.log; exit 1; }
+	@cat $(LOGS)/$*_gds.log
+
+# TIMING REPORTS
+# One report a mode for each stage, with the mode's own constraints
+define stage_reports
+$(BUILD)/reports/$(1)_%.inputs: $(BUILD)/$(1).odb flow/sdc/cgm_%.sdc $(FLOW_SDC) $(COMMON) flow/scripts/report_timing.tcl FORCE
+	$$(inputs)
+
+$(BUILD)/reports/$(1)_%.rpt: $(BUILD)/reports/$(1)_%.inputs
+	@mkdir -p $(LOGS)
+	STAGE=$(1) MODE=$$* MODE_SDC=flow/sdc/cgm_$$*.sdc $(PNR_RUN) flow/scripts/report_timing.tcl \
+	  > $(LOGS)/$(1)_$$*.log 2>&1 || { tail -30 $(LOGS)/$(1)_$$*.log; exit 1; }
+	@$(SUMMARY) $(LOGS)/$(1)_$$*.log
+endef
+$(foreach stage,$(REPORTED),$(eval $(call stage_reports,$(stage))))
+stage_timing = $(foreach mode,$(MODES),$(BUILD)/reports/$(1)_$(mode).rpt)
 
 .PHONY: floorplan place
 floorplan: $(BUILD)/2_power.odb
-place: $(BUILD)/3_place.odb $(foreach mode,$(MODES),$(BUILD)/reports/3_place_$(mode).rpt)
+place: $(BUILD)/3_place.odb $(call stage_timing,3_place)
+
+.PHONY: cts route finish eco
+cts: $(BUILD)/4_cts.odb $(call stage_timing,4_cts)
+route: $(BUILD)/5_route.odb $(call stage_timing,5_route)
+finish: $(BUILD)/6_final.odb $(BUILD)/6_final.def
+eco: $(FINAL).odb $(FINAL).def $(FINAL).gds $(call stage_timing,7_eco)
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # The placed netlist has its scan chains, so scan_en is held at 0 and scan_out
@@ -123,6 +168,21 @@ doc/floorplan.png: $(BUILD)/3_place.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(BUILD)/3_place.def PICTURE=$@ \
 	  $(OPENROAD) -exit -no_init -threads 8 scripts/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+.PHONY: layout-picture
+layout-picture: doc/layout.png
+
+doc/layout.png: $(FINAL).def scripts/picture.tcl
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL).def PICTURE=$@ \
+	  $(OPENROAD) -exit -no_init -threads 8 scripts/picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
+
+# SIGN-OFF
+# The whole flow, then every check of the sign-off command
+.PHONY: signoff
+signoff: eco
+	$(SIGNOFF) run signoff/cgm.toml
 
 # CI
 # The flow through placement stops on a constraint that matches nothing, an

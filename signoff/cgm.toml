@@ -3,12 +3,12 @@ design = "design.json"
 
 # A placed DEF stands in for the final one while the crossings are drafted: -D final=build/cgm/3_place
 [vars]
-final = "build/cgm/6_final"
+final = "build/cgm/7_eco"
 
 [files]
 synth = "build/cgm/synth/cgm_synth.v"
 def = "$final.def"
-gds = "build/cgm/6_final.gds"
+gds = "$final.gds"
 
 # MODES
 [[mode]]

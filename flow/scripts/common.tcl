@@ -36,3 +36,25 @@ proc write_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
 }
+
+# The MBIST muxes ahead of the macros are steered by test_mode, which the flow
+# leaves free. Sign-off holds it constant in every mode, and that sensitizes
+# arcs about 14 ps faster at FF into the macros, so the flow asks for a larger
+# hold uncertainty at their clock pins. It replaces the clock's own there.
+proc set_macro_hold_uncertainty {master uncertainty} {
+  set clock_pins {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] ne $master} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] in {wclk rclk}} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  if {[llength $clock_pins] == 0} {
+    error "no clock pins on $master"
+  }
+  set_clock_uncertainty -hold $uncertainty $clock_pins
+}

@@ -17,6 +17,7 @@ set repair_slew_margin 10
 set repair_cap_margin  10
 set setup_margin       0.0
 set hold_margin        0.0
+set macro_hold_uncertainty 23.0   ;# ps at the macros' clock pins, the SDC's 8 and 15 more
 
 # CELLS
 set dont_use_cells     {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG* DFFHQx4*}

@@ -1,0 +1,73 @@
+====
+Runs
+====
+
+Every layout run of ``cgm`` that decided something is listed here, with a record of its own. Slacks are in ps at SS for setup and at FF for hold, in the worst of the three modes, from the stage's timing reports (``build/cgm/reports``). Placement and tree stages use placement wire estimates, and routed stages use extracted parasitics. Overflow is the global router's count of gcell edges over the capacity it leaves after its 25% reserve. DRC is the router's own count after detailed routing. Area is the instance area with macros and taps, before fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 9 9 12 14 8 9 15
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Synthesis at FANIN 8, 7 and 6
+     - synthesis
+     - +1 to +4 (estimate)
+     -
+     -
+     -
+     -
+     - 16,782 at FANIN 6
+     - ``synthesis.rst``
+   * - Placement, FANIN 6 at high effort
+     - placement
+     - +56.0
+     - 0
+     - not timed
+     -
+     -
+     - 19,135
+     - ``placement.rst``, ``floorplan.rst``
+   * - First tree, netlist of default effort
+     - clock tree
+     - -16.8
+     - -79.5
+     - -8.2 (shift, total -2,343)
+     -
+     -
+     - 20,105
+     - ``first_pass.rst``
+   * - First route, pairs abutted
+     - detailed route
+     - +20.5 (global route)
+     - 0
+     - +7.2 (global route)
+     - 1 edge
+     - 668
+     - not kept
+     - ``first_pass.rst``
+   * - Second route, B macros one site east
+     - detailed route
+     - +19.4
+     - 0
+     - -4.2 (func, row-index macro)
+     - not kept
+     - 0
+     - not kept
+     - ``first_pass.rst``
+   * - First full pass, with macro hold margin
+     - GDS and sign-off
+     - +39.2
+     - 0
+     - +6.6
+     - 8 edges, none over the full capacity
+     - 0
+     - 20,203
+     - ``first_pass.rst``, ``signoff.rst``
