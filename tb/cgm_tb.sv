@@ -220,6 +220,8 @@ module cgm_tb;
   realtime    cin_accept_time [int];
   realtime    cin_last_accept;
   int         cin_accepted;
+  int         cin_cells_taken [8][4];
+  int         cin_credits_back [8][4];
 
   function automatic bit cin_credit_ok(cell_beat_t beat);
     if (beat.force_send) return 1;
@@ -232,7 +234,11 @@ module cgm_tb;
   function automatic void cin_reset();
     for (int r = 0; r < 8; r++) begin
       cin_pending[r].delete();
-      for (int f = 0; f < FAMILIES; f++) cin_credit[r][f] = QUEUE_DEPTH;
+      for (int f = 0; f < FAMILIES; f++) begin
+        cin_credit[r][f] = QUEUE_DEPTH;
+        cin_cells_taken[r][f] = 0;
+        cin_credits_back[r][f] = 0;
+      end
     end
   endfunction
 
@@ -249,6 +255,7 @@ module cgm_tb;
           int run;
           run = cin_credit_run[3*f +: 3];
           cin_credit[run][f]++;
+          cin_credits_back[run][f]++;
           if (cin_credit[run][f] > QUEUE_DEPTH) begin
             fail($sformatf("cell credit for run %0d family %0d returned with no cell outstanding", run, f));
             cin_credit[run][f] = QUEUE_DEPTH;
@@ -259,6 +266,9 @@ module cgm_tb;
       if (cin_tvalid && cin_tready) begin
         cin_accepted++;
         cin_last_accept = $realtime;
+        for (int f = 0; f < FAMILIES; f++) begin
+          if (cin_current.keep[16*f +: 16] == 16'hFFFF) cin_cells_taken[cin_current.run][f]++;
+        end
         if (cin_current.tag != 0) cin_accept_time[cin_current.tag] = $realtime;
       end
 
@@ -1311,8 +1321,115 @@ module cgm_tb;
       start_job();
       finish_job(job, 3000, 0, "long row with family 0 first");
 
+      test_full_rate_short_rows();
+      test_shared_rows_rate();
       test_full_rate_long_rows();
       test_head_fill_during_pops();
+      test_row_fifo_full();
+    endtask
+
+    // Single-run rows in rotation, each family with the same count: one cell per lane per cycle. Rows of one cell
+    // need the whole row FIFO, and rows of one to four cells test the reports across row lengths.
+    task automatic full_rate_rows(input int longest, input logic [47:0] key_base, input string figure_name);
+      cgm_job job;
+      int     start_count;
+      int     figure;
+      job = new();
+      for (int k = 0; k < (longest == 1 ? 4500 : 2600); k++) begin
+        cgm_row rows_one [];
+        int     counts [];
+        rows_one = new[1];
+        counts = new[1];
+        rows_one[0] = new(key_base + k, 0);
+        counts[0] = 1 + (k * 7 + k / 5) % longest;
+        for (int f = 0; f < FAMILIES; f++) add_puts(rows_one, f, counts, 48'h4000);
+        job.add_row(k % 6, rows_one[0]);
+      end
+      configure(job);
+      expect_job(job);
+      feed(job);
+      start_job();
+      while (total_cell_beats == 0 || expected_left() == 0) @(posedge clk_core);
+      repeat (200) @(posedge clk_core);
+      start_count = total_cell_beats;
+      repeat (4000) @(posedge clk_core);
+      figure = (total_cell_beats - start_count) / 4;
+      $display("FIGURE %0s_cells_per_kcycle %0d", figure_name, figure);
+      if (expected_left() == 0) fail($sformatf("%s: the job ran dry inside the window", figure_name));
+      if (figure < 3990) fail($sformatf("%s: %0d cells per 1000 cycles, expected 4000", figure_name, figure));
+      finish_job(job, 3000, 1, figure_name);
+    endtask
+
+    task automatic test_full_rate_short_rows();
+      full_rate_rows(1, 48'h1_8000, "one_cell_rows");
+      full_rate_rows(4, 48'h2_8000, "short_rows");
+    endtask
+
+    // Rows shared by two or three runs, two cells each per family. Each row needs one row-index read per run and
+    // every run's head refills behind its pops. The bound is 1% under full rate, as a guard on the read choice.
+    task automatic test_shared_rows_rate();
+      cgm_job job;
+      int     start_count;
+      int     figure;
+      job = new();
+      for (int k = 0; k < 1400; k++) begin
+        cgm_row rows [];
+        int     counts [];
+        int     first;
+        rows = new[2 + random_below(2)];
+        counts = new[rows.size()];
+        first = random_below(6);
+        foreach (rows[m]) begin
+          rows[m] = new(48'h3_8000 + k, 0);
+          counts[m] = 2;
+        end
+        for (int f = 0; f < FAMILIES; f++) add_puts(rows, f, counts, 48'h4000);
+        foreach (rows[m]) job.add_row((first + m) % 6, rows[m]);
+      end
+      configure(job);
+      expect_job(job);
+      feed(job);
+      start_job();
+      while (total_cell_beats == 0 || expected_left() == 0) @(posedge clk_core);
+      repeat (200) @(posedge clk_core);
+      start_count = total_cell_beats;
+      repeat (4000) @(posedge clk_core);
+      figure = (total_cell_beats - start_count) / 4;
+      $display("FIGURE shared_rows_cells_per_kcycle %0d", figure);
+      if (expected_left() == 0) fail("shared rows: the job ran dry inside the window");
+      if (figure < 3960) fail($sformatf("shared rows: %0d cells per 1000 cycles, bound 3960", figure));
+      finish_job(job, 4000, 1, "shared rows");
+    endtask
+
+    // one family held by tready low: its output FIFO, then every row FIFO, fill and the row release stops
+    task automatic test_row_fifo_full();
+      cgm_job job;
+      job = new();
+      for (int k = 0; k < 300; k++) begin
+        cgm_row rows_one [];
+        int     counts [];
+        rows_one = new[1];
+        counts = new[1];
+        rows_one[0] = new(48'h6000 + k, 0);
+        counts[0] = 1;
+        for (int f = 0; f < FAMILIES; f++) add_puts(rows_one, f, counts, 48'h4000);
+        job.add_row(k % 4, rows_one[0]);
+      end
+      configure(job);
+      expect_job(job);
+      feed(job);
+      start_job();
+      while (beats_seen[2] < 20) @(posedge clk_core);
+      ready_percent[2] = 0;
+      repeat (300) @(posedge clk_core);
+      // fam2 holds eight selected rows behind its port, and the others may finish one row more
+      for (int f = 0; f < FAMILIES; f++) begin
+        if (f != 2 && last_key_seen[f] > last_key_seen[2] + OUT_DEPTH + 1) begin
+          fail($sformatf("fam%0d ran %0d rows ahead of the held fam2", f, last_key_seen[f] - last_key_seen[2]));
+        end
+      end
+      ready_percent[2] = 100;
+      finish_job(job, 3000, 1, "row FIFOs full behind a held family");
     endtask
 
     // review case 5: rows of 20 cells per family from one run at full rate
@@ -1608,6 +1725,51 @@ module cgm_tb;
       return job;
     endfunction
 
+    // Copies of one cell in several runs, with wide columns and timestamps and a handle per run, so that only
+    // the copy of the newest run may leave
+    function automatic cgm_job duplicate_job(int keys, int runs, logic [47:0] key_base);
+      cgm_job job;
+      job = new();
+      job.major = random_below(2);
+      job.ctime = 48'hFFFF_FFFF_FFFF;
+      for (int f = 0; f < FAMILIES; f++) job.max_versions[f] = random_range(0, 3);
+      for (int r = 0; r < runs; r++) job.run_enable[r] = 1'b1;
+      for (int k = 0; k < keys; k++) begin
+        cgm_row rows [8];
+        bit     member [8];
+        for (int r = 0; r < runs; r++) begin
+          rows[r] = new(key_base + k, 0);
+          member[r] = 0;
+        end
+        for (int f = 0; f < FAMILIES; f++) begin
+          int items;
+          items = random_range(1, 5);
+          for (int i = 0; i < items; i++) begin
+            desc_t      item;
+            logic [7:0] holders;
+            item = random_cell(3, 40);
+            if (type_of(item) != TYPE_DEL_FAM) begin
+              item[COL_LO +: COL_W] = (next_random() >> 32) | 32'h1;
+            end
+            item[TS_LO +: TS_W] = random48() | 48'h1;
+            holders = 8'(next_random()) & 8'((1 << runs) - 1);
+            if (holders == 0) holders[random_below(runs)] = 1'b1;
+            for (int r = 0; r < runs; r++) begin
+              if (holders[r]) begin
+                item[HANDLE_LO +: HANDLE_W] = 46'(next_random());
+                rows[r].cells[f].push_back(item);
+                member[r] = 1;
+              end
+            end
+          end
+        end
+        for (int r = 0; r < runs; r++) begin
+          if (member[r]) job.add_row(r, rows[r]);
+        end
+      end
+      return job;
+    endfunction
+
     task automatic test_resolve();
       cgm_job job;
       job = resolve_job(0, 48'h100);
@@ -1620,6 +1782,10 @@ module cgm_tb;
       job = random_job(60, 3, 48'h400, 3, 12, 0);
       job.major = 1;
       run_job(job, 5000, 1, "resolve random major");
+      for (int j = 0; j < 3; j++) begin
+        job = duplicate_job(80, 6, 48'h500 + 48'h100 * j);
+        run_job(job, 6000, 1, $sformatf("duplicates across six runs %0d", j));
+      end
     endtask
 
     // FANIN PROBE
@@ -1654,6 +1820,17 @@ module cgm_tb;
       probe_fanin();
       all_runs = 8'((1 << fanin) - 1);
 
+      // a lone cell in an idle lane is read into its head and its credit comes back; the core reset drops them
+      for (int f = 0; f < FAMILIES; f++) begin
+        logic [511:0] data;
+        data = '0;
+        data[128*f +: 128] = make_desc(1, 48'h10, TYPE_PUT, 46'h1);
+        push_cell_beat(2, data, 64'hFFFF << (16*f), 0, 0);
+        repeat (30) @(posedge clk_core);
+        if (cin_credits_back[2][f] != 1) fail($sformatf("a lone cell written to idle lane %0d returned no credit", f));
+      end
+      core_reset(4);
+
       // one run, with the four-phase handshake checked step by step
       job = balanced_job(40, 1, 0, 3, 48'h100);
       job.rows[3] = job.rows[0];
@@ -1664,6 +1841,19 @@ module cgm_tb;
       feed(job);
       read_status(status);
       if (status[2:0] !== 3'b000) fail($sformatf("STATUS %h before the first job, expected ACK, BUSY, DONE low", status));
+
+      // before the start each queue is read into its head and prefetch only, two credits at most
+      repeat (100) @(posedge clk_core);
+      for (int r = 0; r < 8; r++) begin
+        for (int f = 0; f < FAMILIES; f++) begin
+          int want;
+          want = cin_cells_taken[r][f] < 2 ? cin_cells_taken[r][f] : 2;
+          if (cin_credits_back[r][f] != want) begin
+            fail($sformatf("before the job start run %0d family %0d returned %0d credits for %0d cells, expected %0d",
+                           r, f, cin_credits_back[r][f], cin_cells_taken[r][f], want));
+          end
+        end
+      end
       start_job();
       read_status(status);
       if (status[0] !== 1'b1 || status[2] !== 1'b0) fail($sformatf("STATUS %h after start, expected ACK and no DONE", status));
@@ -1890,9 +2080,10 @@ module cgm_tb;
       push_row_beat(0, {48'hFFFF_0000_0000, 48'h0, 32'h0101_0101}, 1'b0, 1'b1, 1'b1);
       check_error_halt(error_time, 4'b0010, 1'b0, "mixed TKEEP");
 
+      // the recovered block runs one-cell rows at full rate, so every row credit came back
+      full_rate_rows(1, 48'h1_0000, "recovered_one_cell_rows");
+
       // write to a full cell queue between jobs
-      job = balanced_job(30, 2, 0, 2, 48'h200);
-      run_job(job, 3000, 0, "job after a core reset");
       for (int i = 0; i < 22; i++) begin
         push_cell_beat(1, {256'h0, make_desc(1 + i, 48'h50, TYPE_PUT, i), 128'h0}, 64'h0000_0000_FFFF_0000, 200 + i, 1);
       end
@@ -2410,7 +2601,7 @@ module cgm_tb;
       "virus":    watchdog_us = 30;
       "idle":     watchdog_us = 10;
       "latency":  watchdog_us = 20;
-      "barrier":  watchdog_us = 40;
+      "barrier":  watchdog_us = 60;
       "resolve":  watchdog_us = 40;
       "jobs":     watchdog_us = 80;
       "errors":   watchdog_us = 80;
