@@ -110,3 +110,11 @@ sim:
 	[ $$failed -eq 0 ]
 
 include tools/netsim.mk
+
+# TOOL CHECK
+# CI fails at once, with the name, when a tool of the flow is not installed
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(SIGNOFF) $(OPENROAD); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
