@@ -941,14 +941,17 @@ module cgm_tb;
       wait_core_ready();
     endtask
 
+    // Called just after rst_core_n rises: both readys must rise at the third or fourth clk_core edge
     task automatic wait_core_ready();
-      int waited;
-      waited = 0;
-      while ((cin_tready !== 1'b1 || rin_tready !== 1'b1) && waited < 8) begin
+      int edges;
+      edges = 0;
+      while ((cin_tready !== 1'b1 || rin_tready !== 1'b1) && edges < 8) begin
         @(posedge clk_core);
-        waited++;
+        edges++;
+        @(negedge clk_core);
       end
       if (cin_tready !== 1'b1 || rin_tready !== 1'b1) fail("tready did not rise within 8 cycles of the core reset release");
+      else if (edges < 3 || edges > 4) fail($sformatf("tready rose at clk_core edge %0d after the reset release", edges));
       check_ready_high = 1;
     endtask
 
@@ -1979,9 +1982,10 @@ module cgm_tb;
       ring_rst_n = 1'b1;
       ring_defaults();
 
-      // frames from the first cycle after the release: dropped or answered, never corrupted
+      // The first frame's header arrives at the second ring_clk edge after the release and may be dropped. The
+      // next one arrives at the sixth and must be answered.
       good = 0;
-      for (int i = 0; i < 4 && !good; i++) begin
+      for (int i = 0; i < 2 && !good; i++) begin
         ring_frame({1'b0, 4'd0, 1'b0, 2'b00, REG_ID}, 16'h0, out_header, out_data, out_valid, 0);
         if (out_valid) begin
           if (out_header !== 16'h8000 || out_data !== 16'h4347) begin
@@ -1991,7 +1995,7 @@ module cgm_tb;
           if (i > 0) $display("ring reset: %0d frames dropped after the release", i);
         end
       end
-      if (!good) fail("ring node did not answer within four frames of its reset release");
+      if (!good) fail("ring node did not answer a frame whose header came at the sixth edge after its reset");
       expect_register(REG_CONTROL, 16'hFF03, 16'hFF00, "CONTROL after ring reset");
       for (int i = 0; i < 3; i++) expect_register(REG_CTIME + i, 16'hFFFF, 16'h0, "CTIME after ring reset");
       for (int a = 8; a < 24; a++) expect_register(a, 16'hFFFF, 16'h0, "TTL or MAX_VERSIONS after ring reset");
@@ -2123,9 +2127,10 @@ module cgm_tb;
 
     // RESETS
     task automatic test_resets();
-      cgm_job job;
-      cgm_job next_job;
-      int     waited;
+      cgm_job      job;
+      cgm_job      next_job;
+      int          waited;
+      logic [15:0] status;
 
       // core reset alone with a full queue and an open output row
       job = new();
@@ -2170,6 +2175,28 @@ module cgm_tb;
       rst_core_n = 1'b1;
       wait_core_ready();
       finish_job(next_job, 3000, 1, "job after a core reset alone");
+
+      // the ring stays usable in a core reset: STATUS reads 0 and a snapshot waits for the reset's end
+      @(posedge clk_core);
+      #(core_period_ns * 0.4);
+      rst_core_n = 1'b0;
+      check_ready_high = 0;
+      repeat (4) @(posedge ring_clk);
+      expect_register(REG_STATUS, 16'h01FF, 16'h0000, "STATUS during a core reset");
+      expect_register(REG_ID, 16'hFFFF, 16'h4347, "ID during a core reset");
+      ring_write(REG_SNAPSHOT, 16'h1);
+      repeat (6) begin
+        read_status(status);
+        if (status[8] !== 1'b0) fail($sformatf("SNAP_ACK rose during a core reset (STATUS %h)", status));
+      end
+      @(negedge clk_core);
+      #(core_period_ns * 0.2);
+      rst_core_n = 1'b1;
+      wait_core_ready();
+      wait_status(STATUS_SNAP_ACK, STATUS_SNAP_ACK, 20, "snapshot requested during a core reset");
+      for (int a = REG_ROWS; a < REG_ROWS + 18; a++) expect_register(a, 16'hFFFF, 16'h0, "counter after a core reset");
+      ring_write(REG_SNAPSHOT, 16'h0);
+      wait_status(STATUS_SNAP_ACK, 16'h0, 20, "snapshot release");
 
       // ring reset alone mid-job
       job = balanced_job(300, 2, 20, 4, 48'h3000);
