@@ -187,6 +187,14 @@ signoff: eco
 # CI
 # The flow through placement stops on a constraint that matches nothing, an
 # illegal macro, an unconnected supply or an unconstrained endpoint.
-.PHONY: ci-flow ci
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci-bench ci-flow ci
+ci-bench:
+	$(SIGNOFF) run signoff/cgm.toml --only $(CI_CHECKS) --out build/signoff-ci
+
 ci-flow: place check-floorplan check-floorplan-bad
-ci: ci-flow
+
+ci: ci-bench ci-flow equiv-place early netlist-checks
+
+include scripts/checks.mk
