@@ -1028,6 +1028,76 @@ module cgm_tb;
       tap_dr({31'h0, start}, 1, value);
     endtask
 
+    // Scans split by the pause states, and captures that go straight to update, from Run-Test/Idle
+    task automatic tap_paused_scans();
+      bit          out_bit;
+      logic [3:0]  ir_out;
+      logic [31:0] value;
+
+      // IDCODE into IR in two halves, through Pause-IR to Shift-IR and then to Update-IR
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b0, IR_IDCODE[0], out_bit);
+      ir_out[0] = out_bit;
+      tap_step(1'b1, IR_IDCODE[1], out_bit);
+      ir_out[1] = out_bit;
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b0, IR_IDCODE[2], out_bit);
+      ir_out[2] = out_bit;
+      tap_step(1'b1, IR_IDCODE[3], out_bit);
+      ir_out[3] = out_bit;
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      if (ir_out !== 4'b0001) fail($sformatf("paused capture-IR shifted out %b, expected 0001", ir_out));
+
+      // IDCODE in two halves, the same way through Pause-DR
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      for (int i = 0; i < 32; i++) begin
+        tap_step(i == 15 || i == 31, 1'b0, out_bit);
+        value[i] = out_bit;
+        if (i == 15) begin
+          tap_step(1'b0, 1'b0, out_bit);
+          tap_step(1'b0, 1'b0, out_bit);
+          tap_step(1'b1, 1'b0, out_bit);
+          tap_step(1'b0, 1'b0, out_bit);
+        end
+      end
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      if (value !== IDCODE) fail($sformatf("IDCODE read through Pause-DR gave %h", value));
+
+      // Capture-IR straight to Update-IR loads IDCODE over BYPASS
+      tap_ir(IR_BYPASS, ir_out);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_read_idcode("after Capture-IR straight to Update-IR");
+
+      // Capture-DR straight to Update-DR keeps the MBIST start as captured
+      tap_mbist_start(1'b1);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_dr(32'h0, 1, value);
+      if (value[0] !== 1'b1) fail("MBIST start lost by Capture-DR straight to Update-DR");
+    endtask
+
     // WORKLOAD
     task automatic test_workload();
       cgm_job job;
@@ -2456,6 +2526,7 @@ module cgm_tb;
       if (value[5:0] !== 6'h26) fail($sformatf("unused instruction shifted out %h, expected 26 as BYPASS", value[5:0]));
       tap_ir(IR_IDCODE, captured);
       tap_read_idcode("IDCODE instruction");
+      tap_paused_scans();
 
       // a start with test_mode low runs nothing
       test_mode = 1'b0;
@@ -2483,6 +2554,43 @@ module cgm_tb;
       repeat (50) @(posedge clk_core);
       tap_mbist_status(status);
       if (status[0] !== 1'b0) fail($sformatf("MBIST DONE held after START fell: status %h", status));
+
+      // test_mode lowered in the march stops it, and raised again with START still high it runs a whole march
+      tap_mbist_start(1'b1);
+      repeat (300) @(posedge clk_core);
+      test_mode = 1'b0;
+      repeat (1500) @(posedge clk_core);
+      tap_mbist_status(status);
+      if (status !== 12'h0) fail($sformatf("MBIST went on with test_mode lowered: status %h", status));
+      test_mode = 1'b1;
+      polls = 0;
+      do begin
+        repeat (1500) @(posedge clk_core);
+        tap_mbist_status(status);
+        polls++;
+      end while (!status[0] && polls < 20);
+      if (status !== 12'h001) fail($sformatf("MBIST after test_mode returned: status %h, expected DONE", status));
+      tap_mbist_start(1'b0);
+      repeat (50) @(posedge clk_core);
+
+      // A core reset in the march aborts it, and the march starts again from its first element when the reset
+      // ends. Six elements of 128 addresses take at least 768 cycles, so DONE is still low at the capture about
+      // 640 cycles after the reset, while a march that went on would have ended.
+      tap_mbist_start(1'b1);
+      repeat (300) @(posedge clk_core);
+      core_reset(6);
+      repeat (420) @(posedge clk_core);
+      tap_mbist_status(status);
+      if (status[0] !== 1'b0) fail($sformatf("MBIST was not restarted by a core reset: status %h", status));
+      polls = 0;
+      do begin
+        repeat (1500) @(posedge clk_core);
+        tap_mbist_status(status);
+        polls++;
+      end while (!status[0] && polls < 20);
+      if (status !== 12'h001) fail($sformatf("MBIST after a core reset: status %h, expected DONE", status));
+      tap_mbist_start(1'b0);
+      repeat (50) @(posedge clk_core);
 
       // review case 3: trst_n with tck stopped clears a start left in the TAP
       test_mode = 1'b0;
