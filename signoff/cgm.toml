@@ -70,3 +70,14 @@ reason = "the core holds its counter snapshot from the request until SNAP_REQ fa
 scheme = "qualified"
 from = ["u_mbist.fail"]
 reason = "the engine holds its fail bits once DONE rises, and the TAP captures them only behind the synchronized DONE"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "cgm_mbist"
+text = ["default: begin"]
+reason = "the engine's state register holds one of its five codes from reset on, so the recovery arm for the three unused codes is never taken"
+
+[[coverage.exclude]]
+module = "cgm_sram_2p"
+text = ["end else if (mbist_compare && mismatch) begin"]
+reason = "the fail bit is set only when a macro returns wrong data; the macro model has no faults and the testbench may not reach inside the block to inject one"
