@@ -1077,15 +1077,17 @@ module cgm_tb;
       tap_step(1'b0, 1'b0, out_bit);
       if (value !== IDCODE) fail($sformatf("IDCODE read through Pause-DR gave %h", value));
 
-      // Capture-IR straight to Update-IR loads IDCODE over BYPASS
+      // Capture-IR to Exit1-IR without a shift, then through Pause-IR to Update-IR, loads IDCODE over BYPASS
       tap_ir(IR_BYPASS, ir_out);
       tap_step(1'b1, 1'b0, out_bit);
       tap_step(1'b1, 1'b0, out_bit);
       tap_step(1'b0, 1'b0, out_bit);
       tap_step(1'b1, 1'b0, out_bit);
+      tap_step(1'b0, 1'b0, out_bit);
+      tap_step(1'b1, 1'b0, out_bit);
       tap_step(1'b1, 1'b0, out_bit);
       tap_step(1'b0, 1'b0, out_bit);
-      tap_read_idcode("after Capture-IR straight to Update-IR");
+      tap_read_idcode("after Capture-IR straight to Exit1-IR");
 
       // Capture-DR straight to Update-DR keeps the MBIST start as captured
       tap_mbist_start(1'b1);
