@@ -1895,14 +1895,18 @@ module cgm_tb;
       probe_fanin();
       all_runs = 8'((1 << fanin) - 1);
 
-      // a lone cell in an idle lane is read into its head and its credit comes back; the core reset drops them
-      for (int f = 0; f < FAMILIES; f++) begin
-        logic [511:0] data;
-        data = '0;
-        data[128*f +: 128] = make_desc(1, 48'h10, TYPE_PUT, 46'h1);
-        push_cell_beat(2, data, 64'hFFFF << (16*f), 0, 0);
-        repeat (30) @(posedge clk_core);
-        if (cin_credits_back[2][f] != 1) fail($sformatf("a lone cell written to idle lane %0d returned no credit", f));
+      // a lone cell in an idle lane is read into its run's head and its credit comes back; the core reset drops them
+      for (int r = 0; r < fanin; r++) begin
+        for (int f = 0; f < FAMILIES; f++) begin
+          logic [511:0] data;
+          data = '0;
+          data[128*f +: 128] = make_desc(1, 48'h10, TYPE_PUT, 46'h1);
+          push_cell_beat(r, data, 64'hFFFF << (16*f), 0, 0);
+          repeat (20) @(posedge clk_core);
+          if (cin_credits_back[r][f] != 1) begin
+            fail($sformatf("a lone cell of run %0d written to idle lane %0d returned no credit", r, f));
+          end
+        end
       end
       core_reset(4);
 
