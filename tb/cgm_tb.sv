@@ -1838,6 +1838,13 @@ module cgm_tb;
             end
           end
         end
+        // a row delete of random width in one run, so every bit of the row-index path shows in a marker
+        if (random_below(100) < 30) begin
+          int holder;
+          holder = random_below(runs);
+          rows[holder].rowdel = random48() | 48'h1;
+          member[holder] = 1;
+        end
         for (int r = 0; r < runs; r++) begin
           if (member[r]) job.add_row(r, rows[r]);
         end
@@ -2598,7 +2605,16 @@ module cgm_tb;
       tap_mbist_start(1'b0);
       repeat (50) @(posedge clk_core);
 
-      // review case 3: trst_n with tck stopped clears a start left in the TAP
+      // Review case 3: trst_n with tck stopped clears a start left in the TAP. A march would overwrite the cells
+      // queued for the next job, and the TAP clears its start at the first tck edge anyway, so the job's output
+      // is what shows it.
+      core_reset(6);
+      job = balanced_job(6, 1, 0, 2, 48'h100);
+      configure(job);
+      expect_job(job);
+      feed(job);
+      while (!senders_idle()) @(posedge clk_core);
+      repeat (20) @(posedge clk_core);
       test_mode = 1'b0;
       tap_mbist_start(1'b1);
       @(negedge tck);
@@ -2609,7 +2625,9 @@ module cgm_tb;
       trst_n = 1'b1;
       #20;
       test_mode = 1'b1;
-      repeat (6000) @(posedge clk_core);
+      repeat (2000) @(posedge clk_core);
+      test_mode = 1'b0;
+      repeat (20) @(posedge clk_core);
       tck_run = 1;
       tap_state = TAP_RESET;
       begin
@@ -2621,7 +2639,8 @@ module cgm_tb;
       tap_read_idcode("after trst_n with tck stopped");
       tap_mbist_status(status);
       if (status[0] !== 1'b0) fail($sformatf("MBIST ran from a start left over a TAP reset: status %h", status));
-      test_mode = 1'b0;
+      start_job();
+      finish_job(job, 2000, 1, "job queued across a TAP reset in mbist mode");
 
       // functional use after a core reset
       core_reset(6);
