@@ -174,7 +174,7 @@ layout-picture: doc/layout.png
 
 doc/layout.png: $(FINAL).def scripts/picture.tcl
 	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL).def PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL).def PICTURE=$@ PICTURE_WIDTH=360 \
 	  $(OPENROAD) -exit -no_init -threads 8 scripts/picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
 

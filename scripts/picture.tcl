@@ -9,7 +9,8 @@ read_def $::env(PLACED_DEF)
 # VIEW
 # The M8 and M9 mesh covers the whole core, so supply nets and names are left
 # out and the cells, macros, pins and blockages show.
-save_image -width 700 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 700}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
