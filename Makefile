@@ -121,7 +121,7 @@ equiv-place: $(BUILD)/3_place.v
 # Constraints and taps of every mode on the placed DEF, before the tree
 EARLY_DEF ?= $(BUILD)/3_place.def
 .PHONY: early
-early: $(EARLY_DEF)
+early: $(EARLY_DEF) macro-views
 	$(SIGNOFF) run signoff/cgm.toml --early $(EARLY_DEF) --out build/signoff-early
 
 # IR ESTIMATE
@@ -178,10 +178,21 @@ doc/layout.png: $(FINAL).def scripts/picture.tcl
 	  $(OPENROAD) -exit -no_init -threads 8 scripts/picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
 
+# MACRO VIEWS
+# Sign-off reads the register file's timing without its placeholder power
+# tables, so that the specification's 1.8 mW per macro stands alone (DR-12)
+MACRO_LIB := $(BUILD)/views/fakeregfile_128x64.lib
+.PHONY: macro-views
+macro-views: $(MACRO_LIB)
+
+$(MACRO_LIB): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib scripts/macro_lib_nopower.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_lib_nopower.py $< $@
+
 # SIGN-OFF
 # The whole flow, then every check of the sign-off command
 .PHONY: signoff
-signoff: eco
+signoff: eco macro-views
 	$(SIGNOFF) run signoff/cgm.toml
 
 # CI
@@ -190,7 +201,7 @@ signoff: eco
 CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci-bench ci-flow ci
-ci-bench:
+ci-bench: macro-views
 	$(SIGNOFF) run signoff/cgm.toml --only $(CI_CHECKS) --out build/signoff-ci
 
 ci-flow: place check-floorplan check-floorplan-bad

@@ -4,6 +4,7 @@ design = "design.json"
 # A placed DEF stands in for the final one while the crossings are drafted: -D final=build/cgm/3_place
 [vars]
 final = "build/cgm/7_eco"
+macro_lib = "build/cgm/views/fakeregfile_128x64.lib"
 
 [files]
 synth = "build/cgm/synth/cgm_synth.v"
@@ -27,6 +28,10 @@ sdc = ["flow/sdc/cgm_mbist.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
+# The kit's timing with its placeholder power tables removed, so that the
+# specification's 1.8 mW per macro is the macro's whole power (design review
+# DR-12); made by scripts/macro_lib_nopower.py (make macro-views)
+lib = { slow = "$macro_lib", typical = "$macro_lib", fast = "$macro_lib" }
 
 # SCAN
 [[inserted]]
