@@ -158,6 +158,25 @@ check-floorplan-bad:
 	done; \
 	echo "bad floorplan: rejected as expected"
 
+# PORT BUFFERS
+# The placement stage runs this check too; the bad case is the power grid's
+# database, whose ports have no buffers yet, and must be rejected
+.PHONY: port-buffers port-buffers-bad
+PORT_ODB ?= $(BUILD)/3_place.odb
+port-buffers: $(PORT_ODB)
+	@mkdir -p $(BUILD)/check
+	CHECK_ODB=$< $(PNR_RUN) flow/scripts/check_ports.tcl > $(BUILD)/check/port_buffers.txt 2>&1 \
+	  || { tail -5 $(BUILD)/check/port_buffers.txt; exit 1; }
+	@grep '^ports:' $(BUILD)/check/port_buffers.txt
+
+port-buffers-bad: $(BUILD)/2_power.odb
+	@mkdir -p $(BUILD)/check
+	@status=0; CHECK_ODB=$< $(PNR_RUN) flow/scripts/check_ports.tcl > $(BUILD)/check/port_buffers_bad.txt 2>&1 || status=$$?; \
+	grep '^ports:' $(BUILD)/check/port_buffers_bad.txt; \
+	if [ $$status -eq 0 ] || ! grep -q 'ports without a buffer' $(BUILD)/check/port_buffers_bad.txt; then \
+	  echo "port buffers: the unbuffered database was not rejected (exit $$status)"; exit 1; fi; \
+	echo "port buffers: unbuffered database rejected as expected"
+
 # PICTURE
 # The layout tool draws no pictures, so the placed DEF is drawn by openroad
 .PHONY: picture
@@ -204,7 +223,7 @@ CI_CHECKS ?= lock,design,bench,mutants
 ci-bench: macro-views
 	$(SIGNOFF) run signoff/cgm.toml --only $(CI_CHECKS) --out build/signoff-ci
 
-ci-flow: place check-floorplan check-floorplan-bad
+ci-flow: place check-floorplan check-floorplan-bad port-buffers port-buffers-bad
 
 ci: ci-bench ci-flow equiv-place early netlist-checks
 

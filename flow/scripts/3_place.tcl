@@ -129,6 +129,29 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 global_connect
 
+# PORT BUFFERS
+# Every signal port meets only a buffer or an inverter: an input's loads and an
+# output's driver. Where synthesis and repair leave a port on logic gates, it
+# gets a buffer here, beside its pin for an input (taking all of the net's
+# loads) and after its driver for an output. Clock ports are left to the tree.
+set added 0
+foreach bterm [port_nets_without_buffer $clock_ports] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  set args [list -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -buffer_name port_buffer -net_name port_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set box [$bterm getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lappend args -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  }
+  insert_buffer {*}$args
+  incr added
+}
+puts "ports: $added port buffers added"
+check_port_buffers $clock_ports
+global_connect
+
 # DETAILED PLACEMENT
 detailed_placement
 improve_placement

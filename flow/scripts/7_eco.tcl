@@ -88,5 +88,8 @@ if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin} {
     $setup_worst $setup_total $hold_worst $hold_total]
 }
 
+# Repair may have taken a port's buffer away
+check_port_buffers $clock_ports
+
 write_stage 7_eco
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $build/7_eco.v

@@ -58,3 +58,43 @@ proc set_macro_hold_uncertainty {master uncertainty} {
   }
   set_clock_uncertainty -hold $uncertainty $clock_pins
 }
+
+# Ports of signal nets, clocks aside, that meet logic directly: an input whose
+# net has a load that is not a buffer or inverter, or an output whose driver
+# is not one
+proc port_nets_without_buffer {clock_ports} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set cells 0
+    set buffered 1
+    foreach iterm [$net getITerms] {
+      if {$input || [$iterm isOutputSignal]} {
+        incr cells
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          set buffered 0
+        }
+      }
+    }
+    if {!$buffered || $cells == 0} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+# Every signal port but the clocks must meet only a buffer or an inverter
+proc check_port_buffers {clock_ports} {
+  set unbuffered {}
+  foreach bterm [port_nets_without_buffer $clock_ports] {
+    lappend unbuffered [$bterm getName]
+  }
+  puts "ports: [llength $unbuffered] signal ports without a buffer or inverter"
+  if {[llength $unbuffered] > 0} {
+    error "ports without a buffer: [lrange $unbuffered 0 19]"
+  }
+}

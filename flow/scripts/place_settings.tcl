@@ -12,6 +12,10 @@ set scan_strip_height  5.4     ;# serpentine strip for ordering by location
 set scan_out_buffer    BUFx2_ASAP7_75t_R
 set sync_first_stage   {\.stage1(\$|_|\[|$)}
 
+# PORTS
+set port_buffer        BUFx2_ASAP7_75t_R
+set clock_ports        {clk_core ring_clk tck}
+
 # REPAIR
 set repair_slew_margin 10
 set repair_cap_margin  10
