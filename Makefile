@@ -217,7 +217,7 @@ signoff: eco macro-views
 # CI
 # The flow through placement stops on a constraint that matches nothing, an
 # illegal macro, an unconnected supply or an unconstrained endpoint.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-bench ci-flow ci
 ci-bench: macro-views
