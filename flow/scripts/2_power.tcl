@@ -44,6 +44,12 @@ foreach inst [$block getInsts] {
     set band_right [expr {max($band_right, [um [$box xMax]] + $compare_band)}]
   }
 }
+# The ingest channel west of the macros holds the input slots and their clock
+# buffers, and the macros cut its rails off from the east: the band reaches the
+# core's west edge
+if {$west_channel_band} {
+  set band_left $core_left
+}
 set trunk_left [expr {($core_left + $core_right - $trunk_band) / 2.0}]
 set bands [list $band_left [expr {min($band_right, $trunk_left)}] $trunk_left [expr {$trunk_left + $trunk_band}]]
 puts [format "power: dense bands from %.2f to %.2f um and from %.2f to %.2f um" {*}$bands]

@@ -10,6 +10,7 @@ set m7_pitch          10.8
 set mesh_width        0.48     ;# M8 and M9, under the width that needs wide spacing
 set mesh_spacing      0.08
 set compare_band      40.0     ;# east of the macro column, heads and select matrices
+set west_channel_band 1        ;# the band also covers the ingest channel west of the macros
 set trunk_band        10.8     ;# clock trunk up the middle of the core
 
 # VIA CUT PITCHES
