@@ -209,10 +209,28 @@ $(MACRO_LIB): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib scripts/macro_lib_
 	python3 scripts/macro_lib_nopower.py $< $@
 
 # SIGN-OFF
-# The whole flow, then every check of the sign-off command
+# The whole flow, every check of the sign-off command, then the project's own
+# checks on the final netlist and database, each with its bad case. Every step
+# runs to its verdict even when an earlier one fails, and the target fails if
+# any did. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := port-buffers port-buffers-bad netlist-checks netlist-checks-bad \
+  power-ratio power-ratio-bad ir-maps ir-maps-bad handoff handoff-bad
+SIGNOFF_SUMMARY := build/signoff-summary.txt
+
 .PHONY: signoff
 signoff: eco macro-views
-	$(SIGNOFF) run signoff/cgm.toml
+	@failed=; \
+	$(SIGNOFF) run signoff/cgm.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FINAL).v PORT_ODB=$(FINAL).odb || failed="$$failed $$check"; \
+	done; \
+	{ echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	  python3 -c 'import json; print("sign-off verdict:", json.load(open("build/signoff/cgm/report.json"))["verdict"])' \
+	    2>/dev/null || echo "sign-off: no report"; \
+	  if [ -n "$$failed" ]; then echo "failed:$$failed"; else echo "own checks: all passed"; fi; } > $(SIGNOFF_SUMMARY); \
+	cat $(SIGNOFF_SUMMARY); \
+	[ -z "$$failed" ]
 
 # CI
 # The flow through placement stops on a constraint that matches nothing, an
@@ -228,3 +246,6 @@ ci-flow: place check-floorplan check-floorplan-bad port-buffers port-buffers-bad
 ci: ci-bench ci-flow equiv-place early netlist-checks
 
 include scripts/checks.mk
+include tools/power.mk
+include scripts/power.mk
+include scripts/handoff.mk

@@ -1,0 +1,42 @@
+set flow_scripts [file join [file dirname [info script]] .. flow scripts]
+source $flow_scripts/common.tcl
+set_thread_count 4
+source $flow_scripts/libraries.tcl
+set mode $::env(HANDOFF_MODE)
+set written $::env(HANDOFF_DIR)/cgm_$mode.sdc
+set figures $::env(HANDOFF_WORK)/cgm_$mode.slack
+
+read_db $build/7_eco.odb
+read_spef $::env(HANDOFF_SPEF)
+set ::clock_tree_built 1
+
+proc slacks {} {
+  list [format %.1f [worst_slack -max -corner ss]] [format %.1f [worst_slack -min -corner ff]] \
+    [llength [all_clocks]] [llength [all_inputs]]
+}
+
+if {![info exists ::env(HANDOFF_READBACK)]} {
+  # WRITE
+  # The mode's own constraints are read with the tree built, so the written file
+  # holds the port delays resolved against this layout's clock arrival
+  read_flow_sdc flow/sdc/cgm_$mode.sdc
+  write_sdc -digits 4 $written
+  set file [open $figures w]
+  puts $file [slacks]
+  close $file
+  puts "handoff: $mode constraints written, setup, hold, clocks, inputs [slacks]"
+} else {
+  # READ BACK
+  # The written file must read without a miss and time the layout as the source did
+  read_flow_sdc $written
+  set file [open $figures]
+  set expected [string trim [read $file]]
+  close $file
+  set found [slacks]
+  foreach name {setup hold clocks inputs} want $expected got $found {
+    if {abs($want - $got) > 0.15} {
+      error "handoff: $written gives $name $got, the source $want"
+    }
+  }
+  puts "handoff: $mode constraints read back, setup, hold, clocks, inputs $found"
+}
