@@ -407,7 +407,30 @@ Area and outline
 
 The flops as scan flops (SDFHx1, 0.36 um2) take about 10,300 um2. The compares (64 of 82 bits in the lanes, 28 of 48 bits in the row merge), the head and select muxes, the counters, the synchronous-reset gating and about 15% of buffers add about 62,000 cells at an average of 0.10 um2, or 6,200 um2. That gives about 90,000 cells and 16,500 um2 of standard cells. The ten macros add 2,809 um2 (8.36 x 33.6 um each).
 
-At the starting utilization of 53%, the core is (16,500 + 2,809) / 0.53, about 36,400 um2. At 3:2 with the long side north to south, that is about 156 um wide and 234 um tall. At ``FANIN`` = 6 we expect about 12,000 fewer cells, which is still well above 50,000. The first synthesis replaces these estimates. The outline is fixed at RTL freeze, which has not been declared, and it joins the block's limits then.
+At the starting utilization of 53%, the core is (16,500 + 2,809) / 0.53, about 36,400 um2. At 3:2 with the long side north to south, that is about 156 um wide and 234 um tall. At ``FANIN`` = 6 we expect about 12,000 fewer cells, which is still well above 50,000. The first synthesis replaces these estimates.
+
+RTL freeze and the frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RTL freeze is declared at the RTL of commit ``7c0d489``, the RTL of every layout and sign-off run since. The first whole sign-off run and the runs after it asked for no RTL change: their misses were the macro power, the port buffers and the record, all outside the RTL. From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+
+Synthesis at ``FANIN`` = 6 gave 89,888 standard cells, 23,658 of them registers, and the ten macros. The floorplan sizes the core from the synthesized cell area and the macros at the 53% starting utilization, with a height of 1.5 times the width, and rounds it to whole rows and sites. The frozen outline is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - Size
+     - Area
+   * - Die
+     - 154.278 x 230.310 um
+     - 35,531.8 um2
+   * - Core
+     - 152.118 x 228.150 um, 1.080 um inside the die on each side
+     - 34,705.7 um2
+
+The outline joins the block's limits from here on; a change to it goes back through the floorplan and the IR estimate.
 
 Latency
 -------
