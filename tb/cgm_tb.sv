@@ -465,6 +465,57 @@ module cgm_tb;
     end
   end
 
+  // READ LOG
+  typedef struct {
+    longint      cycle;
+    int          run;
+    logic [3:0]  families;
+  } write_event_t;
+
+  typedef struct {
+    longint       cycle;
+    int           run;
+    logic [127:0] data;
+  } lane_event_t;
+
+  bit           read_log_on;
+  write_event_t write_log [$];
+  lane_event_t  credit_log [4][$];
+  lane_event_t  pop_log [4][$];
+
+  function automatic void clear_read_log();
+    write_log.delete();
+    for (int f = 0; f < FAMILIES; f++) begin
+      credit_log[f].delete();
+      pop_log[f].delete();
+    end
+  endfunction
+
+  always @(posedge clk_core) begin : read_logger
+    if (read_log_on && rst_core_n === 1'b1) begin
+      for (int f = 0; f < FAMILIES; f++) begin
+        lane_event_t event_now;
+        event_now.cycle = cycle;
+        event_now.data = fam_tdata[f];
+        if (cin_credit_valid[f] === 1'b1) begin
+          event_now.run = cin_credit_run[3*f +: 3];
+          credit_log[f].push_back(event_now);
+        end
+        if (fam_tvalid[f] === 1'b1 && fam_tready[f] === 1'b1) begin
+          event_now.run = -1;
+          pop_log[f].push_back(event_now);
+        end
+      end
+      if (cin_tvalid === 1'b1 && cin_tready === 1'b1) begin
+        write_event_t write_now;
+        write_now.cycle = cycle;
+        write_now.run = cin_tdest;
+        for (int f = 0; f < FAMILIES; f++) write_now.families[f] = cin_tkeep[16*f +: 16] == 16'hFFFF;
+        write_log.push_back(write_now);
+      end
+    end
+  end
+
   // PORT MONITORS
   bit      check_ready_high;   // core is known to be out of reset
   bit      credits_banned;
@@ -1103,6 +1154,7 @@ module cgm_tb;
     // WORKLOAD
     task automatic test_workload();
       cgm_job job;
+      longint start_cycle;
       int     window;
       int     start_count;
       int     end_count;
@@ -1115,9 +1167,12 @@ module cgm_tb;
                job.rows[3].size() + job.rows[4].size() + job.rows[5].size(), lane_cycles(job));
       configure(job);
       expect_job(job);
+      clear_read_log();
+      read_log_on = 1;
       feed(job);
       clear_log();
       logging_on = 1;
+      start_cycle = cycle;
       start_job();
 
       while (total_cell_beats == 0) @(posedge clk_core);
@@ -1130,9 +1185,12 @@ module cgm_tb;
       $display("FIGURE cells_per_kcycle %0d", figure);
       if (expected_left() == 0) fail("workload ran dry inside the measuring window");
 
+      wait_outputs(20000, "workload");
+      read_log_on = 0;
       finish_job(job, 20000, 1, "workload");
       logging_on = 0;
       check_barrier(job, "workload");
+      check_read_choice(job, start_cycle, "workload");
     endtask
 
     // POWER VIRUS
@@ -1400,6 +1458,9 @@ module cgm_tb;
       test_shared_rows_rate();
       test_full_rate_long_rows();
       test_head_fill_during_pops();
+      test_queued_rows(8);
+      test_late_cells(30);
+      test_starved_rows();
       test_row_fifo_full();
     endtask
 
@@ -1444,6 +1505,7 @@ module cgm_tb;
     // every run's head refills behind its pops. The bound is 1% under full rate, as a guard on the read choice.
     task automatic test_shared_rows_rate();
       cgm_job job;
+      longint start_cycle;
       int     start_count;
       int     figure;
       job = new();
@@ -1463,7 +1525,10 @@ module cgm_tb;
       end
       configure(job);
       expect_job(job);
+      clear_read_log();
+      read_log_on = 1;
       feed(job);
+      start_cycle = cycle;
       start_job();
       while (total_cell_beats == 0 || expected_left() == 0) @(posedge clk_core);
       repeat (200) @(posedge clk_core);
@@ -1473,8 +1538,444 @@ module cgm_tb;
       $display("FIGURE shared_rows_cells_per_kcycle %0d", figure);
       if (expected_left() == 0) fail("shared rows: the job ran dry inside the window");
       if (figure < 3960) fail($sformatf("shared rows: %0d cells per 1000 cycles, bound 3960", figure));
+      wait_outputs(4000, "shared rows");
+      read_log_on = 0;
       finish_job(job, 4000, 1, "shared rows");
+      check_read_choice(job, start_cycle, "shared rows");
     endtask
+
+    // Rows of one to six runs whose cells are all queued before the job starts, with the same counts in every
+    // family. With every cell in its queue no head runs dry, so each lane selects one cell per cycle from its
+    // first select to its last.
+    task automatic test_queued_rows(input int jobs);
+      for (int j = 0; j < jobs; j++) begin
+        cgm_job      job;
+        int          cells_left [6];
+        int          rows_left [6];
+        logic [47:0] key;
+        int          worst;
+        longint      start_cycle;
+        job = new();
+        for (int r = 0; r < 6; r++) begin
+          cells_left[r] = QUEUE_DEPTH;
+          rows_left[r] = QUEUE_DEPTH;
+          job.run_enable[r] = 1'b1;
+        end
+        key = 48'h7_0000 + 48'h1000 * j;
+        for (int k = 0; k < 40; k++) begin
+          int     members [$];
+          cgm_row rows [];
+          int     counts [];
+          int     wanted;
+          key += random_range(1, 3);
+          wanted = random_below(2) == 0 ? 1 : random_range(2, 6);
+          for (int r = 0; r < 6; r++) begin
+            if (cells_left[r] > 0 && rows_left[r] > 0) members.push_back(r);
+          end
+          if (members.size() == 0) break;
+          while (members.size() > wanted) members.delete(random_below(members.size()));
+          rows = new[members.size()];
+          counts = new[members.size()];
+          foreach (members[m]) begin
+            rows[m] = new(key, 0);
+            counts[m] = random_range(1, cells_left[members[m]] < 5 ? cells_left[members[m]] : 5);
+            cells_left[members[m]] -= counts[m];
+            rows_left[members[m]]--;
+          end
+          for (int f = 0; f < FAMILIES; f++) add_puts(rows, f, counts, 48'h4000);
+          foreach (members[m]) job.add_row(members[m], rows[m]);
+        end
+        configure(job);
+        expect_job(job);
+        clear_read_log();
+        read_log_on = 1;
+        feed(job);
+        while (!senders_idle()) @(posedge clk_core);
+        repeat (20) @(posedge clk_core);
+        clear_log();
+        logging_on = 1;
+        start_cycle = cycle;
+        start_job();
+        wait_outputs(2000, "queued rows");
+        logging_on = 0;
+        read_log_on = 0;
+        check_read_choice(job, start_cycle, $sformatf("queued rows %0d", j));
+        worst = 0;
+        for (int f = 0; f < FAMILIES; f++) begin
+          int span;
+          int gaps;
+          if (log_time[f].size() == 0) continue;
+          span = $rtoi((log_time[f][log_time[f].size() - 1] - log_time[f][0]) / core_period_ns + 0.5) + 1;
+          gaps = span - log_time[f].size();
+          if (gaps > worst) worst = gaps;
+          if (gaps != 0) begin
+            fail($sformatf("queued rows %0d: fam%0d took %0d cycles for %0d beats", j, f, span, log_time[f].size()));
+          end
+        end
+        $display("queued rows %0d: %0d rows, %0d beats in family 0, %0d empty cycles at most", j, job.rows_granted,
+                 log_time[0].size(), worst);
+        finish_job(job, 100, 0, "queued rows");
+      end
+    endtask
+
+    // Long rows of runs 2, 4 and 5 are queued before the start, and cells of runs 0, 1 and 3 for later rows arrive
+    // while those are selected. The late cells compete for the reads of the popping runs, which must still leave
+    // their rows with no empty cycle.
+    task automatic test_late_cells(input int jobs);
+      int queued_runs [3] = '{2, 4, 5};
+      int late_runs [3] = '{0, 1, 3};
+      for (int j = 0; j < jobs; j++) begin
+        cgm_job      job;
+        cgm_row      late_rows [$];
+        int          late_owner [$];
+        logic [47:0] key;
+        logic [47:0] last_queued_key;
+        int          worst;
+        longint      start_cycle;
+        job = new();
+        for (int r = 0; r < 6; r++) job.run_enable[r] = 1'b1;
+        key = 48'h9_0000 + 48'h1000 * j;
+        for (int k = 0; k < 6; k++) begin
+          cgm_row rows_one [];
+          int     counts [];
+          rows_one = new[1];
+          counts = new[1];
+          key += 1;
+          rows_one[0] = new(key, 0);
+          counts[0] = random_range(5, 8);
+          for (int f = 0; f < FAMILIES; f++) add_puts(rows_one, f, counts, 48'h4000);
+          job.add_row(queued_runs[k % 3], rows_one[0]);
+        end
+        last_queued_key = key;
+        for (int k = 0; k < 6; k++) begin
+          cgm_row rows_one [];
+          int     counts [];
+          rows_one = new[1];
+          counts = new[1];
+          key += 1;
+          rows_one[0] = new(key, 0);
+          counts[0] = 2;
+          for (int f = 0; f < FAMILIES; f++) add_puts(rows_one, f, counts, 48'h4000);
+          job.add_row(late_runs[k % 3], rows_one[0]);
+          late_rows.push_back(rows_one[0]);
+          late_owner.push_back(late_runs[k % 3]);
+        end
+        configure(job);
+        expect_job(job);
+        clear_read_log();
+        read_log_on = 1;
+        feed_rows_only(job);
+        foreach (queued_runs[i]) begin
+          for (int k = 0; k < job.rows[queued_runs[i]].size(); k++) begin
+            push_row_cells(queued_runs[i], job.rows[queued_runs[i]][k], 4'b1111, 0);
+          end
+        end
+        while (!senders_idle()) @(posedge clk_core);
+        repeat (20) @(posedge clk_core);
+        clear_log();
+        logging_on = 1;
+        start_cycle = cycle;
+        start_job();
+        while (total_cell_beats == 0) @(posedge clk_core);
+        repeat (random_below(30)) @(posedge clk_core);
+        foreach (late_rows[i]) begin
+          push_row_cells(late_owner[i], late_rows[i], 4'b1111, 0);
+          repeat (random_range(2, 8)) @(posedge clk_core);
+        end
+        wait_outputs(2000, "late cells");
+        logging_on = 0;
+        read_log_on = 0;
+        check_read_choice(job, start_cycle, $sformatf("late cells %0d", j));
+        worst = 0;
+        for (int f = 0; f < FAMILIES; f++) begin
+          int      beats;
+          realtime first_time;
+          realtime last_time;
+          int      span;
+          beats = 0;
+          for (int i = 0; i < log_key[f].size(); i++) begin
+            if (log_key[f][i] > last_queued_key) continue;
+            if (beats == 0) first_time = log_time[f][i];
+            last_time = log_time[f][i];
+            beats++;
+          end
+          if (beats == 0) continue;
+          span = $rtoi((last_time - first_time) / core_period_ns + 0.5) + 1;
+          if (span - beats > worst) worst = span - beats;
+          if (span != beats) begin
+            fail($sformatf("late cells %0d: fam%0d took %0d cycles for %0d queued beats", j, f, span, beats));
+          end
+        end
+        $display("late cells %0d: %0d empty cycles at most", j, worst);
+        finish_job(job, 100, 0, "late cells");
+      end
+    endtask
+
+    // Rows shared by runs 0 to 3 from a sender that idles in most cycles, so heads run dry and the read choice
+    // works on runs that wait for their cells
+    task automatic test_starved_rows();
+      cgm_job job;
+      longint start_cycle;
+      job = new();
+      for (int k = 0; k < 150; k++) begin
+        cgm_row rows [];
+        int     counts [];
+        rows = new[4];
+        counts = new[4];
+        foreach (rows[m]) begin
+          rows[m] = new(48'hA_0000 + k, 0);
+          counts[m] = random_range(1, 3);
+        end
+        for (int f = 0; f < FAMILIES; f++) add_puts(rows, f, counts, 48'h4000);
+        foreach (rows[m]) job.add_row(m, rows[m]);
+      end
+      configure(job);
+      expect_job(job);
+      clear_read_log();
+      read_log_on = 1;
+      cin_gap_percent = 60;
+      feed(job);
+      start_cycle = cycle;
+      start_job();
+      wait_outputs(6000, "starved rows");
+      read_log_on = 0;
+      cin_gap_percent = 0;
+      finish_job(job, 100, 0, "starved rows");
+      check_read_choice(job, start_cycle, "starved rows");
+    endtask
+
+    // READ CHOICE AT THE PORTS
+    // Every cell of these jobs is a kept put and tready stays high, so each family beat marks the pop of its run
+    // five edges earlier. A read shows on the credit port two edges after its address, and a cell counts in its
+    // queue two edges after the edge that takes it. A run's reserved count is at least the cells it still owes
+    // in the row, so the checks hold whatever the report timing.
+    localparam int POP_TO_PORT   = 5;
+    localparam int READ_TO_PORT  = 2;
+    localparam int WRITE_TO_READ = 2;
+
+    function automatic void check_read_choice(cgm_job job, longint start_cycle, string what);
+      int     run_of [logic [127:0]];
+      int     row_of [logic [47:0]];
+      int     row_count [$][4][8];
+      longint first_cycle;
+      longint last_cycle;
+      int     checked;
+
+      foreach (job.row_keys[i]) begin
+        row_of[job.row_keys[i]] = i;
+        row_count.push_back('{default: 0});
+      end
+      for (int r = 0; r < 8; r++) begin
+        for (int k = 0; k < job.rows[r].size(); k++) begin
+          if (!row_of.exists(job.rows[r][k].key)) continue;
+          for (int f = 0; f < FAMILIES; f++) begin
+            row_count[row_of[job.rows[r][k].key]][f][r] = job.rows[r][k].count(f);
+            for (int i = 0; i < job.rows[r][k].count(f); i++) run_of[job.rows[r][k].cells[f][i]] = r;
+          end
+        end
+      end
+
+      first_cycle = cycle;
+      last_cycle = 0;
+      foreach (write_log[i]) if (write_log[i].cycle < first_cycle) first_cycle = write_log[i].cycle;
+      for (int f = 0; f < FAMILIES; f++) begin
+        for (int i = 0; i < pop_log[f].size(); i++) begin
+          if (pop_log[f][i].cycle > last_cycle) last_cycle = pop_log[f][i].cycle;
+        end
+      end
+      checked = 0;
+
+      for (int f = 0; f < FAMILIES; f++) begin
+        int     span;
+        int     read_at [];
+        int     pop_at [];
+        int     write_at [][8];
+        int     written [8];
+        int     read_before [8];
+        int     read_early [8];
+        int     popped [8];
+        int     taken [int][8];
+        int     row_reach [];
+        int     first_pop [];
+        int     current_row;
+        span = int'(last_cycle - first_cycle) + 8;
+        read_at = new[span];
+        pop_at = new[span];
+        write_at = new[span];
+        foreach (read_at[c]) begin
+          read_at[c] = -1;
+          pop_at[c] = -1;
+          for (int r = 0; r < 8; r++) write_at[c][r] = 0;
+        end
+        foreach (write_log[i]) begin
+          int c;
+          c = int'(write_log[i].cycle - first_cycle) + WRITE_TO_READ;
+          if (write_log[i].families[f] && c < span) write_at[c][write_log[i].run]++;
+        end
+        for (int i = 0; i < credit_log[f].size(); i++) begin
+          int c;
+          c = int'(credit_log[f][i].cycle - first_cycle) - READ_TO_PORT;
+          if (c >= 0 && c < span) read_at[c] = credit_log[f][i].run;
+        end
+        for (int i = 0; i < pop_log[f].size(); i++) begin
+          int c;
+          c = int'(pop_log[f][i].cycle - first_cycle) - POP_TO_PORT;
+          if (c < 0 || !run_of.exists(pop_log[f][i].data)) begin
+            fail($sformatf("%s: fam%0d beat %h not traced to a run", what, f, pop_log[f][i].data));
+            continue;
+          end
+          pop_at[c] = run_of[pop_log[f][i].data];
+        end
+        for (int r = 0; r < 8; r++) begin
+          written[r] = 0;
+          read_before[r] = 0;
+          read_early[r] = 0;
+          popped[r] = 0;
+        end
+        // first select of each row
+        first_pop = new[row_count.size()];
+        foreach (first_pop[k]) first_pop[k] = -1;
+        begin
+          int row_now;
+          int used [int][8];
+          row_now = 0;
+          for (int c = 0; c < span; c++) begin
+            if (pop_at[c] < 0) continue;
+            while (row_now < row_count.size()) begin
+              if (!used.exists(row_now)) used[row_now] = '{default: 0};
+              if (row_count[row_now][f][pop_at[c]] - used[row_now][pop_at[c]] > 0) break;
+              row_now++;
+            end
+            if (row_now >= row_count.size()) break;
+            used[row_now][pop_at[c]]++;
+            if (first_pop[row_now] < 0) first_pop[row_now] = c;
+          end
+        end
+        current_row = -1;
+
+        // The lane may have started the next row of this family, and its row FIFO holds at most ROW_FIFO rows
+        // behind that one, so a run absent from these rows has nothing reserved, upcoming or pending.
+        row_reach = new[row_count.size()];
+        for (int k = 0; k < row_count.size(); k++) begin
+          int next_busy;
+          next_busy = row_count.size();
+          for (int n = k + 1; n < row_count.size(); n++) begin
+            bit busy;
+            busy = 0;
+            for (int r = 0; r < 8; r++) busy |= row_count[n][f][r] != 0;
+            if (busy) begin
+              next_busy = n;
+              break;
+            end
+          end
+          row_reach[k] = next_busy + ROW_FIFO + 1;
+        end
+
+        for (int c = 0; c < span; c++) begin
+          int  queued [8];
+          int  held [8];
+          int  have [8];
+          int  owed [8];
+          bit  far [8];
+          bit  room_any;
+          bit  needy_any;
+          int  read_run;
+          int  pop_run;
+          for (int r = 0; r < 8; r++) written[r] += write_at[c][r];
+          if (c >= 2 && read_at[c - 2] >= 0) read_early[read_at[c - 2]]++;
+          if (c >= 1 && pop_at[c - 1] >= 0) popped[pop_at[c - 1]]++;
+          read_run = read_at[c];
+          pop_run = pop_at[c];
+          if (pop_run >= 0) begin
+            int  k;
+            bit  found;
+            found = 0;
+            for (k = (current_row < 0 ? 0 : current_row); k < row_count.size(); k++) begin
+              int left;
+              if (!taken.exists(k)) taken[k] = '{default: 0};
+              left = row_count[k][f][pop_run] - taken[k][pop_run];
+              if (left > 0) begin
+                found = 1;
+                break;
+              end
+            end
+            if (!found) begin
+              fail($sformatf("%s: fam%0d pop of run %0d in cycle %0d has no row", what, f, pop_run, c));
+              break;
+            end
+            current_row = k;
+          end
+
+          room_any = 0;
+          needy_any = 0;
+          for (int r = 0; r < 8; r++) begin
+            queued[r] = written[r] - read_before[r];
+            held[r] = read_early[r] - popped[r];
+            have[r] = held[r] + ((c >= 1 && read_at[c - 1] == r) ? 1 : 0);
+            owed[r] = 0;
+            far[r] = c + first_cycle < start_cycle;
+            if (current_row >= 0) begin
+              far[r] = 1;
+              if (!taken.exists(current_row)) taken[current_row] = '{default: 0};
+              owed[r] = row_count[current_row][f][r] - taken[current_row][r];
+              for (int k = current_row; k <= row_reach[current_row] && k < row_count.size(); k++) begin
+                if (row_count[k][f][r] != 0) far[r] = 0;
+              end
+            end
+            if (queued[r] < 0 || held[r] < 0 || held[r] > 2 || have[r] > 3) begin
+              fail($sformatf("%s: fam%0d run %0d in cycle %0d: %0d queued, %0d in head and prefetch, %0d held in all",
+                             what, f, r, c, queued[r], held[r], have[r]));
+            end
+            if (queued[r] > 0 && have[r] - (pop_run == r ? 1 : 0) < 2) room_any = 1;
+            if (queued[r] > 0 && have[r] < 2 && owed[r] > have[r]) needy_any = 1;
+          end
+
+          if (pop_run >= 0 && held[pop_run] < 1) begin
+            fail($sformatf("%s: fam%0d run %0d popped in cycle %0d with an empty head", what, f, pop_run, c));
+          end
+          if (read_run >= 0 && (queued[read_run] <= 0 || have[read_run] - (pop_run == read_run ? 1 : 0) >= 2)) begin
+            fail($sformatf("%s: fam%0d read of run %0d in cycle %0d with %0d queued and %0d held", what, f, read_run,
+                           c, queued[read_run], have[read_run]));
+          end
+          if (read_run < 0 && room_any) begin
+            fail($sformatf("%s: fam%0d read nothing in cycle %0d while a run had room and queued cells", what, f, c));
+          end
+          if (pop_run >= 0 && queued[pop_run] > 0) begin
+            int demand;
+            int limit;
+            // The next row was reported at least two cycles before its first select, so from then on its cell
+            // counts in the demand, as reserved or as the next row to report.
+            demand = owed[pop_run];
+            if (current_row + 1 < row_count.size() && first_pop[current_row + 1] >= 0 &&
+                c >= first_pop[current_row + 1] - 2 && row_count[current_row + 1][f][pop_run] != 0) begin
+              demand++;
+            end
+            limit = demand - 1 < 2 ? demand - 1 : 2;
+            if (have[pop_run] - 1 < limit && read_run != pop_run) begin
+              fail($sformatf("%s: fam%0d popped run %0d in cycle %0d owing %0d with %0d held, but read run %0d", what,
+                             f, pop_run, c, owed[pop_run], have[pop_run], read_run));
+            end
+          end
+          if (read_run >= 0 && read_run != pop_run && far[read_run] && needy_any) begin
+            fail($sformatf("%s: fam%0d read run %0d, which no near row holds, in cycle %0d ahead of a needy run", what,
+                           f, read_run, c));
+          end
+          if (read_run >= 0 && far[read_run]) begin
+            for (int r = 0; r < read_run; r++) begin
+              if (far[r] && queued[r] > 0 && have[r] < 2) begin
+                fail($sformatf("%s: fam%0d read run %0d in cycle %0d ahead of run %0d of the same class", what, f,
+                               read_run, c, r));
+              end
+            end
+          end
+
+          if (read_run >= 0) read_before[read_run]++;
+          if (pop_run >= 0) taken[current_row][pop_run]++;
+          checked++;
+        end
+      end
+      $display("%s: read choice checked over %0d lane cycles", what, checked);
+    endfunction
 
     // one family held by tready low: its output FIFO, then every row FIFO, fill and the row release stops
     task automatic test_row_fifo_full();
@@ -2716,6 +3217,7 @@ module cgm_tb;
     last_beat_time = 0;
     logging_on = 0;
     history_on = 0;
+    read_log_on = 0;
     check_ready_high = 0;
     credits_banned = 0;
     credits_banned_from = 0;
@@ -2761,7 +3263,7 @@ module cgm_tb;
       "virus":    watchdog_us = 30;
       "idle":     watchdog_us = 10;
       "latency":  watchdog_us = 20;
-      "barrier":  watchdog_us = 60;
+      "barrier":  watchdog_us = 80;
       "resolve":  watchdog_us = 40;
       "jobs":     watchdog_us = 80;
       "errors":   watchdog_us = 80;
