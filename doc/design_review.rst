@@ -71,12 +71,12 @@ First review
      - A tournament tree of three 85-bit compare-and-mux levels in the single-cycle select loop needed about 1.4 ns at SS in LVT and 1.16 ns in SLVT, against 1.078 ns. The row merge's tree had the same problem.
      - high
      - Each lane keeps a registered precedence matrix, updated from compares of the changed heads only. The row merge recomputes a pairwise matrix over its registered heads.
-     - Placed timing at SS of the lane select loop and the row merge loop (placement run record in ``runs/``)
+     - Placed timing at SS of the lane select loop and the row merge loop (placement run record in ``runs/``). Routed: the ECO stage's timing report of every layout run gives both loops at SS with extracted wires (``runs/index.rst``); in release run R1 the lane loop has +34.5 ps and the row merge loop +40.6 ps, and sign-off's setup at SS is +50.0 ps, on a lane path (``runs/signoff.rst``)
    * - DR-12
      - With three bumps per rail and a grid of stock density, a sheet estimate gave about 23% drop against 3%. M9 straps under the bumps would cross the other rail's landings on a checkerboard, and the macro Liberty's power would be added to the 1.8 mW.
      - high
      - Interleaved VDD and VSS meshes on M8 and M9, each rail taking at least 40% of each layer. Landings tie only to their own rail. The drop is estimated at the floorplan, and macro power is the 1.8 mW alone.
-     - IR estimate at the floorplan (floorplan run record in ``runs/``) and the sign-off IR run
+     - IR estimate at the floorplan (floorplan run record in ``runs/``: 2.20% and 1.75% at 1.25 times the planned power). Sign-off IR in run S1, 3.27% and 2.78% with the macro Liberty's energies, and in release run R1 with the Liberty copy without them, 1.59% and 1.57% against 2.4%; ``make ir-maps`` in R1, 2.01% and 2.08% at 1.25 times the virus power against 3% (``runs/signoff.rst``, ``runs/power.rst``)
    * - DR-13
      - Four registers in the barrier's round trip idled the lanes on every short row (one-cell rows at 25%).
      - high
@@ -86,7 +86,7 @@ First review
      - The row-index macro pair did not fit east of the lane macros without covering the lane 1 and lane 2 read-data pins (about 138 facing pins per 11 um gap).
      - medium
      - One west column of five pairs when the core is tall enough. Otherwise the row-index pair moves east and the lane 1 and lane 2 pairs are mirrored. All four orientations with pins on a vertical edge are allowed.
-     - Floorplan script and the CI floorplan check of macro positions and orientations
+     - Floorplan script, and ``make check-floorplan`` in every CI run (ci-flow): macro count, orientation (A halves west, B halves east, pins on a vertical edge), back-to-back pairs, the column order lane0, lane1, row, lane2, lane3 and the halos, with ``make check-floorplan-bad`` rejecting a turned macro. Sign-off's macros check passes in release run R1
    * - DR-15
      - An average of 0.12 um2 per cell could not hold the plan's own 13,700 scan flops (5,000 um2 of the 6,000 planned).
      - medium

@@ -2,7 +2,7 @@
 Chabahar-CGM integration notes
 ===============================
 
-The chip carries four copies of ``cgm``, one per DDR5 channel. Each copy sits between its channel's decompressors, which abut its west edge, and its channel's encoders, which sit across a routing channel east of it. The block is hardened flat. The Makefile builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode). Timing and power of the macro paths rest on a typical-only macro model and are estimates.
+The chip carries four copies of ``cgm``, one per DDR5 channel. Each copy sits between its channel's decompressors, which abut its west edge, and its channel's encoders, which sit across a routing channel east of it. The block is hardened flat. The Makefile builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF, the SDC of each mode and the pin order) with ``make handoff``; see Hand-off views below. Timing and power of the macro paths rest on a typical-only macro model and are estimates.
 
 
 Pins
@@ -43,7 +43,7 @@ Bumps
 
 VDD and VSS bumps alternate on a 50 um checkerboard over the block, with the first VDD bump at (25, 25) um from the block's origin. Each bump lands on a 16 um square of M9 that ties only to its own rail. The chip must place each copy with its origin on its bump grid so that a VDD bump falls at (25, 25) um. Every copy is placed unrotated and unmirrored, because a rotated or mirrored copy would no longer have each landing under a bump of its own rail.
 
-On the estimated outline of about 156 x 234 um there are 15 bumps, 8 for VDD and 7 for VSS. The count follows the outline, which is fixed at RTL freeze. The chip routes nothing over the block on M8 and M9.
+On the frozen outline of 154.278 x 230.310 um (Chabahar-CGM specification, Area and outline) there are 12 bumps in three columns and four rows, 6 for VDD and 6 for VSS. The chip routes nothing over the block on M8 and M9.
 
 
 Clocks and resets
@@ -82,3 +82,18 @@ IR budget share
 ===============
 
 The limit is a static drop of 3% per rail at 1.25 times the virus power, which is 2.4% (16.8 mV at 0.7 V) at the virus power itself. The block is flat and has no levels of its own, so its single level takes the whole limit, from the M9 landings under the bumps to every instance pin. The chip adds no on-die grid between its bumps and the block, so the chip's share inside the block is zero. The drop in the package and bumps belongs to the chip's own supply budget, because the block's check is fed at the M9 landings. The per-rail IR maps at 1.25 times the virus power are part of the hand-off.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views from the final database into ``build/cgm/handoff``:
+
+* ``cgm.gds`` and ``cgm.v``, the merged GDS and the routed netlist without taps and fill;
+* ``cgm.lef``, the abstract;
+* ``cgm_ss.lib`` and ``cgm_ff.lib``, timing views at SS and FF, each written in a session with only its own corner loaded;
+* ``cgm_ss.spef`` and ``cgm_ff.spef``, which are the same extraction, because the kit has one set of extraction rules;
+* ``cgm_func.sdc``, ``cgm_shift.sdc`` and ``cgm_mbist.sdc``, each mode's constraints as the timer resolved them after the clock tree, read back without error in a new session;
+* ``cgm_pin_order.csv``, the pin order.
+
+The timing views are made from the functional constraints without the inputs' driving cell, because the model would otherwise count that cell into every arc from the clock port. Without the driving cell the worst hold reads -15.0 ps at SS and -1.9 ps at FF (release run R1), on a ``scan_in`` port into the first scan flop of its chain, with the input's transition taken as ideal. With the specification's driving cell the same path at SS has +35.4 ps, since the driver alone adds about 64 ps, and sign-off meets hold in every mode. The chip's scan source must bring at least that delay, or the chip adds it at the scan inputs. The hold arcs of the ``scan_in`` pins in the written views were not read back and compared with this path.

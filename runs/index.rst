@@ -71,3 +71,39 @@ Every layout run of ``cgm`` that decided something is listed here, with a record
      - 0
      - 20,203
      - ``first_pass.rst``, ``signoff.rst``
+   * - Port buffers by the tool's own port buffering, on all 1,513 ports before repair
+     - detailed route
+     - +21.1 (global route)
+     - 0
+     - +6.2 (global route)
+     - not kept
+     - 24, extraction stopped on 3 shorts
+     - not kept
+     - ``signoff.rst``
+   * - Port buffers where no buffer or inverter was on the net, after repair
+     - GDS
+     - +21.9
+     - 0
+     - +6.6
+     - not kept
+     - 0
+     - not kept
+     - ``signoff.rst``
+   * - Port buffers, final rule (only buffers or inverters at each port)
+     - GDS
+     - +46.9
+     - 0
+     - +5.1
+     - 6 edges, none over the full capacity
+     - 0
+     - 20,220
+     - ``signoff.rst``
+   * - Dense band over the ingest channel (release run R1)
+     - GDS and sign-off
+     - +34.5
+     - 0
+     - +7.4
+     - 13 edges, none over the full capacity
+     - 0
+     - 20,221
+     - ``signoff.rst``, ``power.rst``

@@ -130,3 +130,29 @@ Open points
   edge in place of the driver's. These are not sign-off figures, but the views' hold arcs on the scan
   inputs ask for that much delay from the parent.
 - The SPEF of both corners is the same extraction, because the kit has one set of extraction rules.
+
+Release run R1
+--------------
+
+The same targets ran inside ``make signoff`` in release run R1 (``signoff.rst``), at commit ``dd8ba02``,
+on the layout with port buffers and the dense strap band over the ingest channel. All passed, and every
+bad case was rejected.
+
+==========================================  ===============  ==========  ========
+Figure                                      Measured         Limit       Verdict
+==========================================  ===============  ==========  ========
+Standard-cell power, idle (TT)              0.560 mW
+Standard-cell power, workload (TT)          25.727 mW
+Idle against workload                       2.18%            15%         pass
+Static drop, VDD, 1.25 times the virus      14.10 mV, 2.01%  21.0 mV     pass
+Static drop, VSS, 1.25 times the virus      14.56 mV, 2.08%  21.0 mV     pass
+Hand-off SS view, worst hold (no driver)    -15.0 ps
+Hand-off FF view, worst hold (no driver)    -1.9 ps
+==========================================  ===============  ==========  ========
+
+The maps in ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` are those of R1. The worst VDD point is
+``clkbuf_0__024402_`` in the north-west corner, above the last bump row, and the worst VSS point
+``clkbuf_leaf_1__024375_``; the hot spots beside each macro in the ingest channel, seen on the first
+routed run, are gone. The written mode SDCs read back with the same setup and hold (func 34.5 ps and
+7.4 ps). The worst hold of the SS view is on ``scan_in[8]`` into the first flop of its chain; with the
+specification's driving cell the same path has +35.4 ps at SS.

@@ -1,0 +1,104 @@
+=================
+Sign-off runs
+=================
+
+Each whole run is ``make signoff`` from a clean clone of the repository, with an empty HOME, in a folder of its own outside the working tree. It builds the block from synthesis to GDS, runs ``signoff run signoff/cgm.toml`` and then every own check of the Makefile's ``OWN_CHECKS`` on the final netlist and database, each with its bad case, and writes ``build/signoff-summary.txt``. The ASAP7 kit has no sign-off LVS deck and no antenna rules; the sign-off command says what it did instead in its notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 16 60
+
+   * - Run
+     - Commit
+     - Verdict
+     - What it was
+   * - S1
+     - ``b118766``
+     - FAIL
+     - First whole run, on the first full pass (``first_pass.rst``). Static drop 3.27% on VDD and 2.78% on VSS against 2.4%, because the macro Liberty's placeholder energies added 70.4 mW; 79 ports met logic with no buffer; no record row.
+   * - R1
+     - ``dd8ba02``
+     - PASS, own checks all pass
+     - ``make signoff SIGNOFF_FLAGS=--record``: the macro Liberty copy without power tables, port buffers, the dense strap band over the ingest channel, and the idle power, IR map and hand-off targets. Wrote ``runs/signoff.csv`` (23 figures). The record check is N/A in a recording run.
+
+The layout trials between S1 and R1 are in ``index.rst``.
+
+Run R1
+======
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit ``dd8ba02``, in a clean clone, started 17:03 and ended 18:22 UTC on 2026-12-22: 5 minutes of flow from synthesis to GDS, 64 minutes of sign-off (the three SS timing runs of the sign-off command take most of it, on one thread each) and 10 minutes of own checks. The bench then was that of commit ``dd8ba02``; the read-choice checks of ``bench.rst`` came after.
+
+Verdict line::
+
+   SIGNOFF PASS cgm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is N/A because a clean clone has no lock folder beside it; the limits file in ``signoff/`` is the locked one. ``record`` is N/A because the run wrote the record. ``frozen``, ``rebuilt``, ``levels`` and ``faults`` have nothing to judge in a flat block with no ECO and no fault list. ``antenna``: the kit has no antenna rules.
+
+Excerpts of ``build/signoff/cgm/report.json``:
+
+.. code-block:: text
+
+   slack: setup/func/SS   +49.96 ps, g_family[0].u_lane.g_entry[3].nonzero_q[3] to g_family[0].u_lane.order[5]
+          hold, worst mode and corner  +7.25 ps at FF (func, shift, mbist alike); +24.25 ps at SS
+          setup/TT  +234.2 ps; setup/FF  +301.4 ps; shift setup/SS +806.8 ps
+   clocks: clk_core latency 319.4 ps at SS, skew 30.8 ps, port skew 12.3 ps (limit 55.6), clock slew 29.6 ps at TT (limit 60)
+   electrical: 19 of 19 items, port_buffers included; worst slew 263.5 ps at SS (limit 320)
+   power: 66.3 mW on test=virus at TT, of which macros 20.6 mW, clock 7.0 mW, leakage 0.07 mW; 100% of 468,012 pins annotated
+   ir: drop/VDD 1.591% (11.1 mV) at clkbuf_0__024402_ (4.97, 204.39); drop/VSS 1.566% (11.0 mV) at port_buffer11036 (1.32, 23.22); limit 2.4%
+   routing: 0 violations, 0 opens, 0 shorts, 723.4 mm of signal wire on M2 to M7, none above M7
+   drc: 0 violations; the deck ran on 77 of the die's 384 windows; 76,821 markers in 20 rules that stock blocks break too are not judged
+   lvs: 0 shorts, 0 of 109,533 nets open, metal traced to the cells' pins (no ASAP7 device deck)
+   equiv: 816 of 816 outputs and 23,663 of 23,663 register next states proved equal to the synthesized netlist, with scan_en = 0
+   crossings: 638 crossings, 11 of 11 items
+   placement: 107,597 cells, utilization 58.3%, die 154.278 x 230.310 um, core 152.118 x 228.150 um
+   coverage: 100% of lines, 95.9% of branches; mutants 28 of 30 and 19 of 20; gatesim 24 of 24
+
+The IR drop before and after its fixes, each at the virus power (sign-off) and at 1.25 times it (``make ir-maps``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Layout and power
+     - Sign-off VDD
+     - Sign-off VSS
+     - 1.25x VDD
+     - 1.25x VSS
+   * - S1, macro Liberty energies counted
+     - 3.27%
+     - 2.78%
+     - not run
+     - not run
+   * - S1 layout, macro Liberty copy without power tables
+     - 1.82%
+     - 1.86%
+     - 2.30%
+     - 2.54%
+   * - Port buffers, the same grid
+     - not run
+     - not run
+     - 2.33%
+     - 2.53%
+   * - R1, dense band over the ingest channel
+     - 1.59%
+     - 1.57%
+     - 2.01%
+     - 2.08%
+
+The limits are 2.4% at the virus power and 3% at 1.25 times it. The 1.25x figures come from the project's own grid analysis (``power.rst``), which reads the drop at every instance from the bump landings; the sign-off command feeds the rails over their M9 pin shapes, so the two do not scale into each other exactly.
+
+Own checks in R1 (``build/signoff-summary.txt``: ``own checks: all passed``):
+
+.. code-block:: text
+
+   ports: 0 signal ports without a buffer or inverter          (bad case: 767 on the power-grid database, rejected)
+   scan: 16 chains, 23,604 of 23,604 scan flops, 256 bits out as shifted in on each    (bad: chain 8 broken, rejected)
+   xprop_tb passes on the synthesized and the final netlist    (bad: fam0_tvalid is x, rejected)
+   mbist_tb: done 1, fail 0 on all ten macros                  (bad: one macro failing, rejected)
+   SLVT share 3.8% of 107,597 cells, limit 28%                 (bad: 42.9% of 7 cells, rejected)
+   pin order: 1,592 pins written                               (bad: three faults, rejected)
+   power: idle standard cells 0.560 mW, workload 25.727 mW at TT, ratio 2.18%, limit 15%   (bad cases rejected)
+   ir: VDD 14.10 mV (2.01%), VSS 14.56 mV (2.08%) at 1.25 times the virus power, limit 21.0 mV (3%)  (bad cases rejected)
+   handoff: 11 files; SS view hold -15.0 ps and FF view -1.9 ps without the driving cell (see the integration notes, Hand-off views)
+
+``runs/signoff.csv`` is written by the sign-off command in a run with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``) and is committed as it wrote it.

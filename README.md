@@ -4,58 +4,69 @@ Chabahar-CGM (block `cgm`) is the column-group compaction merger of a database o
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the chip-level notes in `doc/integration.rst` and the review table in `doc/design_review.rst`.
 
-![Routed layout, 154 x 230 um](doc/layout.png)
+![Routed layout, 154 x 230 um (release run R1)](doc/layout.png)
 
 ## Status
 
-The design is **not signed off**. The first whole sign-off run ended in SIGNOFF FAIL with three checks failing, all listed in `signoff/pending`: the static IR drop on both rails, port buffers on 79 ports, and the missing record row. Every other check passed, timing in all three modes at SS, TT and FF included. RTL freeze has not been declared.
+RTL freeze is declared, with the frozen outline, in the specification (`doc/spec.rst`, Area and outline): die 154.278 x 230.310 um (35,531.8 um2), core 152.118 x 228.150 um (34,705.7 um2).
+
+Release run **R1**, `make signoff SIGNOFF_FLAGS=--record` from a clean clone at commit `dd8ba02`, ended in **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check passed with its bad case rejected. It wrote `runs/signoff.csv`. `signoff/pending` is empty. The bench gained its read-choice checks after R1 (commit `b580629`); a second whole run from a clean clone at the commit that adds this README compares against the record (see Open below).
 
 Figures below come from these runs:
 
-- **Sign-off run S1**: `signoff run signoff/cgm.toml`, whole, on the layout built by `make eco` from commit `b118766` (RTL unchanged since `7c0d489`). Report excerpts are in `runs/first_pass.rst` and the run table in `runs/index.rst`.
-- **Bench run B1**: `signoff run signoff/cgm.toml --only lock,design,bench,coverage,mutants` at commit `be3ef3f` (`runs/bench.rst`).
-- **CI run C1**: `.ci/run` from a clean clone with an empty HOME at commit `f23f2af`, 10 min 45 s.
+- **R1**: `make signoff SIGNOFF_FLAGS=--record` at commit `dd8ba02` (`runs/signoff.rst`), including the own checks: `make power-ratio`, `make ir-maps`, `make handoff`, the netlist checks and the port check.
+- **B2**: the bench with the read-choice checks, `signoff run signoff/cgm.toml --only mutants` at the default draw and with `--seed 2`, `3` and `4`, at commit `b580629` (`runs/bench.rst`).
+- **C2**: `.ci/run` from a clean clone with an empty HOME at commit `b580629`: passed in 542 s.
+- **S1**: the first whole run, at commit `b118766` (`runs/first_pass.rst`), for the figures before the fixes.
 
 | Target | Limit or goal | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, worst of func, shift, mbist | 0 at SS | +55.0 ps (SS), +205.0 ps (TT) | S1 |
-| Hold, worst of all modes | 0 | +6.1 ps (FF) | S1 |
-| Placed setup, WNS within 5% of the period | -55 ps | +56.0 ps (func, mbist), +810 ps (shift) | `make place`, `runs/placement.rst` |
-| Sustained workload, `cells_per_kcycle` | goal 3,990 | 3,990 | B1, S1 |
-| Power virus, `virus_cells_per_kcycle` | goal 3,990 | 4,000 | B1 |
-| Latency, `latency_cycles` | at most 11 | 8 | B1 |
-| Synthesized cells (`cells` of the limits, FANIN 6) | 100,000 planned | 89,888 (23,658 registers) | S1 |
-| Placed cells after fill-free repair | | 107,719 | S1 |
-| Die and core | | 154.28 x 230.31 um die, 152.12 x 228.15 um core, 58.2% utilization | S1 |
-| Static IR drop at the virus power | 2.4% | **3.27% VDD, 2.78% VSS (open)** | S1 |
-| Power at the virus workload | | 115.8 mW, of which 70.4 mW macro power from the register file's Liberty (estimate) | S1 |
-| SLVT share of cells | at most 28% | 3.7% | `make slvt-share` on the final netlist, `runs/netlist_checks.rst` |
-| Router DRC and sign-off DRC | 0 | 0 and 0 | S1 |
-| LVS | clean | pass (metal traced to cell pins; no ASAP7 device deck) | S1 |
-| Equivalence of the final netlist to synthesis and RTL | proved | pass | S1 |
-| Clock-domain crossings | all listed | 638 crossings, 11 of 11 items pass | S1 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (default draw) | B1 |
-| Coverage | 90% lines and branches | 99.3% lines, 92.4% branches | S1 |
-| Idle against workload standard-cell power | at most 15% | not measured yet (open) | |
+| `clk_core` setup, worst of func, shift, mbist | 0 at SS | +50.0 ps (SS), +234.2 ps (TT), +301.4 ps (FF) | R1 |
+| Hold, worst of all modes | 0 | +7.2 ps (FF), +24.2 ps (SS) | R1 |
+| Clock skew, port skew, clock slew | port skew 55.6 ps, slew 60 ps | 30.8 ps, 12.3 ps, 29.6 ps | R1 |
+| Sustained workload, `cells_per_kcycle` | goal 3,990 | 3,990 | R1 |
+| Power virus, `virus_cells_per_kcycle` | goal 3,990 | 4,000 | R1 |
+| Latency, `latency_cycles` | at most 11 | 8 | R1 |
+| Synthesized cells (FANIN 6) | 100,000 planned | 89,888 (23,658 registers) | R1 |
+| Placed cells, utilization | | 107,597, 58.3% | R1 |
+| Static IR drop at the virus power (sign-off) | 2.4% | 1.59% VDD, 1.57% VSS (S1: 3.27%, 2.78%) | R1 |
+| Static IR drop at 1.25 times the virus power (own grid analysis) | 3% | 2.01% VDD, 2.08% VSS | R1 (`make ir-maps`) |
+| Power at the virus workload, TT | | 66.3 mW, of which 20.6 mW macros (1.8 mW each by the specification) | R1 |
+| Idle against workload standard-cell power, TT, extracted | at most 15% | 2.18% (0.560 mW against 25.727 mW) | R1 (`make power-ratio`) |
+| SLVT share of cells | at most 28% | 3.8% | R1 (`make slvt-share`) |
+| Port buffers | every port | 0 ports without | R1 |
+| Router DRC and sign-off DRC | 0 | 0 and 0 | R1 |
+| LVS | clean | pass (metal traced to cell pins; no ASAP7 device deck) | R1 |
+| Equivalence of the final netlist to synthesis and RTL | proved | pass | R1 |
+| Clock-domain crossings | all listed | 638 crossings, 11 of 11 items pass | R1 |
+| Scan | 16 chains | 23,604 flops shift through all 16 chains | R1 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (default draw); seeds 2, 3, 4: 27, 26, 28 of 30 | R1, B2 |
+| Coverage | 90% lines and branches | 100% lines, 95.9% branches | R1 |
+
+IR maps per rail at 1.25 times the virus power (R1, made by `scripts/ir_map.py` through `make ir-maps`):
+
+![VDD drop](doc/ir_vdd.png) ![VSS drop](doc/ir_vss.png)
 
 ## Closed and open
 
 Closed:
 
-- The full RTL with its testbench: twelve runs pass in Verilator and in the simulator, with the reference model as scoreboard, every review case DR-01 to DR-10 and the six cases of the second review covered (`runs/bench.rst`).
-- The flow from synthesis to GDS: floorplan, power grid, scan swap and 16 stitched chains, placement, clock tree, routing on M2 to M7, fill, an ECO stage and the GDS merge (`runs/first_pass.rst`).
-- Own checks, each seen to fail on its bad input: floorplan and scan targets (`make check-floorplan`), scan shift through every chain, a four-state reset simulation, MBIST and TAP on the layout netlist, SLVT share and the pin order (`runs/netlist_checks.rst`).
+- The full RTL with its testbench: twelve runs pass in Verilator and in the simulator, with the reference model as scoreboard, every review case covered, and the read choice of each lane checked from the ports (`runs/bench.rst`).
+- The flow from synthesis to GDS: floorplan, power grid with a dense band over the macro column and the ingest channel, scan swap and 16 stitched chains, placement with port buffers, clock tree, routing on M2 to M7, fill, an ECO stage and the GDS merge (`runs/first_pass.rst`, `runs/index.rst`).
+- Sign-off: R1 passed every applicable check of the sign-off command, with the macro power at the specification's 1.8 mW (DR-12) through a run-time Liberty copy without the placeholder power tables.
+- Own checks, each seen to fail on its bad input, all run by `make signoff`: port buffers, floorplan and scan targets, scan shift through every chain, a four-state reset simulation, MBIST and TAP on the final netlist, SLVT share, the pin order, the idle power ratio, the IR maps at 1.25 times the virus power and the hand-off views (`runs/netlist_checks.rst`, `runs/power.rst`).
+- Hand-off views: `make handoff` writes the GDS, netlist, abstract LEF, Liberty at SS and FF, SPEF, each mode's SDC and the pin order (`doc/integration.rst`, Hand-off views).
+- Coverage runs in CI.
 
 Open:
 
-- Static IR drop on both rails (`signoff/pending`). The register file's Liberty carries power tables that add 70.4 mW to the 1.8 mW per macro of the limits, which the review expected (DR-12). The drop peaks in the west strip beside the macro column.
-- Port buffers on 79 input and output ports (`signoff/pending`).
-- The sign-off record row (`runs/signoff.csv`) is written by the next whole run with `--record`.
-- Idle against workload power and the IR maps at 1.25 times the virus power have no result yet.
-- Rows shared by two or three runs run at 3,977 cells per 1,000 cycles in the bench, below the 4,000 that the specification's row merge section leads one to expect. The workload sits exactly at its goal of 3,990, so a loss of one cell in 1,000 fails the goal.
-- Three further mutant draws (seeds 2 to 4) give 27, 25 and 24 of 30, so two draws are under the bar of 26.
-- The hand-off views (LEF, Liberty, SPEF, SDC) are not built by the Makefile yet.
-- Macro timing and power rest on a typical-only register-file model and are estimates.
+- The second whole run from a clean clone, at the commit that adds this README, has not finished at the time of writing: it checks the record against `runs/signoff.csv` and the bench with its read-choice checks on the final netlist. Its result will be added here with its commit.
+- `lock` is N/A in a clean clone, which has no lock folder beside it; the limits file is the locked one, copied unchanged.
+- Rows shared by two or three runs run at 3,977 cells per 1,000 cycles in the bench (`bench_shared_rows_cells_per_kcycle`, R1), below the 4,000 that the specification's row merge section leads one to expect. The workload sits exactly at its goal of 3,990, so a loss of one cell in 1,000 fails the goal.
+- The mutant draw with seed 3 sits exactly at the bar (26 of 30); survivors and their reasons are listed in `runs/bench.rst`.
+- Without the driving cell, the hand-off timing views read a hold of -15.0 ps at SS on the `scan_in` ports: the chip's scan source must bring that delay (`doc/integration.rst`).
+- Sign-off's DRC deck ran on 77 of the die's 384 windows, as the command samples them; other windows were not run.
+- Macro timing and power rest on a typical-only register-file model and the specification's 1.8 mW, so macro paths, power and IR drop are estimates. Both SPEF files come from the kit's one set of extraction rules.
 
 ## Using the repository
 
@@ -65,6 +76,6 @@ The test command, which `.ci/run` runs in CI:
 make -k ci
 ```
 
-It runs the sign-off command's lock, design, bench and mutants checks, synthesis and the flow through placement with the floorplan checks, the equivalence proof of the placed netlist, the early sign-off on the placed DEF and the netlist checks. `make signoff` builds the block to GDS and runs the whole sign-off. `make sim` runs the bench in the simulator.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesis and the flow through placement with the floorplan and port checks, the equivalence proof of the placed netlist, the early sign-off on the placed DEF and the netlist checks. `make signoff` builds the block to GDS, runs the whole sign-off and then every own check on the final netlist and database; `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. `make handoff`, `make power-ratio` and `make ir-maps` run alone on a built layout. `make sim` runs the bench in the simulator.
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS signs the design off. The tools of synthesis, layout, simulation and equivalence, their versions and the steps they run are listed in `tools/README.rst`; everything that names them lives in `tools/`. OpenROAD draws the pictures and KLayout merges the GDS. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` (`/opt/orfs/flow` by default). `build/` holds every result and is never committed.
