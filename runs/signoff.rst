@@ -20,8 +20,22 @@ Each whole run is ``make signoff`` from a clean clone of the repository, with an
      - ``dd8ba02``
      - PASS, own checks all pass
      - ``make signoff SIGNOFF_FLAGS=--record``: the macro Liberty copy without power tables, port buffers, the dense strap band over the ingest channel, and the idle power, IR map and hand-off targets. Wrote ``runs/signoff.csv`` (23 figures). The record check is N/A in a recording run.
+   * - R2
+     - ``cb97c1f``
+     - PASS, own checks all pass
+     - ``make signoff``: the same layout inputs as R1, the bench with its read-choice checks, and the record compared with ``runs/signoff.csv``.
 
 The layout trials between S1 and R1 are in ``index.rst``.
+
+Run R2
+======
+
+``make signoff`` at commit ``cb97c1f``, in a clean clone with an empty HOME, started 18:47 and ended 20:01 UTC on 2026-12-22. Verdict line::
+
+   SIGNOFF PASS cgm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       25 of 25 items passed
+
+``build/signoff-summary.txt``: ``sign-off verdict: PASS``, ``own checks: all passed``. The layout inputs did not change from R1, and the flow repeats at its fixed thread count: of the 140 figures of the report, all but the RTL simulation time (3.03 s in R1, 2.91 s in R2) are equal, the bench with its read-choice checks included (coverage 100% and 95.9%, mutants 28 of 30 and 19 of 20). The power ratio and IR results of the own checks are byte for byte those of R1, as are the IR maps. The R1 excerpts below therefore stand for R2 as well.
 
 Run R1
 ======

@@ -10,38 +10,39 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 RTL freeze is declared, with the frozen outline, in the specification (`doc/spec.rst`, Area and outline): die 154.278 x 230.310 um (35,531.8 um2), core 152.118 x 228.150 um (34,705.7 um2).
 
-Release run **R1**, `make signoff SIGNOFF_FLAGS=--record` from a clean clone at commit `dd8ba02`, ended in **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check passed with its bad case rejected. It wrote `runs/signoff.csv`. `signoff/pending` is empty. The bench gained its read-choice checks after R1 (commit `b580629`); a second whole run from a clean clone at the commit that adds this README compares against the record (see Open below).
+Release run **R2**, `make signoff` from a clean clone with an empty HOME at commit `cb97c1f`, ended in **SIGNOFF PASS** (28 checks passed, the record against `runs/signoff.csv` included; lock, frozen, antenna, rebuilt, levels and faults not applicable), and every own check passed with its bad case rejected (79 minutes). Its figures equal those of release run R1, the RTL simulation time aside (`make signoff SIGNOFF_FLAGS=--record` at `dd8ba02`), which wrote the record. `signoff/pending` is empty. The design is signed off at `cb97c1f`; the commits after it change only documents.
 
 Figures below come from these runs:
 
 - **R1**: `make signoff SIGNOFF_FLAGS=--record` at commit `dd8ba02` (`runs/signoff.rst`), including the own checks: `make power-ratio`, `make ir-maps`, `make handoff`, the netlist checks and the port check.
+- **R2**: `make signoff` at commit `cb97c1f`, with the bench's read-choice checks, the same own checks and the record compared; of the 140 figures of the sign-off report, all but the RTL simulation time (3.03 s and 2.91 s) are equal in R1 and R2, and the power ratio and IR results of the own checks are identical files (`runs/signoff.rst`).
 - **B2**: the bench with the read-choice checks, `signoff run signoff/cgm.toml --only mutants` at the default draw and with `--seed 2`, `3` and `4`, at commit `b580629` (`runs/bench.rst`).
-- **C2**: `.ci/run` from a clean clone with an empty HOME at commit `b580629`: passed in 542 s.
+- **C3**: `.ci/run` from a clean clone with an empty HOME at commit `cb97c1f`: passed in 706 s (C2 at `b580629`: 542 s).
 - **S1**: the first whole run, at commit `b118766` (`runs/first_pass.rst`), for the figures before the fixes.
 
 | Target | Limit or goal | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, worst of func, shift, mbist | 0 at SS | +50.0 ps (SS), +234.2 ps (TT), +301.4 ps (FF) | R1 |
-| Hold, worst of all modes | 0 | +7.2 ps (FF), +24.2 ps (SS) | R1 |
-| Clock skew, port skew, clock slew | port skew 55.6 ps, slew 60 ps | 30.8 ps, 12.3 ps, 29.6 ps | R1 |
-| Sustained workload, `cells_per_kcycle` | goal 3,990 | 3,990 | R1 |
-| Power virus, `virus_cells_per_kcycle` | goal 3,990 | 4,000 | R1 |
-| Latency, `latency_cycles` | at most 11 | 8 | R1 |
-| Synthesized cells (FANIN 6) | 100,000 planned | 89,888 (23,658 registers) | R1 |
-| Placed cells, utilization | | 107,597, 58.3% | R1 |
-| Static IR drop at the virus power (sign-off) | 2.4% | 1.59% VDD, 1.57% VSS (S1: 3.27%, 2.78%) | R1 |
+| `clk_core` setup, worst of func, shift, mbist | 0 at SS | +50.0 ps (SS), +234.2 ps (TT), +301.4 ps (FF) | R1, R2 |
+| Hold, worst of all modes | 0 | +7.2 ps (FF), +24.2 ps (SS) | R1, R2 |
+| Clock skew, port skew, clock slew | port skew 55.6 ps, slew 60 ps | 30.8 ps, 12.3 ps, 29.6 ps | R1, R2 |
+| Sustained workload, `cells_per_kcycle` | goal 3,990 | 3,990 | R1, R2 |
+| Power virus, `virus_cells_per_kcycle` | goal 3,990 | 4,000 | R1, R2 |
+| Latency, `latency_cycles` | at most 11 | 8 | R1, R2 |
+| Synthesized cells (FANIN 6) | 100,000 planned | 89,888 (23,658 registers) | R1, R2 |
+| Placed cells, utilization | | 107,597, 58.3% | R1, R2 |
+| Static IR drop at the virus power (sign-off) | 2.4% | 1.59% VDD, 1.57% VSS (S1: 3.27%, 2.78%) | R1, R2 |
 | Static IR drop at 1.25 times the virus power (own grid analysis) | 3% | 2.01% VDD, 2.08% VSS | R1 (`make ir-maps`) |
-| Power at the virus workload, TT | | 66.3 mW, of which 20.6 mW macros (1.8 mW each by the specification) | R1 |
+| Power at the virus workload, TT | | 66.3 mW, of which 20.6 mW macros (1.8 mW each by the specification) | R1, R2 |
 | Idle against workload standard-cell power, TT, extracted | at most 15% | 2.18% (0.560 mW against 25.727 mW) | R1 (`make power-ratio`) |
 | SLVT share of cells | at most 28% | 3.8% | R1 (`make slvt-share`) |
-| Port buffers | every port | 0 ports without | R1 |
-| Router DRC and sign-off DRC | 0 | 0 and 0 | R1 |
-| LVS | clean | pass (metal traced to cell pins; no ASAP7 device deck) | R1 |
-| Equivalence of the final netlist to synthesis and RTL | proved | pass | R1 |
-| Clock-domain crossings | all listed | 638 crossings, 11 of 11 items pass | R1 |
-| Scan | 16 chains | 23,604 flops shift through all 16 chains | R1 |
+| Port buffers | every port | 0 ports without | R1, R2 |
+| Router DRC and sign-off DRC | 0 | 0 and 0 | R1, R2 |
+| LVS | clean | pass (metal traced to cell pins; no ASAP7 device deck) | R1, R2 |
+| Equivalence of the final netlist to synthesis and RTL | proved | pass | R1, R2 |
+| Clock-domain crossings | all listed | 638 crossings, 11 of 11 items pass | R1, R2 |
+| Scan | 16 chains | 23,604 flops shift through all 16 chains | R1, R2 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (default draw); seeds 2, 3, 4: 27, 26, 28 of 30 | R1, B2 |
-| Coverage | 90% lines and branches | 100% lines, 95.9% branches | R1 |
+| Coverage | 90% lines and branches | 100% lines, 95.9% branches | R1, R2 |
 
 IR maps per rail at 1.25 times the virus power (R1, made by `scripts/ir_map.py` through `make ir-maps`):
 
@@ -60,7 +61,6 @@ Closed:
 
 Open:
 
-- The second whole run from a clean clone, at the commit that adds this README, has not finished at the time of writing: it checks the record against `runs/signoff.csv` and the bench with its read-choice checks on the final netlist. Its result will be added here with its commit.
 - `lock` is N/A in a clean clone, which has no lock folder beside it; the limits file is the locked one, copied unchanged.
 - Rows shared by two or three runs run at 3,977 cells per 1,000 cycles in the bench (`bench_shared_rows_cells_per_kcycle`, R1), below the 4,000 that the specification's row merge section leads one to expect. The workload sits exactly at its goal of 3,990, so a loss of one cell in 1,000 fails the goal.
 - The mutant draw with seed 3 sits exactly at the bar (26 of 30); survivors and their reasons are listed in `runs/bench.rst`.
