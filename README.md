@@ -10,7 +10,7 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 RTL freeze is declared, with the frozen outline, in the specification (`doc/spec.rst`, Area and outline): die 154.278 x 230.310 um (35,531.8 um2), core 152.118 x 228.150 um (34,705.7 um2).
 
-Release run **R2**, `make signoff` from a clean clone with an empty HOME at commit `cb97c1f`, ended in **SIGNOFF PASS** (28 checks passed, the record against `runs/signoff.csv` included; lock, frozen, antenna, rebuilt, levels and faults not applicable), and every own check passed with its bad case rejected (79 minutes). Its figures equal those of release run R1, the RTL simulation time aside (`make signoff SIGNOFF_FLAGS=--record` at `dd8ba02`), which wrote the record. `signoff/pending` is empty. The design is signed off at `cb97c1f`; the commits after it change only documents.
+Release run **R2**, `make signoff` from a clean clone with an empty HOME at commit `cb97c1f`, ended in **SIGNOFF PASS** (28 checks passed, the record against `runs/signoff.csv` included; lock, frozen, antenna, rebuilt, levels and faults not applicable), and every own check passed with its bad case rejected (79 minutes). Its figures equal those of release run R1 (`make signoff SIGNOFF_FLAGS=--record` at `dd8ba02`, which wrote the record), the RTL simulation time aside. `signoff/pending` is empty. The design is signed off at `cb97c1f`; the commits after it change only documents.
 
 Figures below come from these runs:
 
@@ -54,14 +54,14 @@ Closed:
 
 - The full RTL with its testbench: twelve runs pass in Verilator and in the simulator, with the reference model as scoreboard, every review case covered, and the read choice of each lane checked from the ports (`runs/bench.rst`).
 - The flow from synthesis to GDS: floorplan, power grid with a dense band over the macro column and the ingest channel, scan swap and 16 stitched chains, placement with port buffers, clock tree, routing on M2 to M7, fill, an ECO stage and the GDS merge (`runs/first_pass.rst`, `runs/index.rst`).
-- Sign-off: R1 passed every applicable check of the sign-off command, with the macro power at the specification's 1.8 mW (DR-12) through a run-time Liberty copy without the placeholder power tables.
+- Sign-off: R1 and R2 passed every applicable check of the sign-off command, with the macro power at the specification's 1.8 mW (DR-12) through a run-time Liberty copy without the placeholder power tables.
 - Own checks, each seen to fail on its bad input, all run by `make signoff`: port buffers, floorplan and scan targets, scan shift through every chain, a four-state reset simulation, MBIST and TAP on the final netlist, SLVT share, the pin order, the idle power ratio, the IR maps at 1.25 times the virus power and the hand-off views (`runs/netlist_checks.rst`, `runs/power.rst`).
 - Hand-off views: `make handoff` writes the GDS, netlist, abstract LEF, Liberty at SS and FF, SPEF, each mode's SDC and the pin order (`doc/integration.rst`, Hand-off views).
 - Coverage runs in CI.
 
 Open:
 
-- `lock` is N/A in a clean clone, which has no lock folder beside it; the limits file is the locked one, copied unchanged.
+- `lock` is N/A in a clean clone, which has no lock folder beside it. Run in the working repository beside the lock folder, `signoff run signoff/cgm.toml --only lock` passes (2 of 2 items) at commit `30e30f6`.
 - Rows shared by two or three runs run at 3,977 cells per 1,000 cycles in the bench (`bench_shared_rows_cells_per_kcycle`, R1), below the 4,000 that the specification's row merge section leads one to expect. The workload sits exactly at its goal of 3,990, so a loss of one cell in 1,000 fails the goal.
 - The mutant draw with seed 3 sits exactly at the bar (26 of 30); survivors and their reasons are listed in `runs/bench.rst`.
 - Without the driving cell, the hand-off timing views read a hold of -15.0 ps at SS on the `scan_in` ports: the chip's scan source must bring that delay (`doc/integration.rst`).
