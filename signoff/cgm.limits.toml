@@ -98,3 +98,9 @@ min = 3990
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# Frozen outline: die of the core sized at 53% starting utilization, 3:2
+[[goal]]
+figure = "die_area_um2"
+min = 35531
+max = 35532
