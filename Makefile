@@ -158,6 +158,22 @@ check-floorplan-bad:
 	done; \
 	echo "bad floorplan: rejected as expected"
 
+# FROZEN OUTLINE
+# The floorplan must stop when the netlist fills more of the frozen core than the limit, here set
+# under the present netlist's utilization
+.PHONY: outline-bad
+outline-bad: $(NETLIST)
+	@mkdir -p $(BUILD)/check/outline_bad
+	@status=0; FLOORPLAN_OVERRIDE=tests/cases/low_utilization_limit.tcl BUILD_DIR=$(BUILD)/check/outline_bad \
+	  $(PNR_RUN) flow/scripts/1_floorplan.tcl > $(BUILD)/check/outline_bad.log 2>&1 || status=$$?; \
+	grep '^outline:\|of the frozen core' $(BUILD)/check/outline_bad.log; \
+	if [ $$status -ne 0 ] && grep -q 'of the frozen core, over 50.0%' $(BUILD)/check/outline_bad.log \
+	  && [ ! -e $(BUILD)/check/outline_bad/1_floorplan.odb ]; then \
+	  echo "outline: a netlist over the limit was stopped as expected"; \
+	else \
+	  echo "outline: a netlist over the limit was not stopped (exit $$status)"; exit 1; \
+	fi
+
 # PORT BUFFERS
 # The placement stage runs this check too; the bad case is the power grid's
 # database, whose ports have no buffers yet, and must be rejected
@@ -241,7 +257,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-bench: macro-views
 	$(SIGNOFF) run signoff/cgm.toml --only $(CI_CHECKS) --out build/signoff-ci
 
-ci-flow: place check-floorplan check-floorplan-bad port-buffers port-buffers-bad
+ci-flow: place check-floorplan check-floorplan-bad outline-bad port-buffers port-buffers-bad
 
 ci: ci-bench ci-flow equiv-place early netlist-checks
 

@@ -1,6 +1,9 @@
 set scripts [file dirname [info script]]
 source $scripts/common.tcl
 source $scripts/floorplan_settings.tcl
+if {[info exists ::env(FLOORPLAN_OVERRIDE)]} {
+  source $::env(FLOORPLAN_OVERRIDE)
+}
 source $scripts/libraries.tcl
 
 # NETLIST AND CONSTRAINTS
@@ -59,10 +62,9 @@ foreach library [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin
@@ -75,6 +77,14 @@ puts [format "outline: %d cells, cell area %.1f um2, macro area %.1f um2" $cell_
 puts [format "outline: core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um (%.1f um2)" \
   $core_width $core_height [expr {$core_width * $core_height}] \
   $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "outline: starting utilization %.1f%%, at most %.1f%%" \
+  [expr {100.0 * $utilization}] [expr {100.0 * $max_utilization}]]
+
+# The outline is frozen, so a netlist that outgrows it stops here and not in placement
+if {$utilization > $max_utilization} {
+  error [format "outline: %.1f um2 of cells and macros fill %.1f%% of the frozen core, over %.1f%%" \
+    [expr {$cell_area + $macro_area}] [expr {100.0 * $utilization}] [expr {100.0 * $max_utilization}]]
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,7 +1,9 @@
 # OUTLINE
-set target_utilization 0.53
-set core_aspect        1.5     ;# core height over width, long side north to south
+# Frozen at RTL freeze, from the synthesized cell area at a starting utilization of 53%
+set core_width         152.118 ;# 2,817 sites
+set core_height        228.150 ;# 845 rows
 set core_margin        1.08    ;# four rows, twenty sites
+set max_utilization    0.56    ;# top of the floorplan check's band
 set site_name          asap7sc7p5t
 
 # MACROS

@@ -1,0 +1,1 @@
+set max_utilization 0.50
