@@ -2,9 +2,9 @@
 Chabahar-CGM specification
 ==========================
 
-Chabahar-CGM (block ``cgm``) is the column-group compaction merger of the database offload chip. It takes up to ``FANIN`` sorted runs of cells (planned at eight) from the decompressors, merges them row by row and, within each column family, column by column. It applies row, family, column and cell deletes, TTL expiry and the per-family version limit, and streams the surviving cells of each family to that family's encoder. The chip carries four copies, one per DDR5-7200 channel. Each copy runs on the channel's 1:4 controller clock ``clk_core`` at 900 MHz, where one 512-bit beat per cycle matches the channel's 57.6 GB/s.
+Chabahar-CGM (block ``cgm``) is the column-group compaction merger of the database offload chip. It takes up to ``FANIN`` sorted runs of cells (six in this build) from the decompressors, merges them row by row and, within each column family, column by column. It applies row, family, column and cell deletes, TTL expiry and the per-family version limit, and streams the surviving cells of each family to that family's encoder. The chip carries four copies, one per DDR5-7200 channel. Each copy runs on the channel's 1:4 controller clock ``clk_core`` at 900 MHz, where one 512-bit beat per cycle matches the channel's 57.6 GB/s.
 
-We build the block in ASAP7 and harden it flat as one level. It holds about 28,000 flops and ten ``fakeregfile_128x64`` two-port macros. Values stay in DRAM, so the block only moves 128-bit descriptors.
+We build the block in ASAP7 and harden it flat as one level. At ``FANIN`` = 6 it holds 23,658 flops, about 108,000 placed standard cells and ten ``fakeregfile_128x64`` two-port macros. Values stay in DRAM, so the block only moves 128-bit descriptors.
 
 At full rate each of the four family lanes resolves one cell per cycle, so the block resolves four cells per cycle. The lanes advance row by row together.
 
@@ -111,7 +111,7 @@ Each (run, family) queue holds 16 cells and each run's row-index queue holds 16 
 Row merge
 =========
 
-Each run has a head and a prefetch register for its row-index entries. The row merge releases a row when every enabled run that has not ended has a valid head. It compares all heads pairwise every cycle (28 less-than and equal compares of 48 bits at FANIN 8). The row mask holds every valid, not ended run with no smaller head key. All masked heads pop together, the row's row-delete timestamp is the largest over the masked runs, and the counts of unmasked runs are zero.
+Each run has a head and a prefetch register for its row-index entries. The row merge releases a row when every enabled run that has not ended has a valid head. It compares all heads pairwise every cycle (15 less-than and equal compares of 48 bits at FANIN 6). The row mask holds every valid, not ended run with no smaller head key. All masked heads pop together, the row's row-delete timestamp is the largest over the masked runs, and the counts of unmasked runs are zero.
 
 A job names its runs in ``RUN_ENABLE``. A run outside it counts as ended from the start. A run inside it ends after its entry marked with ``rin_tlast`` has been consumed. An end marker (all counts 0, row delete 0, ``rin_tlast`` high) ends a run without a row and is not stored.
 
@@ -356,16 +356,14 @@ Sizes and margins
 Fan-in
 ------
 
-``FANIN`` sets the number of runs per lane and in the row merge. Its range is 6 to 8, and it is planned at 8. The first synthesis at 8 gives the cell count and area, and ``FANIN`` is then set within the range to come nearest the customer's estimate of about 50,000 placed cells (Chabahar-CGM requirements). Lane throughput does not depend on it, but a job with more runs than ``FANIN`` needs more passes. The macros stay at 128 entries, so a lower fan-in leaves entries unused.
+``FANIN`` sets the number of runs per lane and in the row merge. Its range is 6 to 8, and it is set to 6. The first synthesis ran at 8, 7 and 6, and 6 came nearest the customer's estimate of about 50,000 placed cells (Chabahar-CGM requirements), although it still misses that estimate by about a factor of two (Cell count at FANIN 6 below). Lane throughput does not depend on it, but a job with more runs than ``FANIN`` needs more passes. The macros stay at 128 entries, so at 6 a quarter of the entries are unused.
 
-.. note::
-
-   The chosen ``FANIN`` and the cell count it rests on are recorded in the run record of the first synthesis (under ``runs/``). Until that record exists, the design and every figure below are at ``FANIN`` = 8.
+The flop and area estimates below were made at ``FANIN`` = 8 before synthesis and are kept as such. The measured counts at 6 come from release run R2 (commit ``cb97c1f``).
 
 Flops
 -----
 
-.. list-table:: Flop estimate at FANIN 8
+.. list-table:: Flop estimate at FANIN 8, before synthesis
    :header-rows: 1
    :widths: 20 55 25
 
@@ -400,21 +398,89 @@ Flops
      -
      - about 28,200
 
-The output FIFOs make up nearly a quarter of the flops. An earlier estimate of 13,700 flops (Chabahar-CGM design review, DR-15) left out the output FIFOs, the resolver stages and the row context.
+At ``FANIN`` = 6 the final netlist of release run R2 holds 23,658 flops: 9,672 in the lanes, 2,852 in the resolvers, 5,748 in the outputs and 5,386 in the row merge, sequencer, ingest, ring node, MBIST, TAP and synchronizers. The output FIFOs make up nearly a quarter of the flops in both counts. An earlier estimate of 13,700 flops (Chabahar-CGM design review, DR-15) left out the output FIFOs, the resolver stages and the row context.
 
 Area and outline
 ----------------
 
 The flops as scan flops (SDFHx1, 0.36 um2) take about 10,300 um2. The compares (64 of 82 bits in the lanes, 28 of 48 bits in the row merge), the head and select muxes, the counters, the synchronous-reset gating and about 15% of buffers add about 62,000 cells at an average of 0.10 um2, or 6,200 um2. That gives about 90,000 cells and 16,500 um2 of standard cells. The ten macros add 2,809 um2 (8.36 x 33.6 um each).
 
-At the starting utilization of 53%, the core is (16,500 + 2,809) / 0.53, about 36,400 um2. At 3:2 with the long side north to south, that is about 156 um wide and 234 um tall. At ``FANIN`` = 6 we expect about 12,000 fewer cells, which is still well above 50,000. The first synthesis replaces these estimates.
+At the starting utilization of 53%, the core is (16,500 + 2,809) / 0.53, about 36,400 um2. At 3:2 with the long side north to south, that is about 156 um wide and 234 um tall. These figures are the estimate at ``FANIN`` = 8 from before synthesis. The measured counts at 6 follow.
+
+Cell count at FANIN 6
+~~~~~~~~~~~~~~~~~~~~~
+
+Placement, the clock tree, routing and the ECO stage take the 89,888 standard cells of synthesis (RTL freeze below) to 107,597 placed standard cells at 58.3% utilization, in release runs R1 and R2 alike. Tap and fill cells are not counted. We counted the cells of the final netlist of R2 (``7_eco.v``) by cell type and instance name:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Kind
+     - Cells
+     - Share
+   * - Flops, every one with only an inverted output (23,604 ``SDFH`` scan flops, 52 ``DFFASRHQN``, 2 ``DFFHQN``)
+     - 23,658
+     - 22.0%
+   * - of which output FIFOs and output port registers
+     - 5,748
+     - 5.3%
+   * - of which resolver stages and state
+     - 2,852
+     - 2.7%
+   * - of which lanes
+     - 9,672
+     - 9.0%
+   * - of which row merge, sequencer, ingest, ring node and test
+     - 5,386
+     - 5.0%
+   * - Inverters on flop outputs (QN)
+     - 15,404
+     - 14.3%
+   * - Other logic gates of synthesis
+     - 45,645
+     - 42.4%
+   * - Other inverters and buffers of synthesis
+     - 3,925
+     - 3.6%
+   * - Buffers, inverters and remapped gates of timing and slew repair
+     - 8,014
+     - 7.4%
+   * - Hold buffers
+     - 7,779
+     - 7.2%
+   * - Clock tree buffers
+     - 1,590
+     - 1.5%
+   * - Clock gates
+     - 182
+     - 0.2%
+   * - Port buffers
+     - 732
+     - 0.7%
+   * - Scan-out buffers
+     - 16
+     - 0.0%
+   * - Tie cells (639 of them on macro inputs)
+     - 652
+     - 0.6%
+   * - Total
+     - 107,597
+     - 100%
+
+We therefore correct the requirements' estimate of about 50,000 placed cells to about 108,000. The difference comes from these sources:
+
+* The block has 23,658 flops, not the 13,700 of the early estimate. The output FIFOs (5,748) and the resolver stages (2,852) alone add more than 8,000.
+* Every ASAP7 flop has only an inverted output, and the scan flop ``SDFH`` has only QN, so synthesis puts an inverter after most flops (15,404).
+* Hold repair at the fast corner adds 7,779 buffers, about one for every three flops.
+* Timing and slew repair adds 8,014 cells, and the clock tree with its gates, the port and scan-out buffers and the ties add another 3,172.
 
 RTL freeze and the frozen outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 RTL freeze is declared at the RTL of commit ``7c0d489``, the RTL of every layout and sign-off run since. The first whole sign-off run and the runs after it asked for no RTL change: their misses were the macro power, the port buffers and the record, all outside the RTL. From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
-Synthesis at ``FANIN`` = 6 gave 89,888 standard cells, 23,658 of them registers, and the ten macros. The floorplan sizes the core from the synthesized cell area and the macros at the 53% starting utilization, with a height of 1.5 times the width, and rounds it to whole rows and sites. The frozen outline is:
+Synthesis at ``FANIN`` = 6 gave 89,888 standard cells, 23,658 of them registers, and the ten macros. The outline was sized from that cell area and the macros at a starting utilization of 53%, with a height of 1.5 times the width, rounded to whole rows and sites. Since the freeze the floorplan settings hold it as fixed numbers. The floorplan prints the starting utilization that a netlist gives in it and stops when the cells and macros fill more than 56% of the core, the top of the floorplan check's band. The frozen outline is:
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +558,7 @@ With rows of one cell per family at full rate, a lane holds these rows:
 Queues
 ------
 
-Sixteen cells per (run, family) queue fill the 128 entries of a macro pair at ``FANIN`` = 8. A run popped in every cycle needs its queue to cover the credit loop, which is about four cycles plus the sender's own delay (read and credit register, credit port register, input register, write). Sixteen entries cover it with room for a run to lead the others by about ten cells.
+Sixteen cells per (run, family) queue take 96 of the 128 entries of a macro pair at ``FANIN`` = 6, and all 128 at 8. A run popped in every cycle needs its queue to cover the credit loop, which is about four cycles plus the sender's own delay (read and credit register, credit port register, input register, write). Sixteen entries cover it with room for a run to lead the others by about ten cells.
 
 
 Floorplan

@@ -145,12 +145,7 @@ Checks
 Equivalence and early sign-off
 ==============================
 
-``make equiv-place`` proves the placed netlist ``build/cgm/3_place.v``, with its scan chains, equal to the RTL. It runs the same job as ``make equiv`` with ``scan_en`` held at 0 and ``scan_out`` taken off both designs, in ``build/cgm/equiv-place``. The taps have no logic view and are left out of the netlist. On this placement the proof passed in 15 s:
-
-.. code-block:: text
-
-   eqcheck exit 0 after 15 s
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ... boxes, compared at their pins alone: 10
+``make equiv-place`` proves the placed netlist ``build/cgm/3_place.v``, with its scan chains, equal to the RTL. It runs the same job as ``make equiv`` with ``scan_en`` held at 0 and ``scan_out`` taken off both designs, in ``build/cgm/equiv-place``. The taps have no logic view and are left out of the netlist. On this placement the equivalence check exited 0 after 15 s and reported the designs equivalent, with ``scan_en`` held at 0 and the ten macros compared at their pins alone.
 
 ``make early`` runs ``signoff run signoff/cgm.toml --early build/cgm/3_place.def --out build/signoff-early`` and fails when the run fails. On this DEF it ended in SIGNOFF PARTIAL, as an early run always does, with every check that it runs passed:
 
