@@ -87,13 +87,85 @@ The limit is a static drop of 3% per rail at 1.25 times the virus power, which i
 Hand-off views
 ==============
 
-``make handoff`` writes the views from the final database into ``build/cgm/handoff``:
+``make handoff`` writes the hand-off set from the final database into ``build/cgm/handoff``. It copies the power reports and IR results that ``make power-ratio`` and ``make ir-maps`` left, so those two run first, as they do in ``make signoff``. The target stops on a missing input and on a power or IR result older than the final database, and it never starts a layout or power run.
 
-* ``cgm.gds`` and ``cgm.v``, the merged GDS and the routed netlist without taps and fill;
-* ``cgm.lef``, the abstract;
-* ``cgm_ss.lib`` and ``cgm_ff.lib``, timing views at SS and FF, each written in a session with only its own corner loaded;
-* ``cgm_ss.spef`` and ``cgm_ff.spef``, which are the same extraction, because the kit has one set of extraction rules;
-* ``cgm_func.sdc``, ``cgm_shift.sdc`` and ``cgm_mbist.sdc``, each mode's constraints as the timer resolved them after the clock tree, read back without error in a new session;
-* ``cgm_pin_order.csv``, the pin order.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 12 18
+
+   * - File
+     - Contents
+     - Target
+     - Script
+   * - ``cgm.odb``, ``cgm.def``
+     - Routed database and its DEF, as the final stage wrote them
+     - ``eco``
+     - ``7_eco.tcl``
+   * - ``cgm.v``
+     - Routed netlist without taps and fill
+     - ``eco``
+     - ``7_eco.tcl``
+   * - ``cgm.gds``
+     - Merged GDS, with the register file as an empty cell
+     - ``eco``
+     - ``merge_gds.py``
+   * - ``cgm.lef``
+     - Abstract
+     - ``handoff``
+     - ``handoff.tcl``
+   * - ``cgm_ss.lib``, ``cgm_ff.lib``
+     - Timing views at SS and FF, each written in a session with only its own corner loaded
+     - ``handoff``
+     - ``handoff.tcl``
+   * - ``cgm_ss.spef``, ``cgm_ff.spef``
+     - Parasitics, the same extraction for both, because the kit has one set of extraction rules
+     - ``handoff``
+     - ``handoff.tcl``
+   * - ``cgm_func.sdc``, ``cgm_shift.sdc``, ``cgm_mbist.sdc``
+     - Each mode's constraints as the timer resolved them after the clock tree, read back without error in a new session
+     - ``handoff``
+     - ``handoff_sdc.tcl``
+   * - ``cgm_pin_order.csv``
+     - Pin order with each pin's edge, layer and position
+     - ``pin-order``
+     - ``pin_order.py``
+   * - ``cgm_idle_power.rpt``, ``cgm_workload_power.rpt``
+     - Power at TT on the extracted layout, idle and under the sustained workload
+     - ``power-ratio``
+     - ``power.tcl``
+   * - ``cgm_virus_power.rpt``
+     - Power at TT under the power virus at 1.0 times, from the power run of the grid analysis
+     - ``ir-maps``
+     - ``power.tcl``
+   * - ``cgm_ir_vdd.png``, ``cgm_ir_vss.png``
+     - Static drop map per rail at 1.25 times the virus power
+     - ``ir-maps``
+     - ``ir_map.py``
+   * - ``cgm_ir_vdd.csv``, ``cgm_ir_vss.csv``
+     - Voltage at every instance's supply pin in the same analysis
+     - ``ir-maps``
+     - ``ir_drop.tcl``
+   * - ``cgm_ir_result.txt``
+     - Worst drop per rail against the 3% limit
+     - ``ir-maps``
+     - ``ir_map.py``
+   * - ``cgm_manifest.txt``
+     - Size, SHA-256, target and script of every other file
+     - ``handoff``
+     - ``handoff.mk``
+
+The manifest begins with the commit of the tree that ran ``make handoff``, whether that tree was clean, and the path of the database. It records the commit of the hand-off run and not of the layout, so a set for the chip must be made from a clean tree at the commit that built the layout, as ``make signoff`` does. After writing the manifest, ``make handoff`` checks every file against it, and the chip can repeat that check with ``sha256sum``.
+
+Each power report holds the timer's table by group (sequential, combinational, clock, macro, pad) and the 25 instances with the most power, and ends with three lines: the standard cells with their sequential, combinational and clock parts, the macros, and the share of nets with activity. The table's macro row comes from the register file's Liberty, whose energies are placeholders. The macro line therefore gives the ten macros at 1.8 mW each (Chabahar-CGM specification, Power grid and IR) beside their Liberty figure, and the chip should budget the former. The specification gives no idle figure for the macros.
+
+We ran ``make power-ratio``, ``make ir-maps``, ``make handoff`` and ``make handoff-bad`` on a copy of the build of release run R2 (commit ``cb97c1f``). The standard-cell totals and both maps came out the same as in R2, and ``make handoff-bad`` rejected each of its cases: an empty fast view, a port renamed in the functional constraints, an empty database, a missing map, a voltage file in place of a map, a virus report without its macro line and a manifest with a wrong checksum. The split of that run is given below in mW.
+
+===========  ==============  ==========  =============  =====  ===============  =================
+Run (TT)     Standard cells  Sequential  Combinational  Clock  Macros, Liberty  Macros, specified
+===========  ==============  ==========  =============  =====  ===============  =================
+Idle         0.560           0.149       0.073          0.338  1.289            18.0
+Workload     25.727          10.889      8.600          6.238  50.569           18.0
+Virus        46.260          16.750      22.398         7.112  52.444           18.0
+===========  ==============  ==========  =============  =====  ===============  =================
 
 The timing views are made from the functional constraints without the inputs' driving cell, because the model would otherwise count that cell into every arc from the clock port. Without the driving cell the worst hold reads -15.0 ps at SS and -1.9 ps at FF (release run R1), on a ``scan_in`` port into the first scan flop of its chain, with the input's transition taken as ideal. With the specification's driving cell the same path at SS has +35.4 ps, since the driver alone adds about 64 ps, and sign-off meets hold in every mode. The chip's scan source must bring at least that delay, or the chip adds it at the scan inputs. The hold arcs of the ``scan_in`` pins in the written views were not read back and compared with this path.

@@ -118,9 +118,21 @@ foreach cell [get_cells *] {
 }
 report_power -digits 4 > $out/$run.power.rpt
 report_power -highest_power_instances 25 -digits 4 >> $out/$run.power.rpt
+
+# GROUP TOTALS
+# The table's Macro row holds the placeholder energies, so the report ends with
+# the standard cells by group and the macros at the specified figure beside it
+set macro_specified 1.8e-3
+set groups [sta::design_power $corner]   ;# four figures each for the design, sequential, combinational, clock, macro, pad
+set sequential [lindex $groups 7]
+set combinational [lindex $groups 11]
+set clock [lindex $groups 15]
 set file [open $out/$run.power.rpt a]
-puts $file [format "\nStandard cells %.4f mW, macros %.4f mW from their Liberty (not counted), %d of %d nets with activity (%.2f%%)" \
-  [expr {$cell_watts * 1e3}] [expr {$macro_watts * 1e3}] [dict size $read_nets] $block_nets $coverage]
+puts $file [format "\nStandard cells %.4f mW: sequential %.4f, combinational %.4f, clock %.4f mW" \
+  [expr {$cell_watts * 1e3}] [expr {$sequential * 1e3}] [expr {$combinational * 1e3}] [expr {$clock * 1e3}]]
+puts $file [format "Macros %.4f mW for %d at the specified %.1f mW each, %.4f mW by their Liberty (placeholder, not counted)" \
+  [expr {[llength $macros] * $macro_specified * 1e3}] [llength $macros] [expr {$macro_specified * 1e3}] [expr {$macro_watts * 1e3}]]
+puts $file [format "Activity on %d of %d nets (%.2f%%)" [dict size $read_nets] $block_nets $coverage]
 close $file
 puts [format "power: %s standard cells %.3f mW at tt, macros %.3f mW by their Liberty (left out)" $run \
   [expr {$cell_watts * 1e3}] [expr {$macro_watts * 1e3}]]
