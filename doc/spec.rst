@@ -175,10 +175,12 @@ Read choice and invariant
 
 The lane starts at most one read per cycle, and its data arrives in the next cycle. Each read advances the read pointer, lowers ``qcount`` and returns a credit for that queue.
 
-#. The winner w is read when ``pf_v[w] + arriving[w] < min(2, reserved[w] - 1)`` and ``qcount[w] > 0``. This condition is computed per run from registered state, and the select only picks it up through the onehot.
-#. Otherwise the lowest-index run r with ``head_v + pf_v + arriving - pop < 2`` and ``qcount > 0`` is read, in three classes of priority. Runs whose demand exceeds ``head_v + pf_v + arriving`` come first. The demand is the reserved count, plus one when the run has cells in the next row to be reported. Then come runs with cells in any unreported row of the row FIFO, and last all others.
+A run's demand is its reserved count plus its cells in the next row to be reported, with the latter clipped to two. The read goes by these rules:
 
-In both rules the winner counts the next row's cell in its demand as well. The next row's cell is counted early because a report is followed by its grant after two cycles, and a read started only after the report would fill an empty head one cycle late. With the runs ordered by index alone, the sustained workload lost 25 of 4,000 cycles in lane 0 to empty heads, and with these classes it loses 7.
+#. The winner w is read when ``pf_v[w] + arriving[w] < min(2, demand[w] - 1)`` and ``qcount[w] > 0``. This condition is computed per run from registered state, and the select only picks it up through the onehot.
+#. Otherwise the lowest-index run r with ``head_v + pf_v + arriving - pop < 2`` and ``qcount > 0`` is read, in three classes of priority. Runs whose demand exceeds ``head_v + pf_v + arriving`` come first. Then come runs with cells in any unreported row of the row FIFO, and last all others.
+
+The next row's cells are counted early because a report is followed by its grant after two cycles, and a read started only after the report would fill an empty head one cycle late. Two of them count because the new row may pop the same run in its first two cycles, and that needs its head and its prefetch at the grant. When only one was counted, a run that ended one row and had two cells in the next was refilled to one cell, its second read went to a run with a later row, and the lane stalled in the new row's second cycle. The barrier run's rows shared by two or three runs with two cells each ran at 3,977 cells per 1,000 cycles then, and run at 3,985 now (the bench check of the sign-off command). With the runs ordered by index alone, the sustained workload lost 25 of 4,000 cycles in lane 0 to empty heads, and with these classes it loses 7.
 
 For every run whose cells are in its queue, this keeps ``head_v + pf_v + arriving >= min(2, reserved)``, and a reserved count of one or more implies a valid head. A run can thus be popped in consecutive cycles without a stall.
 

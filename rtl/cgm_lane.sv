@@ -397,8 +397,9 @@ module cgm_lane
   logic [FANIN-1:0] room_after_pop;
   logic [FANIN-1:0] needy;
   logic [FANIN-1:0] upcoming;
+  logic [FANIN-1:0] upcoming_two;                    // two or more cells in the next row to report
   logic [FANIN-1:0] reserved_high;
-  logic [FANIN-1:0] demand_three;                    // reserved plus the next row's cell, at least 3
+  logic [FANIN-1:0] demand_three;                    // reserved plus the next row's cells, at least 3
   logic [FANIN-1:0] demand_two;                      // the same, exactly 2
   logic [FANIN-1:0] needy_pick;
   logic [FANIN-1:0] spare_pick;
@@ -431,9 +432,14 @@ module cgm_lane
       room_now[r]       = queue_ready[r] && have[r] < 2'd2;
       room_after_pop[r] = queue_ready[r] && have[r] == 2'd2;
       reserved_high[r]  = reserved[r] > RESERVE_W'(2);
-      needy[r]          = reserved[r] > RESERVE_W'(have[r]) || (upcoming[r] && reserved[r] == RESERVE_W'(have[r]));
-      demand_three[r]   = reserved_high[r] || (upcoming[r] && reserved[r] == RESERVE_W'(2));
-      demand_two[r]     = upcoming[r] ? reserved[r] == RESERVE_W'(1) : reserved[r] == RESERVE_W'(2);
+      needy[r]          = reserved[r] > RESERVE_W'(have[r]) ||
+                          (upcoming[r] && reserved[r] == RESERVE_W'(have[r])) ||
+                          (upcoming_two[r] && have[r] < 2'd2);
+      demand_three[r]   = reserved_high[r] ||
+                          (upcoming[r] && reserved[r] == RESERVE_W'(2)) ||
+                          (upcoming_two[r] && reserved[r] == RESERVE_W'(1));
+      demand_two[r]     = upcoming_two[r] ? reserved[r] == RESERVE_W'(0) :
+                          upcoming[r] ? reserved[r] == RESERVE_W'(1) : reserved[r] == RESERVE_W'(2);
       winner_wants[r]   = queue_ready[r] && ((demand_three[r] && !(prefetch_valid[r] && arrive[r])) ||
                                              (demand_two[r] && !prefetch_valid[r] && !arrive[r]));
     end
@@ -621,6 +627,7 @@ module cgm_lane
   // A row whose grant arrives in this cycle has started, so it may hold two entries.
   logic [COUNT_W-1:0]   report_count [FANIN];
   logic [FANIN-1:0]     report_nonzero;
+  logic [FANIN-1:0]     report_one;
   logic                 report_open;
   logic                 reported_long;
   logic [SUM_W-1:0]     remaining;
@@ -630,6 +637,7 @@ module cgm_lane
   always_comb begin
     report_open    = 1'b0;
     report_nonzero = '0;
+    report_one     = '0;
     for (int r = 0; r < FANIN; r++) begin
       report_count[r] = '0;
     end
@@ -637,6 +645,7 @@ module cgm_lane
       if (row_report_slot == SLOT_W'(e)) begin
         report_open    = entry_valid[e] && !entry_reported[e];
         report_nonzero = entry_nonzero[e];
+        report_one     = entry_one[e];
         for (int r = 0; r < FANIN; r++) begin
           report_count[r] = entry_count[e][r];
         end
@@ -666,9 +675,11 @@ module cgm_lane
     end
   end
 
-  // A run in the next row to report asks for its head early, because the grant can follow the report by
-  // two cycles and a read started after the report would fill the head one cycle too late.
-  assign upcoming = report_nonzero & {FANIN{report_open}};
+  // A run in the next row to report asks for its cells early, because the grant can follow the report by
+  // two cycles and a read started after the report would fill the head one cycle too late. Up to two of
+  // its cells count, since the new row may pop it in its first two cycles.
+  assign upcoming     = report_nonzero & {FANIN{report_open}};
+  assign upcoming_two = report_nonzero & ~report_one & {FANIN{report_open}};
 
   assign can_report = report_open && !reported_long && remaining <= SUM_W'(2) && (&cells_ready) &&
                       SUM_W'(out_credits) >= remaining && !clear;
