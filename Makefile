@@ -233,7 +233,7 @@ $(MACRO_LIB): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib scripts/macro_lib_
 # runs to its verdict even when an earlier one fails, and the target fails if
 # any did. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := port-buffers port-buffers-bad netlist-checks netlist-checks-bad \
+OWN_CHECKS := outline-bad port-buffers port-buffers-bad netlist-checks netlist-checks-bad \
   power-ratio power-ratio-bad ir-maps ir-maps-bad handoff handoff-bad
 SIGNOFF_SUMMARY := build/signoff-summary.txt
 

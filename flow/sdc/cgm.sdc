@@ -127,9 +127,10 @@ set_output_delay {*}$outside -clock_fall -max [expr {0.50 * $tap_period}] [get_p
 set crossing_bound 1111
 set reset_inputs [get_ports {rst_core_n ring_rst_n trst_n}]
 
-# Resets assert at once and release through a two-flop synchronizer, so only the delay to its flops is bounded
+# Each reset port reaches only the two flops of its own synchronizer (u_core_rst, u_ring_rst, u_tap_rst),
+# which assert at once and release on the second edge of their clock, so only the delay to those flops is bounded
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
-# Release is retimed by the synchronizer, so removal is not checked
+# Release is retimed by the synchronizer, so removal at the ports is not checked
 set_false_path -hold -from $reset_inputs
 
 # CROSSINGS
