@@ -2,7 +2,7 @@
 Testbench runs, mutants and coverage
 ====================================
 
-The top-level testbench (``tb/cgm_tb.sv``) drives ``cgm`` through its ports only. Its cell and row-index senders keep 16 credits per queue and restart with the core reset, as the decompressors do. Its four receivers check every family beat against the reference model (``tb/cgm_ref_model.sv``), which merges the runs in merge order and applies the resolver rules of Chabahar-CGM specification, Resolver. The control ring and the TAP are driven at their own clocks. Each run is chosen by ``+test=NAME``, starts from a fixed seed, has its own watchdog, and ends with ``BENCH PASS`` only when no check failed. The twelve runs take about 3 s together in Verilator and pass in the simulator as well (``make sim``, see ``tools/README.rst``).
+The top-level testbench (``tb/cgm_tb.sv``) drives ``cgm`` through its ports only. Its cell and row-index senders keep 16 credits per queue and restart with the core reset, as the decompressors do. Its four receivers check every family beat against the reference model (``tb/cgm_ref_model.sv``), which merges the runs in merge order and applies the resolver rules of Chabahar-CGM specification, Resolver. The control ring and the TAP are driven at their own clocks. Each run is chosen by ``+test=NAME``, starts from a fixed seed, has its own watchdog, and ends with ``BENCH PASS`` only when no check failed. The twelve runs take under 4 s together in Verilator. They passed in the simulator as well before the lane change (``make sim``, see ``tools/README.rst``), and that run was not repeated.
 
 Runs
 ====
@@ -24,7 +24,7 @@ Runs
    * - ``barrier``
      - Unequal rows with a 40-cell row, a 24-cell family 0 row sent first in slot-0 beats, rates of one-cell rows, short rows, shared rows and 20-cell rows, the two-heads-change case and all row FIFOs filled behind a family held by ``tready`` low. Eight jobs of rows of one to six runs queued before the start, and 30 jobs of long queued rows with late cells of other runs, must leave with no empty cycle. The read choice is checked in the shared rows, in these jobs and in rows from a sender that idles in most cycles.
    * - ``resolve``
-     - Every delete kind, TTL, versions 1 and 3, duplicates across runs, row-delete markers against delete-family cells, empty families, minor and major, and three jobs of one cell copied into several of six runs.
+     - Every delete kind, TTL, versions 1 and 3, duplicates across runs, row-delete markers against delete-family cells, empty families, minor and major, and three jobs of one cell copied into several of six runs. A last job pairs every two of the six runs in 45 rows, in every family. The higher run's cell is sent first and waits in its head, and then the lower run's cell fills an empty head. The two timestamps are equal, or differ in bit 9 only with either run the newer, so the equal-key order decides which duplicate is kept and which cell leaves first.
    * - ``jobs``
      - The START and ACK handshake step by step, jobs of 1, 5 and ``FANIN`` runs, an end marker, an ignored entry, a run with no rows, writes while START is 1, a START raised mid-job, a ring reset mid-job and the credits returned before a job starts.
    * - ``errors``
@@ -48,9 +48,17 @@ The read choice decides which queue each lane reads in every cycle, so most of i
 * A run is read only when it has queued cells and holds fewer than two cells after its pop.
 * Some run is read in every cycle in which a run has room and queued cells.
 * A popped winner with queued cells is read when its prefetch and arriving cells number fewer than min(2, demand - 1).
-* A run that no nearby row holds is read only when no run with room owes more cells than it holds, and no lower-index run of the same class has room.
+* A read that the popped winner cannot have claimed goes to the lowest-index run with room whose demand exceeds its cells, whenever some run with room has such a demand.
+* A run that no nearby row holds is read only when no lower-index run of the same class has room.
 
-The bench does not see the reports, so it takes as demand the cells the run still owes in the row. It adds one from two cycles before the first select of the next row when that row holds the run, because the report comes at least two cycles before its grant. A row is nearby when it lies within the row FIFO's reach of the lane's current row. We shifted each of the three offsets by one edge either way, and each of the six changes failed the first queued-row job.
+The queue counts and the cells in each head, prefetch and read data are exact, so the first two rules are checked exactly. The demand is a run's reserved count plus its cells in the next row to report, clipped to two, and neither reaches the ports. The bench therefore holds each run's demand between two bounds, which hold whatever the report timing:
+
+* The lower bound is the cells the run still owes in the row, plus its cells in the next row clipped to two, from two cycles before that row's first select. A row is reported at least two cycles before its grant, so from then on it is either reserved or the next row to report. Rule 3, and the runs that rule 4 says must be read first, use this bound.
+* The upper bound is the run's cells in every row that may have been reported, plus its cells in the row after them clipped to two. A row may have been reported only when at most two entries are left ahead of it. Rule 4 uses this bound to fail a read given to a run that cannot need it while another run does, and to tell when the popped winner cannot have claimed the read.
+
+A row is nearby when it lies within the row FIFO's reach of the lane's current row.
+
+We shifted each of the three port offsets by one edge either way with the new bounds in place. Each of the six changes failed both the workload and the shared rows, the first job of ``barrier`` with the check. The two-cycle lead of the next row's term is a bound rather than a latency, so that probe does not carry over. A lead of one cycle only removes cycles from the check. Leads of 3, 4, 6 and 10 cycles passed as well, because the lane counts the next row from the time it becomes the next row to report, which in these jobs is most of the row before. The second cycle of the lead still decides a catch: with a lead of one, mutant 26 of the default draw passes ``barrier``, and with a lead of two it fails twice in the shared rows. These probes used a copy of the bench outside the repository.
 
 Review cases
 ============
@@ -114,44 +122,63 @@ Review cases
 Figures
 =======
 
-From ``signoff run signoff/cgm.toml --only lock,design,bench,coverage,mutants`` on the tree of commit be3ef3f (RTL of 7c0d489). The figures were the same at 1bb9ce4, and again with the read-choice checks on the working tree after 8b9a222 (``--only bench,coverage``), with the RTL unchanged. Every rate is in cells per 1,000 cycles over 4,000 cycles, except the 20-cell rows, which are measured over their 480 cycles.
+From the bench check of the sign-off command (``signoff run signoff/cgm.toml --only bench,coverage``) on the working tree at commit b2cc319, which holds the lane change of ce00c88, with the bench changes of this note. The RTL of that tree counts up to two of a run's cells in the next row in its demand. The same command gave the same figures, coverage and twelve passes after the equal-key job was added to ``resolve``. Every rate is in cells per 1,000 cycles over 4,000 cycles, except the 20-cell rows, which are measured over their 480 cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 40
+   :widths: 40 12 12 36
 
    * - Figure
+     - Before the lane change
      - Value
      - Bound
    * - ``bench_cells_per_kcycle`` (workload)
      - 3,990
+     - 3,991
      - Goal 3,990
    * - ``bench_virus_cells_per_kcycle``
      - 4,000
+     - 4,000
      - Goal 3,990
+   * - ``bench_virus_start_ns``
+     - not listed
+     - 239
+     - Start of the power window
+   * - ``bench_virus_end_ns``
+     - not listed
+     - 7,911
+     - End of the power window
    * - ``bench_latency_cycles``
+     - 8
      - 8
      - At most 11
    * - ``bench_one_cell_rows_cells_per_kcycle``
      - 4,000
+     - 4,000
      - At least 3,990 in the run
    * - ``bench_short_rows_cells_per_kcycle``
+     - 4,000
      - 4,000
      - At least 3,990 in the run
    * - ``bench_long_row_cells_per_kcycle``
      - 4,000
+     - 4,000
      - At least 3,990 in the run
    * - ``bench_recovered_one_cell_rows_cells_per_kcycle``
+     - 4,000
      - 4,000
      - At least 3,990 in the run
    * - ``bench_shared_rows_cells_per_kcycle``
      - 3,977
-     - At least 3,960 in the run
+     - 3,985
+     - At least 3,980 in the run (3,960 before)
+
+The earlier column is this record's previous one, from ``--only lock,design,bench,coverage,mutants`` on the tree of commit be3ef3f (RTL of 7c0d489, unchanged up to 01fe32e). It did not list the power window. We raised the shared-row bound to 3,980 with the lane change. It is half a percent under full rate and stays a guard on the read choice. The specification's figure for these rows is held as a sign-off goal and not in the bench (see Misses and weaknesses).
 
 Run times
 ---------
 
-Sign-off's bench check ran the twelve runs in 3.2 s of Verilator time after 8b9a222 (``rtl_simulation_s``). The new jobs of ``barrier`` raised its simulated time from 29 us to 46 us, and its watchdog went from 60 us to 80 us. The workload simulates as long as before, and its read-choice check adds under 0.1 s. Gate-level runs of every run on the synthesized and the final netlist passed as well (``--only gatesim``).
+In the run above, sign-off's bench check ran the twelve runs in 3.6 s of Verilator time (``rtl_simulation_s``), against 3.2 s after 8b9a222 and 3.3 s for the old bench on the new RTL in a run just before the bench change. Wall times move by a few tenths of a second between runs, and that earlier run gave 1.44 s for ``barrier``. Simulated times did not change, and ``barrier`` keeps its 80 us watchdog. The equal-key job raised ``resolve`` from 14 us to 17 us, within its 40 us watchdog. Its row in the table comes from the later bench check with that job, which ran beside a mutant run and took 2.8 s for all twelve runs, so its wall times are not comparable with the others. Gate-level runs (``--only gatesim``) were not repeated after the lane change.
 
 .. list-table::
    :header-rows: 1
@@ -162,10 +189,10 @@ Sign-off's bench check ran the twelve runs in 3.2 s of Verilator time after 8b9a
      - Wall time (s)
    * - ``workload``
      - 7
-     - 0.28
+     - 0.29
    * - ``virus``
      - 8
-     - 0.27
+     - 0.17
    * - ``idle``
      - 3
      - 0.04
@@ -174,100 +201,70 @@ Sign-off's bench check ran the twelve runs in 3.2 s of Verilator time after 8b9a
      - 0.03
    * - ``barrier``
      - 46
-     - 0.93
+     - 1.21
    * - ``resolve``
-     - 14
-     - 0.23
+     - 17
+     - 0.59
    * - ``jobs``
      - 11
      - 0.21
    * - ``errors``
      - 13
-     - 0.28
+     - 0.19
    * - ``resets``
      - 6
-     - 0.15
+     - 0.12
    * - ``ring``
      - 16
-     - 0.17
+     - 0.40
    * - ``mbist``
      - 31
-     - 0.51
+     - 0.55
    * - ``random``
      - 7
-     - 0.08
+     - 0.17
 
 Mutants
 =======
 
-The default draw first caught 25 of 30 over all modules and 17 of 20 in control logic. We answered each survivor with a test, and the same draw now gives 28 of 30 and 19 of 20 (bars 85% and 70%), with three mutants proved equivalent and two set aside by rule.
+The lane change moved the draw, so the mutant numbers below belong to the draws on the new RTL. With the bench as it stood before the change of this note, the default draw gave 26 of 30 over all modules and 19 of 20 in control logic (bars 26 and 14). Two of its survivors sat in the new logic of the read choice, and the reworked read-choice checks catch both:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 8 42 50
+* Mutant 22 inverts the first term of ``needy`` in lane 0, so a run that holds at least its reserved count counts as needy, and one that owes more than it holds does not unless the next row holds it. Rule 4 of the read choice catches it in the workload (10 cycles) and in the shared rows of ``barrier`` (6 cycles), where lane 0 read run 1, which needed nothing more, while another run with room owed more than it held.
+* Mutant 26 holds the ``upcoming_two`` term of ``demand_three`` at 0 in lane 3, so a winner popping its last reserved cell is not read for its second cell in the next row. Rule 3, with the next row's cells clipped to two, catches it in two cycles of the shared rows.
 
-   * - Mutant
-     - Change
-     - Answer
-   * - 16, 31
-     - Lane read choice: a popped winner's spare read lost, or taken ahead of a lower run
-     - Shared-row rate bound (3,886 and 3,914 against 3,978 in a trial)
-   * - 17
-     - One bit of the lane's prefetch equality compare
-     - Jobs of cells copied into several runs with wide columns
-   * - 100
-     - Lane busy term inverted (lane 0's gate closes with a cell queued)
-     - A lone cell in each idle lane must return its credit
-   * - 110
-     - Lane 1's row credit never reset
-     - One-cell rows at full rate after an in-job error and a core reset
-   * - 18
-     - Row merge picks one of two equal row deletes
-     - None: both picks give the same value, so no input shows it
-   * - 25
-     - MBIST write enable stuck on
-     - None: the extra writes repeat the data already in the macro, so a fault-free macro shows nothing
-   * - 95
-     - Resolver treats a timestamp of 0 as set
-     - None within the specification: only a delete with the reserved timestamp 0 shows it
+Seed 4 mutant 13 inverts bit 9 of run 5's head timestamp in lane 3's equality compare of the arriving cell with each head. That compare sets the matrix entry when the arriving cell fills an empty head of a lower run, and equal keys must then put the lower run first. The other jobs send a lower run's copy of a cell ahead of a higher run's, so the compare never met an equal key in run 5's head, and the mutant survived. The equal-key job of ``resolve`` sends the lower run's copy after run 5's. It catches the mutant in family 3 in both ways. With equal keys, run 5's copy left first and the lower run's copy was dropped as its duplicate, so the kept handle differs in the five rows that pair run 5 with a lower run. Where the lower run's copy is older by bit 9 alone, it left ahead of run 5's copy.
 
-We also drew with ``--seed 2``, ``3`` and ``4`` to look for weak spots outside the default draw. Those draws first gave 26, 24 and 22 of 30 over all modules. Four survivors led to tests: a TAP path from Capture-IR through Pause-IR (seed 2, mutant 13), a lone cell to every run of every lane (seed 3, 30), wide row deletes in the duplicate jobs (seed 4, 6) and a job queued across the TAP reset (seed 4, 12). Seeds 3 and 4 then still gave 25 and 24 of 30, under the bar of 26.
-
-Most of those survivors sat in the lane's read choice. They change only which queue is read first, and the workload rate moves by 0 to 6 cells per 1,000 cycles, so no rate bound could hold them. We now check the read choice itself at the ports (see Read choice at the ports), and the queued-row tests of ``barrier`` must run without an empty cycle.
-
-.. list-table:: Mutants caught before and after the read-choice checks
+.. list-table:: Mutants caught on the new RTL
    :header-rows: 1
    :widths: 16 21 21 21 21
 
    * - Draw
-     - All modules, before
-     - All modules, after
-     - Control logic, before
-     - Control logic, after
+     - All modules, old bench
+     - All modules, new bench
+     - Control logic, old bench
+     - Control logic, new bench
    * - default
-     - 28 of 30
-     - 28 of 30
-     - 19 of 20
-     - 19 of 20
-   * - ``--seed 3``
-     - 25 of 30
      - 26 of 30
-     - 19 of 20
-     - 19 of 20
-   * - ``--seed 4``
-     - 24 of 30
      - 28 of 30
      - 19 of 20
      - 19 of 20
    * - ``--seed 2``
+     - not run
      - 27 of 30
-     - 27 of 30
-     - not recorded
-     - 17 of 20
+     - not run
+     - 18 of 20
+   * - ``--seed 3``
+     - not run
+     - 26 of 30
+     - not run
+     - 19 of 20
+   * - ``--seed 4``
+     - not run
+     - 29 of 30
+     - not run
+     - 19 of 20
 
-The figures come from ``signoff run signoff/cgm.toml --only mutants`` with no seed and with ``--seed 2``, ``3`` and ``4``, on the working tree after commit 8b9a222 with the RTL unchanged. The new checks catch seed 3 mutant 33, which makes lane 1 treat run 4 as needy whenever it has room. In seed 4 they catch mutant 16, which ranks lane 2's popped winner wrongly so that a cycle passes with no read, and mutants 22, 25 and 29, in which a popped winner loses its own read to another run. The workload catches all five, and the queued-row tests of ``barrier`` catch 16 and 29 on their own.
-
-These survivors are left:
+The new-bench figures come from ``signoff run signoff/cgm.toml --only mutants`` with no seed and with ``--seed 2``, ``3`` and ``4``, on the working tree at commit b2cc319 with this note's bench, the equal-key job of ``resolve`` included. Sign-off proved 3, 2, 3 and 3 mutants of these draws equivalent (among them seed 4 mutant 100, which drops the ``have < 2`` term of ``needy``, a term that only runs with room ever use), and set aside 2, 2, 4 and 1 by rule. The default draw and seeds 2 and 3 give the same counts and survivors as in the previous run of this record, made before the job. Seed 4 gave 27 of 30 there. Run again without the job, it gave 28 of 30, because sign-off then proved mutant 27 equivalent, and 13, 18 and 93 survived. These survivors are left:
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +279,9 @@ These survivors are left:
      - Row merge picks one of two equal row deletes
      - Both picks give the same value
    * - default
-     - 25
-     - MBIST write enable stuck on
-     - The extra writes repeat the data already in the macro
+     - 27
+     - MBIST ``write_pending`` stuck at 1
+     - It acts as mutant 25 of the earlier draw (MBIST write enable stuck on), whose extra writes were found to repeat the data already in the macro. We did not repeat that analysis for this mutant.
    * - default
      - 95
      - Resolver treats a timestamp of 0 as set (control)
@@ -305,14 +302,10 @@ These survivors are left:
      - 99
      - One byte-equal term of the column-delete compare stuck at 0 (control)
      - Cells of a column arrive in descending timestamp, so the delete column's timestamp is never below a later cell's, and the fault can only hide such a case
-   * - seed 2
-     - 110
-     - Lane 2 takes every run of the next row to report as needy (control)
-     - It changes the order only among runs with nearby rows, which the read-choice check does not rank
    * - seed 3
      - 0
-     - Lane 1 no longer reads run 3 as a winner whose demand is two
-     - The needy read then takes run 3 anyway, unless a lower run is needy in the same cycle. A local build with probes inside the lane found three such cycles in all twelve runs, none in a job that the read-choice check can follow, and a job with a starved sender did not reach one.
+     - Lane 1 no longer reads a winner whose demand is two
+     - The needy read then takes the run anyway, unless a lower run is needy in the same cycle. Before the lane change a local build with probes inside the lane found three such cycles in all twelve runs, none in a job that the read-choice check can follow.
    * - seed 3
      - 5
      - A lane's root clock-gate enable forced on
@@ -334,28 +327,55 @@ These survivors are left:
      - The clip to 3 lost in a lane's count of remaining entries
      - A run that owes four or more cells has more than two reserved, so the report waits anyway
    * - seed 4
-     - 26
-     - Default of the report-slot mux
-     - The slot pointer stays within 0 to 5, so no slot selects the default
-   * - seed 4
      - 93
-     - ``fam3_tuser`` loads during a core reset while ``fam3_tvalid`` is low (control)
+     - The output stage's ``tuser`` of family 3 keeps its value through a core reset (control)
      - The interface does not define ``tuser`` without ``tvalid``, so the bench does not check it
+
+Seed 3 is exactly at the bar of 26 and seed 4 three above it. Sign-off holds the default draw only.
+
+Earlier draws
+-------------
+
+On the RTL before the lane change, the default draw first caught 25 of 30 and 17 of 20. These tests answered its survivors and still stand in the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 16, 31
+     - Lane read choice: a popped winner's spare read lost, or taken ahead of a lower run
+     - Shared-row rate bound (3,886 and 3,914 against 3,978 in a trial)
+   * - 17
+     - One bit of the lane's prefetch equality compare
+     - Jobs of cells copied into several runs with wide columns
+   * - 100
+     - Lane busy term inverted (lane 0's gate closes with a cell queued)
+     - A lone cell in each idle lane must return its credit
+   * - 110
+     - Lane 1's row credit never reset
+     - One-cell rows at full rate after an in-job error and a core reset
+
+Seeds 2, 3 and 4 then led to four more tests: a TAP path from Capture-IR through Pause-IR, a lone cell to every run of every lane, wide row deletes in the duplicate jobs and a job queued across the TAP reset. The read-choice checks at the ports came next, because most survivors sat in the read choice, where the workload rate moves by 0 to 6 cells per 1,000 cycles and no rate bound could hold them.
 
 Coverage
 ========
 
-All twelve runs reach 100% of the 1,048 counted lines and 95.9% of branches (424 of 442), the same with the read-choice checks as before them. Two items are excluded in ``signoff/cgm.toml``: the MBIST state register's recovery arm, and a wrapper's fail compare, which needs a faulty macro. The 18 branches left are the hold arms of register groups behind their own clock gate. The gate opens only for the load or the reset, so the hold arm is reached only with ``scan_en`` high. We leave them in the report rather than exclude them, because each exclusion would also remove the covered arm of its line.
+All twelve runs reach 100% of the 1,053 counted lines and 95.9% of branches (426 of 444) in the run above. The lane change added five lines and two branches, and both branches are reached. Two items are excluded in ``signoff/cgm.toml``: the MBIST state register's recovery arm, and a wrapper's fail compare, which needs a faulty macro. The 18 branches left are the hold arms of register groups behind their own clock gate. The gate opens only for the load or the reset, so the hold arm is reached only with ``scan_en`` high. We leave them in the report rather than exclude them, because each exclusion would also remove the covered arm of its line.
 
 Misses and weaknesses
 =====================
 
 * The fan-in probe in ``jobs`` and ``errors`` left its loop with ``break``, and the compiled bench lost the result. It reported ``FANIN`` 8, so the TDEST error cases were skipped without a failure. The probe now loops without ``break``.
-* The first test of review case R2-1 never met the cycle it names. With one compare set the lane still passed every run but one, and that one failed in another test. The new test depends on the lane's read timing: it sweeps the send time of run 0's cell over eight cycles and hit the case four times in the run above. A change of the read choice can move the hit, so the one-compare-set check should be repeated after such a change.
-* The specification says rows shared by several runs keep up with the lanes when every run has a cell per family in the row. The RTL reaches 3,977 for rows of two or three runs with two cells each, and in trials 3,951 to 3,984 for other shared patterns. The bench holds these rows to 3,960, a guard on the read choice rather than the specification's figure.
-* The workload is exactly at its goal of 3,990. Any loss there fails the goal and not the bench.
+* The first test of review case R2-1 never met the cycle it names. With one compare set the lane still passed every run but one, and that one failed in another test. The new test depends on the lane's read timing: it sweeps the send time of run 0's cell over eight cycles and hit the case four times in the runs recorded before the lane change. A change of the read choice can move the hit, so the one-compare-set check was repeated after the lane change of ce00c88: a copy of that lane whose matrix update drops the compare of the arriving data with the winner's prefetch failed six of the twelve runs of the bench at ce00c88, ``barrier`` among them, with cells out of merge order (``runs/lane_throughput.rst``).
+* Rows shared by two or three runs run at 3,985, against the specification's full rate (3,990 with the sustained workload's allowance), after three attempts on the read choice. At a row start, a run new to the row may hold only its head while the previous row's winners each refill two cells. One read per cycle then cannot fill both, and the lane cannot know which run the new row pops first. The bench holds these rows to 3,980 as a guard on the read choice, and the specification's figure is held as a sign-off goal outside the bench. Other shared patterns were measured at 3,951 to 3,984 in trials before the lane change and have not been measured since.
+* The workload runs at 3,991, one over its goal of 3,990. A loss of two cells per 1,000 cycles fails the goal and not the bench.
 * Seed 3 meets the bar of 26 exactly, so one more escape there would drop it below. Sign-off holds the default draw only.
-* The read choice is checked only in jobs of kept puts with ``tready`` high, and against a lower bound on each run's demand, because reports do not reach the ports. The class order is checked only for runs that no nearby row holds, so a read given to the wrong one of two runs with nearby rows passes unless one of them surely needs it.
+* The equal-key job relies on the lane's read timing. The higher run's cell is given 8 cycles after its acceptance to reach its head, and the lower run's cell 16 cycles to leave before the next row. The catch of seed 4 mutant 13 shows that lane 3 meets the case. The other lanes see the same beats, but nothing at the ports shows that they meet it. The job fills empty heads only, so the same compare used for a winner that pops straight from the read data is not aimed at.
+* The read choice is checked only in jobs of kept puts with ``tready`` high, and against bounds on each run's demand, because reports do not reach the ports. A read that falls between the bounds passes. The lower bound takes in the next row only from two cycles before its first select, while the lane counts it from the time the row is the next to report, often a whole row earlier. Mutant 26 of the default draw is therefore caught in only two cycles of the shared rows.
+* The spare classes are checked only for runs that no nearby row holds, so a spare read given to the wrong one of two runs with nearby rows passes.
 * The lanes are held to no empty cycle only in rows whose cells were all queued before the job started. Elsewhere the bench still bounds only the rates.
 * An error while no job runs leaves DONE as the last job left it. The bench expected DONE low after every error until the interface said so.
 * Not covered by these runs: scan shift, gate-level runs from random starts and the four-state reset simulation of the netlist, which the sign-off gate-level check and the project's own scripts run. A snapshot in the cycle a job starts, and STATUS read while a cause bit and ERROR cross on different cycles, are not aimed at.

@@ -1502,7 +1502,8 @@ module cgm_tb;
     endtask
 
     // Rows shared by two or three runs, two cells each per family. Each row needs one row-index read per run and
-    // every run's head refills behind its pops. The bound is 1% under full rate, as a guard on the read choice.
+    // every run's head refills behind its pops. The bound is half a percent under full rate, as a guard on the
+    // read choice.
     task automatic test_shared_rows_rate();
       cgm_job job;
       longint start_cycle;
@@ -1537,7 +1538,7 @@ module cgm_tb;
       figure = (total_cell_beats - start_count) / 4;
       $display("FIGURE shared_rows_cells_per_kcycle %0d", figure);
       if (expected_left() == 0) fail("shared rows: the job ran dry inside the window");
-      if (figure < 3960) fail($sformatf("shared rows: %0d cells per 1000 cycles, bound 3960", figure));
+      if (figure < 3980) fail($sformatf("shared rows: %0d cells per 1000 cycles, bound 3980", figure));
       wait_outputs(4000, "shared rows");
       read_log_on = 0;
       finish_job(job, 4000, 1, "shared rows");
@@ -1747,11 +1748,21 @@ module cgm_tb;
     // READ CHOICE AT THE PORTS
     // Every cell of these jobs is a kept put and tready stays high, so each family beat marks the pop of its run
     // five edges earlier. A read shows on the credit port two edges after its address, and a cell counts in its
-    // queue two edges after the edge that takes it. A run's reserved count is at least the cells it still owes
-    // in the row, so the checks hold whatever the report timing.
+    // queue two edges after the edge that takes it. The reports do not reach the ports, so each run's demand is
+    // held between two bounds that hold whatever the report timing.
     localparam int POP_TO_PORT   = 5;
     localparam int READ_TO_PORT  = 2;
     localparam int WRITE_TO_READ = 2;
+    localparam int REPORT_AHEAD  = 2;
+
+    function automatic int clip_two(int count);
+      return count < 2 ? count : 2;
+    endfunction
+
+    function automatic int rows_left(const ref int row_count [$][4][8], const ref int taken [int][8], int row,
+                                     int family, int run);
+      return row_count[row][family][run] - (taken.exists(row) ? taken[row][run] : 0);
+    endfunction
 
     function automatic void check_read_choice(cgm_job job, longint start_cycle, string what);
       int     run_of [logic [127:0]];
@@ -1876,11 +1887,15 @@ module cgm_tb;
           int  held [8];
           int  have [8];
           int  owed [8];
+          int  demand_low [8];
+          int  demand_high [8];
           bit  far [8];
           bit  room_any;
           bit  needy_any;
+          bit  winner_may_read;
           int  read_run;
           int  pop_run;
+          int  last_reportable;
           for (int r = 0; r < 8; r++) written[r] += write_at[c][r];
           if (c >= 2 && read_at[c - 2] >= 0) read_early[read_at[c - 2]]++;
           if (c >= 1 && pop_at[c - 1] >= 0) popped[pop_at[c - 1]]++;
@@ -1906,6 +1921,19 @@ module cgm_tb;
             current_row = k;
           end
 
+          // A row is reported only when at most two entries are left ahead of it, so no row past the last one
+          // that meets this now can have been reported.
+          last_reportable = current_row < 0 ? 0 : current_row;
+          begin
+            int ahead;
+            ahead = 0;
+            while (last_reportable + 1 < row_count.size()) begin
+              for (int r = 0; r < 8; r++) ahead += rows_left(row_count, taken, last_reportable, f, r);
+              if (ahead > 2) break;
+              last_reportable++;
+            end
+          end
+
           room_any = 0;
           needy_any = 0;
           for (int r = 0; r < 8; r++) begin
@@ -1916,18 +1944,32 @@ module cgm_tb;
             far[r] = c + first_cycle < start_cycle;
             if (current_row >= 0) begin
               far[r] = 1;
-              if (!taken.exists(current_row)) taken[current_row] = '{default: 0};
-              owed[r] = row_count[current_row][f][r] - taken[current_row][r];
+              owed[r] = rows_left(row_count, taken, current_row, f, r);
               for (int k = current_row; k <= row_reach[current_row] && k < row_count.size(); k++) begin
                 if (row_count[k][f][r] != 0) far[r] = 0;
               end
             end
+
+            // demand bounds
+            demand_low[r] = owed[r];
+            if (current_row + 1 < row_count.size() && first_pop[current_row + 1] >= 0 &&
+                c >= first_pop[current_row + 1] - REPORT_AHEAD) begin
+              demand_low[r] += clip_two(row_count[current_row + 1][f][r]);
+            end
+            demand_high[r] = 0;
+            for (int k = (current_row < 0 ? 0 : current_row); k <= last_reportable; k++) begin
+              demand_high[r] += rows_left(row_count, taken, k, f, r);
+            end
+            if (last_reportable + 1 < row_count.size()) begin
+              demand_high[r] += clip_two(row_count[last_reportable + 1][f][r]);
+            end
+
             if (queued[r] < 0 || held[r] < 0 || held[r] > 2 || have[r] > 3) begin
               fail($sformatf("%s: fam%0d run %0d in cycle %0d: %0d queued, %0d in head and prefetch, %0d held in all",
                              what, f, r, c, queued[r], held[r], have[r]));
             end
             if (queued[r] > 0 && have[r] - (pop_run == r ? 1 : 0) < 2) room_any = 1;
-            if (queued[r] > 0 && have[r] < 2 && owed[r] > have[r]) needy_any = 1;
+            if (queued[r] > 0 && have[r] < 2 && demand_low[r] > have[r]) needy_any = 1;
           end
 
           if (pop_run >= 0 && held[pop_run] < 1) begin
@@ -1940,25 +1982,28 @@ module cgm_tb;
           if (read_run < 0 && room_any) begin
             fail($sformatf("%s: fam%0d read nothing in cycle %0d while a run had room and queued cells", what, f, c));
           end
+          winner_may_read = 0;
           if (pop_run >= 0 && queued[pop_run] > 0) begin
-            int demand;
-            int limit;
-            // The next row was reported at least two cycles before its first select, so from then on its cell
-            // counts in the demand, as reserved or as the next row to report.
-            demand = owed[pop_run];
-            if (current_row + 1 < row_count.size() && first_pop[current_row + 1] >= 0 &&
-                c >= first_pop[current_row + 1] - 2 && row_count[current_row + 1][f][pop_run] != 0) begin
-              demand++;
+            if (have[pop_run] - 1 < clip_two(demand_low[pop_run] - 1) && read_run != pop_run) begin
+              fail($sformatf("%s: fam%0d popped run %0d in cycle %0d needing %0d with %0d held, but read run %0d",
+                             what, f, pop_run, c, demand_low[pop_run], have[pop_run], read_run));
             end
-            limit = demand - 1 < 2 ? demand - 1 : 2;
-            if (have[pop_run] - 1 < limit && read_run != pop_run) begin
-              fail($sformatf("%s: fam%0d popped run %0d in cycle %0d owing %0d with %0d held, but read run %0d", what,
-                             f, pop_run, c, owed[pop_run], have[pop_run], read_run));
-            end
+            winner_may_read = have[pop_run] - 1 < clip_two(demand_high[pop_run] - 1);
           end
-          if (read_run >= 0 && read_run != pop_run && far[read_run] && needy_any) begin
-            fail($sformatf("%s: fam%0d read run %0d, which no near row holds, in cycle %0d ahead of a needy run", what,
-                           f, read_run, c));
+
+          // A read that the popped winner cannot have claimed goes to the lowest run with room whose demand
+          // exceeds its cells, when there is such a run.
+          if (read_run >= 0 && (read_run != pop_run || !winner_may_read)) begin
+            for (int r = 0; r < read_run; r++) begin
+              if (queued[r] > 0 && have[r] < 2 && demand_low[r] > have[r]) begin
+                fail($sformatf("%s: fam%0d read run %0d in cycle %0d ahead of run %0d, which needs %0d with %0d held",
+                               what, f, read_run, c, r, demand_low[r], have[r]));
+              end
+            end
+            if (needy_any && demand_high[read_run] <= have[read_run]) begin
+              fail($sformatf("%s: fam%0d read run %0d in cycle %0d needing %0d at most with %0d held, before a needy run",
+                             what, f, read_run, c, demand_high[read_run], have[read_run]));
+            end
           end
           if (read_run >= 0 && far[read_run]) begin
             for (int r = 0; r < read_run; r++) begin
@@ -2353,6 +2398,70 @@ module cgm_tb;
       return job;
     endfunction
 
+    task automatic wait_accepted(input int tag, input int settle);
+      int waited;
+      waited = 0;
+      while (!cin_accept_time.exists(tag) && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      repeat (settle) @(posedge clk_core);
+    endtask
+
+    // Each row pairs two runs of six with one cell per family. The higher run's cell is sent first and sits in its
+    // head before the lower run's cell fills an empty head. The timestamps are equal or differ in bit 9 only,
+    // so the fill's equality compare alone decides which copy leaves first and which duplicate is dropped.
+    task automatic late_equal_copies(logic [47:0] key_base);
+      cgm_job job;
+      cgm_row early [$];
+      cgm_row late [$];
+      int     early_run [$];
+      int     late_run [$];
+      job = new();
+      job.ctime = 48'hFFFF_FFFF_FFFF;
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int high = 1; high < 6; high++) begin
+          for (int low = 0; low < high; low++) begin
+            cgm_row high_row;
+            cgm_row low_row;
+            high_row = new(key_base + early.size(), 0);
+            low_row = new(key_base + early.size(), 0);
+            for (int f = 0; f < FAMILIES; f++) begin
+              int          pattern;
+              logic [31:0] column;
+              logic [47:0] ts;
+              pattern = (variant + f) % 3;
+              column = (next_random() >> 32) | 32'h1;
+              ts = random48() | 48'h1;
+              if (pattern != 0) ts[9] = pattern == 1;
+              high_row.cells[f].push_back(make_desc(column, ts, TYPE_PUT, 46'(next_random())));
+
+              // equal copy, or older (pattern 1) or newer (pattern 2) by bit 9 alone
+              if (pattern != 0) ts[9] = !ts[9];
+              low_row.cells[f].push_back(make_desc(column, ts, TYPE_PUT, 46'(next_random())));
+            end
+            job.add_row(high, high_row);
+            job.add_row(low, low_row);
+            early.push_back(high_row);
+            late.push_back(low_row);
+            early_run.push_back(high);
+            late_run.push_back(low);
+          end
+        end
+      end
+      configure(job);
+      expect_job(job);
+      feed_rows_only(job);
+      start_job();
+      for (int k = 0; k < early.size(); k++) begin
+        push_row_cells(early_run[k], early[k], 4'b1111, 1000 + 2*k);
+        wait_accepted(1000 + 2*k, 8);
+        push_row_cells(late_run[k], late[k], 4'b1111, 1001 + 2*k);
+        wait_accepted(1001 + 2*k, 16);
+      end
+      finish_job(job, 2000, 1, "equal keys filling a lower run's head");
+    endtask
+
     task automatic test_resolve();
       cgm_job job;
       job = resolve_job(0, 48'h100);
@@ -2369,6 +2478,7 @@ module cgm_tb;
         job = duplicate_job(80, 6, 48'h500 + 48'h100 * j);
         run_job(job, 6000, 1, $sformatf("duplicates across six runs %0d", j));
       end
+      late_equal_copies(48'h900);
     endtask
 
     // FANIN PROBE
