@@ -1502,15 +1502,18 @@ module cgm_tb;
     endtask
 
     // Rows shared by two or three runs, two cells each per family. Each row needs one row-index read per run and
-    // every run's head refills behind its pops. The bound is half a percent under full rate, as a guard on the
-    // read choice.
+    // every run's head refills behind its pops. The sender streams cells in row order at the pop rate, so its lead
+    // over each lane grows only in cycles without a pop, and the lane stalls on runs whose next row lies beyond it.
+    // The start-up window, while the lead builds, is a guard on the read choice at half a percent under full rate.
+    // The steady window starts once the lead has stopped growing.
     task automatic test_shared_rows_rate();
       cgm_job job;
       longint start_cycle;
+      longint first_beat_cycle;
       int     start_count;
       int     figure;
       job = new();
-      for (int k = 0; k < 1400; k++) begin
+      for (int k = 0; k < 4000; k++) begin
         cgm_row rows [];
         int     counts [];
         int     first;
@@ -1532,13 +1535,26 @@ module cgm_tb;
       start_cycle = cycle;
       start_job();
       while (total_cell_beats == 0 || expected_left() == 0) @(posedge clk_core);
+      first_beat_cycle = cycle;
+
+      // START-UP WINDOW
       repeat (200) @(posedge clk_core);
       start_count = total_cell_beats;
       repeat (4000) @(posedge clk_core);
       figure = (total_cell_beats - start_count) / 4;
+      $display("FIGURE shared_rows_startup_cells_per_kcycle %0d", figure);
+      if (expected_left() == 0) fail("shared rows: the job ran dry inside the start-up window");
+      if (figure < 3980) fail($sformatf("shared rows start-up: %0d cells per 1000 cycles, bound 3980", figure));
+
+      // STEADY WINDOW
+      while (cycle < first_beat_cycle + 14000) @(posedge clk_core);
+      start_count = total_cell_beats;
+      repeat (4000) @(posedge clk_core);
+      figure = (total_cell_beats - start_count) / 4;
       $display("FIGURE shared_rows_cells_per_kcycle %0d", figure);
-      if (expected_left() == 0) fail("shared rows: the job ran dry inside the window");
-      if (figure < 3980) fail($sformatf("shared rows: %0d cells per 1000 cycles, bound 3980", figure));
+      if (expected_left() == 0) fail("shared rows: the job ran dry inside the steady window");
+      if (figure < 3990) fail($sformatf("shared rows: %0d cells per 1000 cycles, bound 3990", figure));
+
       wait_outputs(4000, "shared rows");
       read_log_on = 0;
       finish_job(job, 4000, 1, "shared rows");
@@ -3373,7 +3389,7 @@ module cgm_tb;
       "virus":    watchdog_us = 30;
       "idle":     watchdog_us = 10;
       "latency":  watchdog_us = 20;
-      "barrier":  watchdog_us = 80;
+      "barrier":  watchdog_us = 100;
       "resolve":  watchdog_us = 40;
       "jobs":     watchdog_us = 80;
       "errors":   watchdog_us = 80;
