@@ -167,3 +167,54 @@ These faults were found by the top-level testbench on the first integrated RTL.
      - medium
      - The next row's cells count in a run's demand, and spare reads go first to runs needed by rows in the FIFO (Chabahar-CGM specification, Read choice and invariant).
      - ``+test=workload`` (FIGURE ``cells_per_kcycle``)
+
+
+Findings after the first whole sign-off
+=======================================
+
+The block passed a whole sign-off in release runs R1 and R2. A review of that result against the requirements found the points below. Figures name the run that made them (``runs/index.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - Rows shared by two or three runs, two cells each per family, ran at 3,977 cells per 1,000 cycles, and the sustained workload sat exactly on its goal of 3,990. A run that ended one row and had two cells in the next was refilled to one cell, and the lane stalled in the new row's second cycle.
+     - medium
+     - A run's demand counts up to two of its cells in the next row to report (Chabahar-CGM specification, Read choice and invariant), which took the job's first 4,000 cycles to 3,985 and the workload to 3,991. The rest of that loss comes from the input: it carries one cell per family and cycle, the lanes' pop rate, so the sender's lead builds only by the cycles the lanes lose, and a run whose next row lies beyond the lead has an empty queue. Once the lead has built, the same rows run at 3,999 over a steady window. The bench holds the steady window to 3,990 and the start-up window to 3,980, and sign-off holds the steady figure to 3,990 as a goal.
+     - ``+test=barrier`` (FIGURE ``shared_rows_cells_per_kcycle`` and ``shared_rows_startup_cells_per_kcycle``), the sign-off goal on the steady figure
+   * - C-2
+     - The floorplan derived the core from the netlist's cell area, so any netlist change after freeze moved the frozen outline.
+     - low
+     - The floorplan settings hold the frozen core and die as fixed numbers. The floorplan prints the starting utilization and stops above 56%.
+     - ``make outline-bad``, the sign-off goal ``die_area_um2``
+   * - C-3
+     - The constraints give ``trst_n`` the reason that its release is retimed by a synchronizer, while ``trst_n`` was taken to clear the TAP flops directly.
+     - none
+     - No change to the RTL. In the final netlist of R2, ``trst_n`` reaches only the two flops of ``u_tap_rst`` through its port buffer. The synchronizer asserts at once, so the TAP still resets with ``tck`` stopped, and its output clears the TAP flops. Sign-off times that output's recovery (+9.78 ns at SS) and removal (+106 ps at FF) at the TAP flops in every mode. The constraints now name each reset's synchronizer.
+     - ``+test=mbist`` (R2-3), sign-off ``slack``
+   * - C-4
+     - The specification still planned ``FANIN`` at 8 and about 28,000 flops, and the README called 100,000 cells the planned count.
+     - low
+     - The specification states ``FANIN`` = 6, the measured counts and why the requirements' estimate of about 50,000 placed cells is corrected to about 108,000 (Chabahar-CGM specification, Cell count at FANIN 6).
+     - R2 final netlist, counted by kind
+   * - C-5
+     - The power line gave 20.6 mW for ten macros at 1.8 mW each, which is 18.0 mW.
+     - low
+     - The other 2.6 mW is the switching power of the nets that the macros' read-data outputs drive, which the sign-off power report charges to the macros. The macros' own power is the specification's 18.0 mW, and the README now says so.
+     - sign-off ``power``
+   * - C-6
+     - The placement record named a tool outside the tools folder.
+     - low
+     - The record names the step, the equivalence check.
+     -
+   * - C-7
+     - The README picture showed mostly routing, so the macro column, the lane bands and the pin sides could not be read.
+     - low
+     - ``make layout-picture`` draws the macro column, the placement density and the pins, with routing hidden and M8 and M9 off.
+     -

@@ -86,3 +86,10 @@ reason = "the engine's state register holds one of its five codes from reset on,
 module = "cgm_sram_2p"
 text = ["end else if (mbist_compare && mismatch) begin"]
 reason = "the fail bit is set only when a macro returns wrong data; the macro model has no faults and the testbench may not reach inside the block to inject one"
+
+# GOALS
+# Rows held by several runs are the usual case in a compaction, so they are held
+# to the sustained workload's figure
+[[goal]]
+figure = "bench_shared_rows_cells_per_kcycle"
+min = 3990
