@@ -43,7 +43,7 @@ Bumps
 
 VDD and VSS bumps alternate on a 50 um checkerboard over the block, with the first VDD bump at (25, 25) um from the block's origin. Each bump lands on a 16 um square of M9 that ties only to its own rail. The chip must place each copy with its origin on its bump grid so that a VDD bump falls at (25, 25) um. Every copy is placed unrotated and unmirrored, because a rotated or mirrored copy would no longer have each landing under a bump of its own rail.
 
-On the frozen outline of 154.278 x 230.310 um (Chabahar-CGM specification, Area and outline) there are 12 bumps in three columns and four rows, 6 for VDD and 6 for VSS. The chip routes nothing over the block on M8 and M9.
+On the frozen outline of 154.278 x 230.310 um (Chabahar-CGM specification, Area and outline) there are 15 bumps in three columns and five rows, 8 for VDD and 7 for VSS. The top row at y = 225 um stands 5.3 um inside the north edge, so its landings are cut at the core's edge (y = 229.23 um) and measure 16 x 12.2 um. The chip routes nothing over the block on M8 and M9, and must keep metal of the other rail from under the part of each top-row bump that lies north of the block.
 
 
 Clocks and resets
@@ -82,6 +82,8 @@ IR budget share
 ===============
 
 The limit is a static drop of 3% per rail at 1.25 times the virus power, which is 2.4% (16.8 mV at 0.7 V) at the virus power itself. The block is flat and has no levels of its own, so its single level takes the whole limit, from the M9 landings under the bumps to every instance pin. The chip adds no on-die grid between its bumps and the block, so the chip's share inside the block is zero. The drop in the package and bumps belongs to the chip's own supply budget, because the block's check is fed at the M9 landings. The per-rail IR maps at 1.25 times the virus power are part of the hand-off.
+
+A bump whose centre lies over the block feeds the block, also when its landing crosses the die edge. The chip places its bumps on the 50 um grid whatever the block does, so the three bumps at y = 225 um stand over the block and reach down to whatever M9 lies under them. Under each of them the block cuts the other rail's M9 out, as under every landing, so that each ties only to its own rail, and each is a pin of the block. If the block left them out, they would come down on the interleaved VDD and VSS mesh, and the chip would have to drop them. The release runs R1 and R2 counted only bumps whose whole landing lay inside the die, 12 in all, and so fed the north-west corner from VDD bumps 75 um away.
 
 
 Hand-off views

@@ -107,3 +107,12 @@ Every layout run of ``cgm`` that decided something is listed here, with a record
      - 0
      - 20,221
      - ``signoff.rst``, ``power.rst``
+   * - IR hot spots, final run: tree buffer padding, VSS straps at the channel's row ends, the bump row at y = 225 um
+     - GDS and sign-off (ir, slack)
+     - +40.8
+     - 0
+     - +5.3
+     - 10 edges, none over the full capacity
+     - 0
+     - 20,137
+     - ``ir_hotspots.rst``

@@ -150,9 +150,10 @@ Hand-off SS view, worst hold (no driver)    -15.0 ps
 Hand-off FF view, worst hold (no driver)    -1.9 ps
 ==========================================  ===============  ==========  ========
 
-The maps in ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` are those of R1. The worst VDD point is
-``clkbuf_0__024402_`` in the north-west corner, above the last bump row, and the worst VSS point
-``clkbuf_leaf_1__024375_``; the hot spots beside each macro in the ingest channel, seen on the first
-routed run, are gone. The written mode SDCs read back with the same setup and hold (func 34.5 ps and
-7.4 ps). The worst hold of the SS view is on ``scan_in[8]`` into the first flop of its chain; with the
-specification's driving cell the same path has +35.4 ps at SS.
+The maps in ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` were those of R1 until the IR hot-spot run
+replaced them (``ir_hotspots.rst``). In R1 the worst VDD point is ``clkbuf_0__024402_`` in the
+north-west corner, above the last bump row, and the worst VSS point ``clkbuf_leaf_1__024375_``; the hot
+spots beside each macro in the ingest channel, seen on the first routed run, are gone. The written mode
+SDCs read back with the same setup and hold (func 34.5 ps and 7.4 ps). The worst hold of the SS view is
+on ``scan_in[8]`` into the first flop of its chain; with the specification's driving cell the same path
+has +35.4 ps at SS.

@@ -44,6 +44,8 @@ foreach inst [$block getInsts] {
     set band_right [expr {max($band_right, [um [$box xMax]] + $compare_band)}]
   }
 }
+set channel_right $band_left
+
 # The ingest channel west of the macros holds the input slots and their clock
 # buffers, and the macros cut its rails off from the east: the band reaches the
 # core's west edge
@@ -71,6 +73,21 @@ band_straps M5 $m5_width $m5_pitch
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 8.0}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 8.0}]
 band_straps M7 $m7_width $m7_pitch
+
+# EDGE STRAPS
+# The rows of the ingest channel end at the pins to the west and at the macros'
+# halo to the east. There the grid's nearest VSS M5 straps stand 3.4 um and
+# 3.9 um from the row ends and its VSS M7 straps 6.8 um and 4.5 um, while the
+# port buffers, the ingest slots' registers and their hold buffers draw the most
+# current of the block. VSS gets an M5 and an M7 strap at both ends of the
+# channel's rows. VDD's straps already stand within 1.4 um of them.
+set channel_offset [expr {$channel_right - $core_left - $channel_inset}]
+foreach {layer width west} [list M5 $m5_width $edge_m5_inset M7 $m7_width $edge_m7_inset] {
+  foreach offset [list $west $channel_offset] {
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $m7_pitch -offset $offset -number_of_straps 1 -nets VSS
+  }
+}
+
 set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_spacing
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_spacing
@@ -100,8 +117,11 @@ pdngen
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set bumps {}
-for {set x $bump_first} {$x + $landing_size / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-  for {set y $bump_first} {$y + $landing_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+# A bump whose centre lies over the core feeds the block, even where its landing
+# crosses the die edge. Its landing is then cut at the core's edge, and keeps at
+# least half of its 16 um on each side.
+for {set x $bump_first} {$x < $core_right} {set x [expr {$x + $bump_pitch}]} {
+  for {set y $bump_first} {$y < $core_top} {set y [expr {$y + $bump_pitch}]} {
     set column [expr {round(($x - $bump_first) / $bump_pitch)}]
     set row [expr {round(($y - $bump_first) / $bump_pitch)}]
     lappend bumps [expr {($column + $row) % 2 ? "VSS" : "VDD"}] $x $y
@@ -154,8 +174,9 @@ foreach {net x y} $bumps {
     if {[$via getTopLayer] ne $m9} {
       continue
     }
+    # A via just outside the cut still reaches into the gap with its M9 cover
     lassign [$box getViaXY] via_x via_y
-    if {$via_x > [dbu $left] && $via_x < [dbu $right] && $via_y > $cut_bottom && $via_y < $cut_top} {
+    if {$via_x > [dbu $left] && $via_x < [dbu $right] && [$box yMax] > $cut_bottom && [$box yMin] < $cut_top} {
       odb::dbSBox_destroy $box
     }
   }

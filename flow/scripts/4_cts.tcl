@@ -57,6 +57,17 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
 set_propagated_clock [all_clocks]
 
+# TREE BUFFER SPREAD
+# The trees of the ingest slots stand among the port buffers, the slots'
+# registers and their hold buffers, the densest current of the virus. Padding
+# keeps the neighbours of every tree buffer at a distance when it is legalized.
+# Moving the buffers out of that strip was tried and dropped: they gathered
+# again at the edge of the strip, and their registers' clock came up to 35 ps
+# late.
+set tree_buffers [get_cells clkbuf_*]
+set_placement_padding -instances $tree_buffers -left $cts_buffer_padding -right $cts_buffer_padding
+puts [format "cts: %d tree buffers, %d sites of padding on each side" [llength $tree_buffers] $cts_buffer_padding]
+
 # CONSTRAINTS AFTER THE TREE
 # Port delays count from the mean clock arrival, which the SDC takes from the
 # tree once it is built, so the constraints are read again.
@@ -64,11 +75,30 @@ set ::clock_tree_built 1
 read_flow_sdc $::env(FLOW_SDC)
 set_macro_hold_uncertainty $macro_master $macro_hold_uncertainty
 
+# PORT BUFFERS HELD
+# Setup repair once took the buffers of ring_rst_n and trst_n away while it
+# rebuffered, so the buffers and inverters at the ports are held through repair.
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_cells [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+set_dont_touch $port_cells
+
 # REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
+unset_dont_touch $port_cells
+check_port_buffers $clock_ports
 global_connect
 detailed_placement
 check_placement -verbose

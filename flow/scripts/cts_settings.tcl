@@ -4,6 +4,9 @@ set cts_root_buffer    BUFx24_ASAP7_75t_L
 set cts_max_skew       35      ;# ps, at the slow corner
 set cts_max_sink_slew  60      ;# ps, at the slow corner
 
+# TREE BUFFER SPREAD
+set cts_buffer_padding 4       ;# sites, on each side of a tree buffer
+
 # ROOT CLOCK GATES
 # The gates of the lanes, the row merge and the ingest datapath stand on the
 # trunk, each at the height of the band it clocks.

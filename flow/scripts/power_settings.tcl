@@ -13,6 +13,11 @@ set compare_band      40.0     ;# east of the macro column, heads and select mat
 set west_channel_band 1        ;# the band also covers the ingest channel west of the macros
 set trunk_band        10.8     ;# clock trunk up the middle of the core
 
+# EDGE STRAPS
+set edge_m5_inset     0.135    ;# VSS M5 centre from the core's west edge
+set edge_m7_inset     0.30     ;# VSS M7 centre from the core's west edge
+set channel_inset     0.50     ;# VSS M5 and M7 centres west of the macros' halo
+
 # VIA CUT PITCHES
 set v6_cut_pitch      0.08
 set v7_cut_pitch      0.08
