@@ -2,7 +2,7 @@
 Chabahar-CGM integration notes
 ===============================
 
-The chip carries four copies of ``cgm``, one per DDR5 channel. Each copy sits between its channel's decompressors, which abut its west edge, and its channel's encoders, which sit across a routing channel east of it. The block is hardened flat. The Makefile builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF, the SDC of each mode and the pin order) with ``make handoff``; see Hand-off views below. Timing and power of the macro paths rest on a typical-only macro model and are estimates.
+The chip carries four copies of ``cgm``, one per DDR5 channel. Each copy sits between its channel's decompressors, which abut its west edge, and its channel's encoders, which sit across a routing channel east of it. The block is hardened flat. The Makefile builds the hand-off set (GDS, routed database and DEF, LEF, Liberty, netlist, SPEF, the SDC of each mode, the pin order, the IR maps at 1.25 times the virus power and the power reports) with ``make handoff``; see Hand-off views below. Timing and power of the macro paths rest on a typical-only macro model and are estimates.
 
 
 Pins

@@ -17,8 +17,13 @@ Target               What it does                                               
                      own power and each macro at 2.25 mW, static drop per rail   instance at 0.670 V, and
                      from the bump landings, voltage file and map per rail       one with a cut line
 ``handoff``          GDS, netlist, abstract LEF, Liberty at SS and FF, SPEF per  an empty fast view, and
-                     corner, pin order and the SDC of each mode                  the functional SDC with
-                                                                                 one port renamed
+                     corner, pin order and the SDC of each mode; since the       the functional SDC with
+                     hand-off set was completed also the database and its DEF,   one port renamed; later
+                     the IR maps and voltage files, the idle, workload and       also an empty database,
+                     virus power reports and a manifest with checksums           a missing map, a voltage
+                                                                                 file as a map, a report
+                                                                                 without its macro line
+                                                                                 and a wrong checksum
 ===================  ==========================================================  ===========================
 
 Run
@@ -96,6 +101,9 @@ VDD voltages with line 3 cut short                     ``FAIL ... cut.csv:3: unp
 Hand-off with an empty ``cgm_ff.lib``                  ``FAIL  hand-off file cgm_ff.lib missing or empty``
 Functional SDC with ``fam0_tready`` renamed            read-back stops, 3 constraints match nothing
 =====================================================  ====================================================
+
+The bad cases added with the database, the maps, the power reports and the manifest are listed in
+Chabahar-CGM integration notes, Hand-off views, and ran in the whole runs of ``signoff.rst`` from R3 on.
 
 Hand-off views
 --------------
