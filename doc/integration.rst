@@ -170,4 +170,4 @@ Workload     25.727          10.889      8.600          6.238  50.569           
 Virus        46.260          16.750      22.398         7.112  52.444           18.0
 ===========  ==============  ==========  =============  =====  ===============  =================
 
-The timing views are made from the functional constraints without the inputs' driving cell, because the model would otherwise count that cell into every arc from the clock port. Without the driving cell the worst hold reads -15.0 ps at SS and -1.9 ps at FF (release run R1), on a ``scan_in`` port into the first scan flop of its chain, with the input's transition taken as ideal. With the specification's driving cell the same path at SS has +35.4 ps, since the driver alone adds about 64 ps, and sign-off meets hold in every mode. The chip's scan source must bring at least that delay, or the chip adds it at the scan inputs. The hold arcs of the ``scan_in`` pins in the written views were not read back and compared with this path.
+The timing views are made from the functional constraints without the inputs' driving cell, because the model would otherwise count that cell into every arc from the clock port. Without the driving cell the worst hold reads -10.6 ps at SS and -4.0 ps at FF (release run R3; -15.0 ps and -1.9 ps in R1), on a ``scan_in`` port into the first scan flop of its chain, with the input's transition taken as ideal. With the specification's driving cell sign-off meets hold in every mode (+4.7 ps at FF and +7.2 ps at SS in R3, on ``scan_in[9]``), since the driver alone adds tens of picoseconds. The chip's scan source must bring at least that delay, or the chip adds it at the scan inputs. The hold arcs of the ``scan_in`` pins in the written views were not read back and compared with this path.

@@ -107,7 +107,7 @@ Every layout run of ``cgm`` that decided something is listed here, with a record
      - 0
      - 20,221
      - ``signoff.rst``, ``power.rst``
-   * - IR hot spots, final run: tree buffer padding, VSS straps at the channel's row ends, the bump row at y = 225 um
+   * - IR hot spots, final run on the RTL of R2: tree buffer padding, VSS straps at the channel's row ends, the bump row at y = 225 um
      - GDS and sign-off (ir, slack)
      - +40.8
      - 0
@@ -116,3 +116,12 @@ Every layout run of ``cgm`` that decided something is listed here, with a record
      - 0
      - 20,137
      - ``ir_hotspots.rst``
+   * - Release run R3: lane read choice, frozen outline, IR hot-spot changes
+     - GDS and sign-off
+     - +43.5 (sign-off +53.2)
+     - 0
+     - +7.0 (sign-off +4.7)
+     - 23 edges, none over the full capacity
+     - 0
+     - 20,183
+     - ``signoff.rst``, ``lane_throughput.rst``

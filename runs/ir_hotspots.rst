@@ -138,7 +138,30 @@ Intermediate trials of step 3, by ``make ir-maps`` at 1.25 times:
 - M7 strap beside the halo only: VDD 8.24 mV at ``clkbuf_leaf_20__024385_`` (36.7, 221.1), VSS 12.48 mV at ``_122101_`` (14.7, 24.8), 28 M9 spacing markers.
 - M5 strap added beside the halo: VDD 7.74 mV, VSS 9.38 mV, 28 markers. With the via cut fixed the same layout routed clean, and sign-off read 5.50 mV (0.79%) on VDD and 6.86 mV (0.98%) on VSS; setup +34.2 ps at SS, hold +6.4 ps at FF, skew 47.8 ps.
 
-The maps ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` are those of the final run, at 1.25 times the virus power.
+The maps ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` are those of release run R3, at 1.25 times the virus power (below).
+
+On the changed RTL
+==================
+
+Release run R3 (commit ``76b7772``, ``signoff.rst``) took these changes together with the lane change of ce00c88 through a whole sign-off run:
+
+=================================  ===============================================  ===============================================
+Figure                             R2 (before)                                      R3
+=================================  ===============================================  ===============================================
+VDD, sign-off, 1.0 times           11.14 mV (1.59%), ``clkbuf_0__024402_``          6.85 mV (0.98%), ``clkbuf_leaf_25__024334_``
+                                   (5.0, 204.4)                                     (36.7, 84.5)
+VSS, sign-off, 1.0 times           10.96 mV (1.57%), ``port_buffer11036``           6.71 mV (0.96%), ``clkbuf_leaf_1__024376_``
+                                   (1.3, 23.2)                                      (3.1, 23.2)
+VDD, own, 1.25 times               14.10 mV (2.01%), ``clkbuf_0__024402_``          10.13 mV (1.45%), ``clkbuf_leaf_19__024308_``
+                                                                                    (36.7, 175.2)
+VSS, own, 1.25 times               14.56 mV (2.08%), ``clkbuf_leaf_1__024375_``     9.11 mV (1.30%), ``clkbuf_leaf_1__024376_``
+                                                                                    (3.1, 23.2)
+Setup at SS, sign-off              +49.96 ps                                        +53.23 ps
+Hold at FF, sign-off               +7.25 ps                                         +4.74 ps (``scan_in[9]``)
+clk_core skew, sign-off            30.8 ps                                          29.1 ps
+=================================  ===============================================  ===============================================
+
+The whole run passed every check of the sign-off command, DRC, LVS, routing, electrical and clocks included, and every own check with the hand-off set. On the changed RTL the worst VDD point at 1.25 times moved from the ingest channel's edge to leaf buffers of the lane trees 36.7 um from the west edge, and the VSS point stays at the south-west port corner.
 
 What made things worse
 ======================
@@ -150,6 +173,8 @@ What made things worse
 
 Not checked
 ===========
+
+The points below were open after the runs on the RTL of R2. Release run R3 then ran the whole sign-off, the hand-off with its LEF, the netlist checks and the power ratio on the changed RTL, so the first, second and fourth stand answered there. The chip must still agree to the bump rule.
 
 - Only the ``ir`` and ``slack`` checks of the sign-off command ran on the new layouts. The ``clocks`` check (slew and port skew) was started on step 2 and stopped after 30 minutes, so the skew above is our own reading of the sign-off timing run's arrivals. DRC, LVS, routing, electrical and the rest of a whole sign-off run were not run, and ``runs/signoff.csv`` still holds R2's figures, so a ``make signoff`` that compares the record will differ until a new release run writes it.
 - The hand-off LEF was not written again. With the top row its VDD and VSS pins grow from 12 to 15 landings, and the chip must agree to the bump rule before the next hand-off.

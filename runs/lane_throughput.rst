@@ -89,6 +89,9 @@ Rates are cells per 1,000 cycles from the bench check of the sign-off command, b
    * - Lane loop after the ECO stage
      - +34.5 ps
      - +47.8 ps
+   * - Lane loop at sign-off (``order`` endpoints, ``func`` at SS)
+     - +50.0 ps (R2)
+     - +60.0 ps (R3, with the IR hot-spot changes)
    * - Synthesized cells
      - 89,888
      - 89,922

@@ -24,8 +24,62 @@ Each whole run is ``make signoff`` from a clean clone of the repository, with an
      - ``cb97c1f``
      - PASS, own checks all pass
      - ``make signoff``: the same layout inputs as R1, the bench with its read-choice checks, and the record compared with ``runs/signoff.csv``.
+   * - R3
+     - ``76b7772``
+     - PASS, own checks all pass
+     - ``make signoff SIGNOFF_FLAGS=--record`` after the review findings of ``doc/design_review.rst`` (C-1 to C-7): the lane's read choice with two next-row cells, the bench's steady shared-row window and its goal, the frozen outline in the floorplan settings, the IR hot-spot changes (``ir_hotspots.rst``) and the completed hand-off set. Wrote ``runs/signoff.csv`` (25 figures).
 
 The layout trials between S1 and R1 are in ``index.rst``.
+
+Run R3
+======
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit ``76b7772``, in a clean clone with an empty HOME, started 23:34 UTC on 2026-12-22 and ended 00:35 UTC on 2026-12-23 (61.5 minutes: 4 of flow, 54 of sign-off, 3 of own checks). Verdict lines::
+
+   SIGNOFF PASS cgm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   PASS  goals        6 of 6 items passed
+
+``build/signoff-summary.txt``: ``sign-off verdict: PASS``, ``own checks: all passed``. Excerpts of ``build/signoff/cgm/report.json``:
+
+.. code-block:: text
+
+   slack: setup/func/SS   +53.2 ps, u_row_seq.copy_ctime[4] to u_row_seq.threshold_q[3][33]; lane loop (order) +60.0 ps
+          hold/func/FF    +4.7 ps, scan_in[9] to g_family[1].u_lane.g_run[3].head_q[62]/SI; +7.2 ps at SS
+          setup/TT  +208.2 ps; setup/FF  +286.3 ps; shift setup/SS +789.2 ps
+   clocks: clk_core latency 318.9 ps at SS, skew 29.1 ps, port skew 10.9 ps (limit 55.6), clock slew 28.4 ps at TT (limit 60)
+   electrical: 19 of 19 items, port_buffers included; worst slew 208.4 ps at SS (limit 320)
+   power: 66.2 mW on test=virus at TT: 18.0 mW in the ten macros at 1.8 mW each, 2.6 mW switching the nets
+          that the macros' read-data outputs drive, clock 7.1 mW, leakage 0.07 mW; 100% of 468,130 pins annotated
+   ir: drop/VDD 0.979% (6.85 mV) at clkbuf_leaf_25__024334_ (36.67, 84.51);
+       drop/VSS 0.958% (6.71 mV) at clkbuf_leaf_1__024376_ (3.08, 23.22); limit 2.4%
+   routing: 0 violations, 0 opens, 0 shorts, 719.5 mm of signal wire on M2 to M7, none above M7
+   drc: 0 violations; the deck ran on 77 of the die's 384 windows; 78,479 markers in 17 rules that stock blocks break too are not judged
+   lvs: 0 shorts, 0 of 109,073 nets open, metal traced to the cells' pins (no ASAP7 device deck)
+   equiv: 816 of 816 outputs and 23,663 of 23,663 register next states proved equal to the synthesized netlist, with scan_en = 0
+   crossings: 638 crossings, 11 of 11 items
+   placement: 107,250 cells, utilization 58.2%, die 154.278 x 230.310 um, core 152.118 x 228.150 um
+   goals: workload 3,991, virus 4,000, latency 8, die area 35,532 um2, shared rows (steady) 3,999
+   coverage: 100% of lines, 95.9% of branches; mutants 28 of 30 and 19 of 20; gatesim 24 of 24
+
+Own checks in R3:
+
+.. code-block:: text
+
+   outline: starting utilization 53.1%; with the limit set to 50% the floorplan stops, as it must
+   ports: 0 signal ports without a buffer or inverter          (bad case: 767 on the power-grid database, rejected)
+   scan: 16 chains, 23,604 of 23,604 scan flops, 256 bits out as shifted in on each    (bad: chain broken, rejected)
+   xprop_tb passes on the synthesized and the final netlist    (bad: rejected)
+   mbist_tb: done 1, fail 0 on all ten macros                  (bad: one macro failing, rejected)
+   SLVT share 3.4% of 107,250 cells, limit 28%                 (bad: 42.9% of 7 cells, rejected)
+   pin order: 1,592 pins written                               (bad: three faults, rejected)
+   power: idle standard cells 0.520 mW, workload 25.772 mW at TT, ratio 2.02%, limit 15%   (bad cases rejected)
+   ir: VDD 10.13 mV (1.45%) at clkbuf_leaf_19__024308_ (36.67, 175.23),
+       VSS 9.11 mV (1.30%) at clkbuf_leaf_1__024376_ (3.08, 23.22), at 1.25 times the virus power, limit 21.0 mV (3%)
+   handoff: 21 files match cgm_manifest.txt; SS view hold -10.6 ps and FF view -4.0 ps without the driving cell
+            (seven bad cases rejected)
+
+Against R2, setup gained 3.3 ps and hold lost 2.5 ps at FF, on the same ``scan_in`` path into the first flop of chain 9. The tree buffers' padding and the straps moved the placement; the hold margin on the scan inputs stays thin, and the hand-off views without the driving cell read -10.6 ps at SS on those ports (see the integration notes). The drop fell from 1.59% to 0.98% on VDD and from 1.57% to 0.96% on VSS at the virus power, and from 2.01% to 1.45% and from 2.08% to 1.30% at 1.25 times it.
 
 Run R2
 ======
