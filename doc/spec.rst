@@ -602,7 +602,7 @@ The power virus concentrates comparators, macros and clock buffers in the lane b
 Power grid and IR
 =================
 
-Signals use M1 to M7. M8 and M9 carry power only. VDD and VSS bumps alternate on a 50 um checkerboard, with the first VDD bump at (25, 25) um from the die origin. Each bump lands on a 16 um square of M9, which ties only to straps of its own rail. On the estimated 156 x 234 um outline there are 15 bumps, 8 for VDD and 7 for VSS.
+Signals use M1 to M7. M8 and M9 carry power only. VDD and VSS bumps alternate on a 50 um checkerboard, with the first VDD bump at (25, 25) um from the die origin. Each bump lands on a 16 um square of M9, which ties only to straps of its own rail. On the frozen 154.278 x 230.310 um outline there are 15 bumps, 8 for VDD and 7 for VSS. The top row at y = 225 um lands partly beyond the north edge, and its landings are cut at the core's edge (Chabahar-CGM integration notes, IR budget share).
 
 The target is a static drop of at most 3% per rail at 1.25 times the virus power, on every instance. Static drop scales with current, so this is 2.4% at the virus power itself, or 16.8 mV at 0.7 V at the typical corner. We check the 2.4% figure on the virus run's own power.
 
@@ -612,7 +612,7 @@ We estimate about 75 mW of standard-cell power under the virus, scaled from the 
 * M5, M6 and M7 straps are denser over the comparator matrices, the macros and the clock trunk, with via arrays at every crossing within the deck's cut spacing.
 * M5 straps cross each macro to reach its M4 power stripes.
 * M1 followpins join M5 through stacked vias at a pitch short enough that the rail drop stays a small share of the budget.
-* The drop is first estimated at the floorplan, with the real outline and bumps, before placement work goes on. We record the worst drop per rail before and after the hot-spot fixes.
+* The drop is first estimated at the floorplan, with the real outline and bumps, before placement work goes on. We record the worst drop per rail before and after the hot-spot fixes: tree buffers padded at the clock-tree stage and VSS straps at both ends of the ingest channel's rows.
 
 The macro Liberty is a typical view with placeholder clock-pin energies. Power and IR use the 1.8 mW per macro instead, and every figure that rests on the macro model is an estimate. MBIST reads and writes every macro in every cycle with the lanes idle, so it stays below the virus.
 

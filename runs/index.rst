@@ -116,7 +116,7 @@ Every layout run of ``cgm`` that decided something is listed here, with a record
      - 0
      - 20,137
      - ``ir_hotspots.rst``
-   * - Release run R3: lane read choice, frozen outline, IR hot-spot changes
+   * - Release runs R3 and R4: lane read choice, frozen outline, IR hot-spot changes
      - GDS and sign-off
      - +43.5 (sign-off +53.2)
      - 0

@@ -28,8 +28,22 @@ Each whole run is ``make signoff`` from a clean clone of the repository, with an
      - ``76b7772``
      - PASS, own checks all pass
      - ``make signoff SIGNOFF_FLAGS=--record`` after the review findings of ``doc/design_review.rst`` (C-1 to C-7): the lane's read choice with two next-row cells, the bench's steady shared-row window and its goal, the frozen outline in the floorplan settings, the IR hot-spot changes (``ir_hotspots.rst``) and the completed hand-off set. Wrote ``runs/signoff.csv`` (25 figures).
+   * - R4
+     - ``d72f85d``
+     - PASS, own checks all pass
+     - ``make signoff``: R3's inputs with the record, the IR maps and the layout picture committed, and the record compared with ``runs/signoff.csv``.
 
 The layout trials between S1 and R1 are in ``index.rst``.
+
+Run R4
+======
+
+``make signoff`` at commit ``d72f85d``, in a clean clone with an empty HOME, started 00:57 and ended 01:57 UTC on 2026-12-23 (59.8 minutes). A first start at 00:38 was stopped 17 minutes in, when the kernel ended its sign-off process for lack of memory beside a second sign-off run on the same machine; that start gave no verdict and is not counted. Verdict lines::
+
+   SIGNOFF PASS cgm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       26 of 26 items passed
+
+``build/signoff-summary.txt``: ``sign-off verdict: PASS``, ``own checks: all passed``. Of the 143 figures of the report, all but the RTL simulation time are equal to R3's, and the power ratio and IR results of the own checks are byte for byte R3's. The R3 excerpts below stand for R4 as well.
 
 Run R3
 ======
@@ -111,7 +125,7 @@ Excerpts of ``build/signoff/cgm/report.json``:
           setup/TT  +234.2 ps; setup/FF  +301.4 ps; shift setup/SS +806.8 ps
    clocks: clk_core latency 319.4 ps at SS, skew 30.8 ps, port skew 12.3 ps (limit 55.6), clock slew 29.6 ps at TT (limit 60)
    electrical: 19 of 19 items, port_buffers included; worst slew 263.5 ps at SS (limit 320)
-   power: 66.3 mW on test=virus at TT, of which macros 20.6 mW, clock 7.0 mW, leakage 0.07 mW; 100% of 468,012 pins annotated
+   power: 66.3 mW on test=virus at TT, of which macros 20.6 mW (18.0 mW at 1.8 mW each and 2.6 mW switching the nets of their read-data outputs), clock 7.0 mW, leakage 0.07 mW; 100% of 468,012 pins annotated
    ir: drop/VDD 1.591% (11.1 mV) at clkbuf_0__024402_ (4.97, 204.39); drop/VSS 1.566% (11.0 mV) at port_buffer11036 (1.32, 23.22); limit 2.4%
    routing: 0 violations, 0 opens, 0 shorts, 723.4 mm of signal wire on M2 to M7, none above M7
    drc: 0 violations; the deck ran on 77 of the die's 384 windows; 76,821 markers in 20 rules that stock blocks break too are not judged
