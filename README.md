@@ -17,7 +17,7 @@ Figures below come from these runs:
 - **R3**: `make signoff SIGNOFF_FLAGS=--record` at `76b7772`, with the own checks (`runs/signoff.rst`).
 - **R4**: `make signoff` at `d72f85d`, the record compared (`runs/signoff.rst`).
 - **B3**: the sign-off command's mutant check with `--seed 2`, `3` and `4` on the bench of `99bd1c7` (seed 3 at `99bd1c7`, seeds 2 and 4 at `76b7772`; `runs/bench.rst`).
-- **C4**: `.ci/run` from a clean clone with an empty HOME at `ff29f8f`: passed in 553 s.
+- **C5**: `.ci/run` from a clean clone with an empty HOME at `a802a00`: passed in 466 s (C4 at `ff29f8f`: 553 s).
 - **R2**: the release run at `cb97c1f` before these changes, for the figures marked "before".
 
 | Target | Limit or goal | Measured | Run |
