@@ -15,7 +15,8 @@ MODES        := func shift mbist
 REPORTED     := 3_place 4_cts 5_route 6_final 7_eco
 FINAL        := $(BUILD)/7_eco
 
-export PLATFORM_DIR NETLIST FLOW_SDC
+ECO_SDC      := $(BUILD)/eco/cgm_ideal_inputs.sdc
+export PLATFORM_DIR NETLIST FLOW_SDC ECO_SDC
 export BUILD_DIR := $(BUILD)
 
 # Every layout run takes eight threads, so that results repeat, and runs alone
@@ -48,9 +49,18 @@ $(BUILD)/5_route.inputs: $(BUILD)/4_cts.odb $(FLOW_SDC) $(COMMON) flow/scripts/p
 	$(inputs)
 $(BUILD)/6_final.inputs: $(BUILD)/5_route.odb $(FLOW_SDC) $(COMMON) flow/scripts/finish_settings.tcl flow/scripts/6_finish.tcl FORCE
 	$(inputs)
-$(BUILD)/7_eco.inputs: $(BUILD)/6_final.odb $(FLOW_SDC) $(COMMON) flow/scripts/place_settings.tcl flow/scripts/route_settings.tcl \
+$(BUILD)/7_eco.inputs: $(BUILD)/6_final.odb $(ECO_SDC) $(COMMON) flow/scripts/place_settings.tcl flow/scripts/route_settings.tcl \
   flow/scripts/finish_settings.tcl flow/scripts/eco_settings.tcl flow/scripts/7_eco.tcl FORCE
 	$(inputs)
+
+# The ECO repairs against the constraints of the hand-off views: the flow's
+# constraints without the inputs' driving cell, so that an input meets hold
+# with an ideal transition and the chip's own driver only adds margin
+$(ECO_SDC): $(FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@.new
+	@if cmp -s $< $@.new; then echo "FAIL  $< sets no driving cell for the ECO to leave out"; rm $@.new; exit 1; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD)/ir/estimate.inputs: $(BUILD)/3_place.odb $(BUILD)/bumps.txt $(FLOW_SDC) $(COMMON) scripts/ir_estimate.tcl FORCE
 	$(inputs)
 
@@ -174,6 +184,23 @@ outline-bad: $(NETLIST)
 	  echo "outline: a netlist over the limit was not stopped (exit $$status)"; exit 1; \
 	fi
 
+# ECO CONSTRAINTS
+# The ECO's copy of the constraints must leave out the inputs' driving cell; a
+# flow constraint file that sets none must be rejected
+.PHONY: eco-sdc-bad
+eco-sdc-bad:
+	@mkdir -p $(BUILD)/check
+	@status=0; $(MAKE) --no-print-directory FLOW_SDC=tests/cases/no_driving_cell.sdc \
+	  ECO_SDC=$(BUILD)/check/eco_bad/cgm_ideal_inputs.sdc $(BUILD)/check/eco_bad/cgm_ideal_inputs.sdc \
+	  > $(BUILD)/check/eco_sdc_bad.txt 2>&1 || status=$$?; \
+	grep '^FAIL' $(BUILD)/check/eco_sdc_bad.txt; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  tests/cases/no_driving_cell.sdc sets no driving cell' $(BUILD)/check/eco_sdc_bad.txt \
+	  && [ ! -e $(BUILD)/check/eco_bad/cgm_ideal_inputs.sdc ]; then \
+	  echo "eco: constraints without a driving cell rejected as expected"; \
+	else \
+	  echo "eco: constraints without a driving cell were not rejected (exit $$status)"; exit 1; \
+	fi
+
 # PORT BUFFERS
 # The placement stage runs this check too; the bad case is the power grid's
 # database, whose ports have no buffers yet, and must be rejected
@@ -233,7 +260,7 @@ $(MACRO_LIB): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib scripts/macro_lib_
 # runs to its verdict even when an earlier one fails, and the target fails if
 # any did. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := outline-bad port-buffers port-buffers-bad netlist-checks netlist-checks-bad \
+OWN_CHECKS := outline-bad eco-sdc-bad port-buffers port-buffers-bad netlist-checks netlist-checks-bad \
   power-ratio power-ratio-bad ir-maps ir-maps-bad handoff handoff-bad
 SIGNOFF_SUMMARY := build/signoff-summary.txt
 
@@ -260,7 +287,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci-bench: macro-views
 	$(SIGNOFF) run signoff/cgm.toml --only $(CI_CHECKS) --out build/signoff-ci
 
-ci-flow: place check-floorplan check-floorplan-bad outline-bad port-buffers port-buffers-bad
+ci-flow: place check-floorplan check-floorplan-bad outline-bad eco-sdc-bad port-buffers port-buffers-bad
 
 ci: ci-bench ci-flow equiv-place early netlist-checks
 
