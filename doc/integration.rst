@@ -156,7 +156,7 @@ Hand-off views
      - ``handoff``
      - ``handoff.mk``
 
-The manifest begins with the commit of the tree that ran ``make handoff``, whether that tree was clean, and the path of the database. It records the commit of the hand-off run and not of the layout, so a set for the chip must be made from a clean tree at the commit that built the layout, as ``make signoff`` does. After writing the manifest, ``make handoff`` checks every file against it, and the chip can repeat that check with ``sha256sum``.
+The manifest begins with the commit of the tree that ran ``make handoff``, whether that tree was clean, and the path of the database. It records the commit of the hand-off run and not of the layout, so a set for the chip must be made from a clean tree at the commit that built the layout, as ``make signoff`` does. After writing the manifest, ``make handoff`` checks every file against it, and the chip can repeat that check with ``sha256sum``. The set of release 1.0 was written by release run R5 from a clean clone at commit ``265c235``; its manifest gives ``cgm.gds`` 181,149,812 bytes with SHA-256 ``435d25230af73e9af10e779f16374b5b8f57a9464aa9f58a03ccd982dc3f5285`` and ``cgm.odb`` ``b3024e28e120fbe0e7d7fd3b498dc8e512d2a235455b7dc6b5ee61a49816c1a2``. The build folder is not kept in the repository: ``make signoff`` at that commit writes the set again. The same ECO stage, run on a copy of R4's build before R5, gave a database, DEF and netlist byte-equal to R5's, while its GDS differed only in the time stamps that the stream writer puts in its header and cell records, so a rebuilt GDS has another checksum.
 
 Each power report holds the timer's table by group (sequential, combinational, clock, macro, pad) and the 25 instances with the most power, and ends with three lines: the standard cells with their sequential, combinational and clock parts, the macros, and the share of nets with activity. The table's macro row comes from the register file's Liberty, whose energies are placeholders. The macro line therefore gives the ten macros at 1.8 mW each (Chabahar-CGM specification, Power grid and IR) beside their Liberty figure, and the chip should budget the former. The specification gives no idle figure for the macros.
 
@@ -170,4 +170,4 @@ Workload     25.727          10.889      8.600          6.238  50.569           
 Virus        46.260          16.750      22.398         7.112  52.444           18.0
 ===========  ==============  ==========  =============  =====  ===============  =================
 
-The timing views are made from the functional constraints without the inputs' driving cell, because the model would otherwise count that cell into every arc from the clock port. Without the driving cell the worst hold reads -10.6 ps at SS and -4.0 ps at FF (release run R3; -15.0 ps and -1.9 ps in R1), on a ``scan_in`` port into the first scan flop of its chain, with the input's transition taken as ideal. With the specification's driving cell sign-off meets hold in every mode (+4.7 ps at FF and +7.2 ps at SS in R3, on ``scan_in[9]``), since the driver alone adds tens of picoseconds. The chip's scan source must bring at least that delay, or the chip adds it at the scan inputs. The hold arcs of the ``scan_in`` pins in the written views were not read back and compared with this path.
+The timing views are made from the functional constraints without the inputs' driving cell, because the model would otherwise count that cell into every arc from the clock port. The ECO stage times the routed block with the same constraints and gives each hold end under 5 ps a buffer ahead of its pin (``runs/eco_hold.rst``). In release runs R3 and R4 the views read -10.6 ps at SS and -4.0 ps at FF without the driving cell, on the path from ``scan_in[9]`` into the first flop of scan chain 9. Since that ECO, the views of release run R5 read +21.5 ps at SS and +7.0 ps at FF, the latter on a path inside the block, and sign-off meets hold with the specification's driving cell at +6.6 ps at FF and +26.6 ps at SS. So the block needs no delay from the chip's scan source. The hold arcs of the ``scan_in`` pins in the written views were not read back and compared with this path.

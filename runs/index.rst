@@ -125,3 +125,12 @@ Every layout run of ``cgm`` that decided something is listed here, with a record
      - 0
      - 20,183
      - ``signoff.rst``, ``lane_throughput.rst``
+   * - Release run R5: one ECO hold buffer against the hand-off constraints
+     - GDS and sign-off
+     - +43.5 (sign-off +53.2)
+     - 0
+     - +7.0 (sign-off +6.6)
+     - 23 edges, none over the full capacity
+     - 0
+     - 20,183
+     - ``eco_hold.rst``, ``signoff.rst``

@@ -32,8 +32,68 @@ Each whole run is ``make signoff`` from a clean clone of the repository, with an
      - ``d72f85d``
      - PASS, own checks all pass
      - ``make signoff``: R3's inputs with the record, the IR maps and the layout picture committed, and the record compared with ``runs/signoff.csv``.
+   * - R4, release bars
+     - ``d72f85d``
+     - PASS
+     - ``signoff run signoff/cgm.toml --release`` on the build of R4, in its clean clone with an empty HOME.
+   * - R5
+     - ``265c235``
+     - PASS, own checks all pass
+     - ``make signoff``: the ECO stage's hold repair against the hand-off constraints (``eco_hold.rst``) and its bad case ``eco-sdc-bad``; the record compared with R3's ``runs/signoff.csv``.
+   * - R5, release bars
+     - ``265c235``
+     - PASS
+     - ``signoff run signoff/cgm.toml --release`` on the build of R5, in its clean clone with an empty HOME. Release 1.0 is commit ``265c235`` on R5 and this run.
 
 The layout trials between S1 and R1 are in ``index.rst``.
+
+Run R5 and release 1.0
+======================
+
+``make signoff`` at commit ``265c235``, in a clean clone with an empty HOME, started 03:36 and ended 04:46 UTC on 2026-12-23 (69.7 minutes; its first 17 minutes ran beside the release check of R4 below). Verdict lines::
+
+   SIGNOFF PASS cgm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       26 of 26 items passed
+   PASS  goals        6 of 6 items passed
+
+``build/signoff-summary.txt``: ``commit 265c235``, ``sign-off verdict: PASS``, ``own checks: all passed``. Against R4, 41 of the 143 figures changed: the RTL simulation time (2.9 s against 3.2 s) and 40 from the one hold buffer of the ECO (``eco_hold.rst``), namely hold and, in their last digits, the cell, wire, via, clock arrival and power figures. The others, the IR drop and the bench among them, are equal. The record check compares with R3's ``runs/signoff.csv``, whose figures R5 meets within the command's 2%. Excerpts of ``build/signoff/cgm/report.json`` that differ from R3's:
+
+.. code-block:: text
+
+   slack: hold/func/FF    +6.6 ps, g_family[1].u_lane.g_run[3].head_q[10] to g_family[1].u_lane.g_run[2].prefetch_q[10]/SI
+          hold/func/SS    +26.6 ps, g_family[2].u_lane.row_start_select[1] to g_family[2].u_lane.g_entry[2].nonzero_q[5]/SI
+          hold/func/TT    +15.9 ps; the same in shift and mbist
+   placement: 107,251 cells, utilization 58.2%
+   power: 66.2 mW on test=virus at TT, as in R3
+
+Setup (+53.2 ps at SS), the clocks, electrical, IR (0.98% VDD, 0.96% VSS), routing, DRC, LVS, equivalence, crossings, goals, coverage, mutants and gatesim give R3's figures, listed under R3 below.
+
+Own checks in R5, where they differ from R3's:
+
+.. code-block:: text
+
+   eco: constraints without a driving cell rejected as expected         (new: eco-sdc-bad)
+   SLVT share 3.4% of 107,251 cells, limit 28%
+   handoff: 21 files match cgm_manifest.txt; SS view hold +21.5 ps and FF view +7.0 ps without the driving cell
+            (seven bad cases rejected)
+
+The power ratio (2.02%), the IR maps at 1.25 times the virus power (VDD 1.45%, VSS 1.30%, the map files byte for byte R3's), the scan, X-propagation and MBIST simulations and the pin order give R3's results. ``doc/layout.png`` was drawn again from R5's final DEF by ``make layout-picture``.
+
+Release check on R5
+===================
+
+``signoff run signoff/cgm.toml --release`` on the build of R5 (commit ``265c235``), from its clean clone with an empty HOME, started 04:46 and ended 05:45 UTC on 2026-12-23 (58.3 minutes). A CI run of ``265c235`` ran beside it from its 18th to its 28th minute, and nothing else heavy. Verdict lines::
+
+   PASS  goals        6 of 6 items passed
+   PASS  record       26 of 26 items passed
+   SIGNOFF PASS cgm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``report.json`` of the run gives ``"release": true`` and the verdict ``PASS``; its figures line equals R5's (setup 53.23 ps, hold 6.632 ps, power 66.22 mW). With R5 this run signs release 1.0 at ``265c235``.
+
+Release check on R4
+===================
+
+``signoff run signoff/cgm.toml --release`` on the build of R4 (commit ``d72f85d``), from its clean clone with an empty HOME, started 02:51 and ended 03:52 UTC on 2026-12-23 (61.3 minutes): ``SIGNOFF PASS cgm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``, the record 26 of 26 and the goals 6 of 6. It showed that the release bars add no failure to the figures of R3 and R4. R5 followed it with the ECO change, so release 1.0 stands on R5.
 
 Run R4
 ======
