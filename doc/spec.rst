@@ -502,6 +502,11 @@ Synthesis at ``FANIN`` = 6 gave 89,888 standard cells, 23,658 of them registers,
 
 The outline joins the block's limits from here on; a change to it goes back through the floorplan and the IR estimate.
 
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is declared at commit ``265c235``. Release run R5, ``make signoff`` from a clean clone with an empty HOME at that commit, gave SIGNOFF PASS with every own check passed and its bad case rejected, and ``signoff run signoff/cgm.toml --release`` on R5's build passed as well (``runs/signoff.rst``). The release holds the RTL of the freeze with the lane's read choice of ``ce00c88``, the frozen outline above, and the ECO stage's hold repair against the hand-off constraints (``runs/eco_hold.rst``), which added one buffer to the layout of R3 and R4. A checkout of ``265c235`` rebuilds release 1.0 with ``make signoff``, since the build reads only committed files and the installed tools. A later change to the design is released under a new number, on a whole run of its own.
+
 Latency
 -------
 

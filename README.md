@@ -4,55 +4,55 @@ Chabahar-CGM (block `cgm`) is the column-group compaction merger of a database o
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the chip-level notes in `doc/integration.rst` and the review table in `doc/design_review.rst`.
 
-![Final layout of release run R3, 154 x 230 um: the macro column, placement density from blue (empty) to red (full), pins by bus](doc/layout.png)
+![Final layout of release run R5, 154 x 230 um: the macro column, placement density from blue (empty) to red (full), pins by bus](doc/layout.png)
 
-## Status
+## Targets and results
 
-Release run **R3**, `make signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty HOME at commit `76b7772`, ended in **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) with every own check passed and its bad case rejected (61.5 minutes), and wrote `runs/signoff.csv`. Release run **R4**, `make signoff` from a clean clone with an empty HOME at commit `d72f85d`, which adds only the record, the IR maps and the layout picture to `76b7772`, ended in **SIGNOFF PASS** (28 checks passed, the record compared: 26 of 26 items) with every own check passed (59.8 minutes). Of its 143 figures all but the RTL simulation time equal R3's, and its power ratio and IR results are the same files. The design is signed off at `76b7772` and `d72f85d`; the commits after them change documents only. `signoff/pending` is empty.
+The figures come from these runs, each from a clean clone with an empty HOME (`runs/signoff.rst`):
 
-RTL freeze is declared with the frozen outline in the specification (`doc/spec.rst`, Area and outline): die 154.278 x 230.310 um (35,531.8 um2), core 152.118 x 228.150 um. The floorplan holds it as fixed numbers and stops when a netlist fills more than 56% of the core. One RTL change followed the freeze, the lanes' read choice (`ce00c88`, `runs/lane_throughput.rst`).
-
-Figures below come from these runs:
-
-- **R3**: `make signoff SIGNOFF_FLAGS=--record` at `76b7772`, with the own checks (`runs/signoff.rst`).
-- **R4**: `make signoff` at `d72f85d`, the record compared (`runs/signoff.rst`).
-- **B3**: the sign-off command's mutant check with `--seed 2`, `3` and `4` on the bench of `99bd1c7` (seed 3 at `99bd1c7`, seeds 2 and 4 at `76b7772`; `runs/bench.rst`).
-- **C5**: `.ci/run` from a clean clone with an empty HOME at `a802a00`: passed in 466 s (C4 at `ff29f8f`: 553 s).
-- **R2**: the release run at `cb97c1f` before these changes, for the figures marked "before".
+- **R5**: `make signoff` at commit `265c235`, the release 1.0 commit: SIGNOFF PASS (28 checks passed, the record compared with `runs/signoff.csv`: 26 of 26 items; lock, frozen, antenna, rebuilt, levels and faults not applicable) and every own check passed with its bad case rejected (69.7 minutes).
+- **R5 release**: `signoff run signoff/cgm.toml --release` on the build of R5: SIGNOFF PASS with the release bars (28 checks passed; the same six not applicable; 58.3 minutes).
+- **R3**: `make signoff SIGNOFF_FLAGS=--record` at `76b7772`, which wrote `runs/signoff.csv`; R5 meets those figures within the command's 2%.
+- **B3**: the sign-off command's mutant check with `--seed 2`, `3` and `4` on the bench of release 1.0, which has not changed since `99bd1c7` (`runs/bench.rst`).
+- **C6**: `.ci/run` from a clean clone with an empty HOME at `265c235`: passed in 575 s, beside the release check (C5 at `a802a00`: 466 s).
+- **R4**: the release run at `d72f85d` before the ECO change, for the figures marked "before".
 
 | Target | Limit or goal | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, worst of func, shift, mbist | 0 at SS | +53.2 ps (SS), +208.2 ps (TT), +286.3 ps (FF); lane loop +60.0 ps (R2: +50.0) | R3, R4 |
-| Hold, worst of all modes | 0 | +4.7 ps (FF), +7.2 ps (SS), on `scan_in[9]` (R2: +7.2 ps at FF) | R3, R4 |
-| Clock skew, port skew, clock slew | port skew 55.6 ps, slew 60 ps | 29.1 ps, 10.9 ps, 28.4 ps | R3, R4 |
-| Sustained workload, `cells_per_kcycle` | goal 3,990 | 3,991 (R2: 3,990) | R3, R4 |
-| Rows shared by two or three runs, steady window | goal 3,990 (this project's) | 3,999; first 4,000 cycles of the job 3,985 (R2: 3,977) | R3, R4 |
-| Power virus, `virus_cells_per_kcycle` | goal 3,990 | 4,000 | R3, R4 |
-| Latency, `latency_cycles` | at most 11 | 8 | R3, R4 |
-| Die area | 35,531 to 35,532 um2 | 35,531.8 um2 | R3, R4 |
-| Synthesized cells (FANIN 6) | at most 150,000 (1.5 times the size setting) | 89,922 (23,658 registers) | R3, R4 |
-| Placed cells, utilization | about 50,000 in the requirements, corrected to about 108,000 (specification, Cell count at FANIN 6) | 107,250, 58.2% | R3, R4 |
-| Static IR drop at the virus power (sign-off) | 2.4% | 0.98% VDD, 0.96% VSS (R2: 1.59%, 1.57%) | R3, R4 |
-| Static IR drop at 1.25 times the virus power (own grid analysis) | 3% | 1.45% VDD, 1.30% VSS (R2: 2.01%, 2.08%) | R3, R4 (`make ir-maps`) |
-| Power at the virus workload, TT | | 66.2 mW: 18.0 mW in the ten macros (1.8 mW each by the specification), 2.6 mW switching the nets that the macros' read-data outputs drive, 45.6 mW in the other cells and nets | R3, R4 |
-| Idle against workload standard-cell power, TT, extracted | at most 15% | 2.02% (0.520 mW against 25.772 mW) | R3, R4 (`make power-ratio`) |
-| SLVT share of cells | at most 28% | 3.4% | R3, R4 (`make slvt-share`) |
-| Port buffers | every port | 0 ports without | R3, R4 |
-| Router DRC and sign-off DRC | 0 | 0 and 0 | R3, R4 |
-| LVS | clean | pass (metal traced to cell pins; no ASAP7 device deck) | R3, R4 |
-| Equivalence of the final netlist to synthesis and RTL | proved | pass | R3, R4 |
-| Clock-domain crossings | all listed | 638 crossings, 11 of 11 items pass | R3, R4 |
-| Scan | 16 chains | 23,604 flops shift through all 16 chains | R3, R4 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (default draw); seeds 2, 3, 4: 27, 26, 29 of 30 | R3, R4, B3 |
-| Coverage | 90% lines and branches | 100% lines, 95.9% branches | R3, R4 |
+| `clk_core` setup, worst of func, shift, mbist | 0 at SS | +53.2 ps (SS), +208.2 ps (TT), +286.3 ps (FF); lane loop +60.0 ps | R5 |
+| Hold, worst of all modes | 0 | +6.6 ps (FF), +15.9 ps (TT), +26.6 ps (SS) (R4: +4.7 ps at FF on `scan_in[9]`) | R5 |
+| Hold in the hand-off views, without the driving cell (this project's) | 0 | +21.5 ps (SS view), +7.0 ps (FF view) (R4: -10.6 ps, -4.0 ps) | R5 (`make handoff`) |
+| Clock skew, port skew, clock slew | port skew 55.6 ps, slew 60 ps | 29.1 ps, 10.9 ps, 28.4 ps | R5 |
+| Sustained workload, `cells_per_kcycle` | goal 3,990 | 3,991 | R5 |
+| Rows shared by two or three runs, steady window | goal 3,990 (this project's) | 3,999; first 4,000 cycles of the job 3,985 | R5 |
+| Power virus, `virus_cells_per_kcycle` | goal 3,990 | 4,000 | R5 |
+| Latency, `latency_cycles` | at most 11 | 8 | R5 |
+| Die area | 35,531 to 35,532 um2 | 35,531.8 um2 | R5 |
+| Synthesized cells (FANIN 6) | at most 150,000 (1.5 times the size setting) | 89,922 (23,658 registers) | R5 |
+| Placed cells, utilization | about 50,000 in the requirements, corrected to about 108,000 (specification, Cell count at FANIN 6) | 107,251, 58.2% | R5 |
+| Static IR drop at the virus power (sign-off) | 2.4% | 0.98% VDD, 0.96% VSS | R5 |
+| Static IR drop at 1.25 times the virus power (own grid analysis) | 3% | 1.45% VDD, 1.30% VSS | R5 (`make ir-maps`) |
+| Power at the virus workload, TT | | 66.2 mW: 18.0 mW in the ten macros (1.8 mW each by the specification), 2.6 mW switching the nets that the macros' read-data outputs drive, 45.6 mW in the other cells and nets | R5 |
+| Idle against workload standard-cell power, TT, extracted | at most 15% | 2.02% (0.520 mW against 25.772 mW) | R5 (`make power-ratio`) |
+| SLVT share of cells | at most 28% | 3.4% | R5 (`make slvt-share`) |
+| Port buffers | every port | 0 ports without | R5 |
+| Router DRC and sign-off DRC | 0 | 0 and 0 | R5 |
+| LVS | clean | pass (metal traced to cell pins; no ASAP7 device deck) | R5 |
+| Equivalence of the final netlist to synthesis and RTL | proved | pass | R5 |
+| Clock-domain crossings | all listed | 638 crossings, 11 of 11 items pass | R5 |
+| Scan | 16 chains | 23,604 flops shift through all 16 chains | R5 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (default draw); seeds 2, 3, 4: 27, 26, 29 of 30 | R5, B3 |
+| Coverage | 90% lines and branches | 100% lines, 95.9% branches | R5 |
 
-IR maps per rail at 1.25 times the virus power (R3, made by `scripts/ir_map.py` through `make ir-maps`):
+IR maps per rail at 1.25 times the virus power (R5, made by `scripts/ir_map.py` through `make ir-maps`; byte for byte those of R3 and R4):
 
 ![VDD drop](doc/ir_vdd.png) ![VSS drop](doc/ir_vss.png)
 
-## Signed off, estimates and open items
+## Release 1.0
 
-Signed off by R3 and R4: every check of the sign-off command that applies to a flat ASAP7 block, in the three modes `func`, `shift` and `mbist` at the slow, typical and fast corners with extracted parasitics and 5% OCV, with every own check and its bad case. Release 1.0 is not declared yet: the sign-off command's release run (`signoff run signoff/cgm.toml --release`) has not been run on this build.
+Release 1.0 is commit `265c235`, signed off by R5 and its release check. The commits after it change documents only. The hand-off set of `make handoff` (GDS, routed database and DEF, netlist, abstract LEF, Liberty at SS and FF, SPEF, each mode's SDC, pin order, IR maps and voltage files at 1.25 times the virus power, idle, workload and virus power reports, manifest) was written by R5 from a clean tree at that commit (`doc/integration.rst`, Hand-off views).
+
+Signed off: every check of the sign-off command that applies to a flat ASAP7 block, in the three modes `func`, `shift` and `mbist` at the slow, typical and fast corners with extracted parasitics and 5% OCV, with the release bars, and every own check with its bad case.
 
 Estimates, not signed-off figures:
 
@@ -65,19 +65,21 @@ Open, with figures:
 - `lock` is N/A in a clean clone, which has no lock folder beside it. In the working repository beside the lock folder, `signoff run signoff/cgm.toml --only lock` passes (2 of 2 items) at commit `14c63a0`.
 - The first 4,000 cycles of the shared-row job run at 3,985 cells per 1,000 cycles while the sender's lead over the lanes builds (steady window 3,999). A third cell per run would hold it higher and does not fit the frozen outline (`runs/lane_throughput.rst`). The workload is at 3,991, one cell in 1,000 cycles above its goal, and its window also starts early in its job.
 - The mutant draw with seed 3 sits exactly at the bar (26 of 30); survivors and their reasons are listed in `runs/bench.rst`.
-- Hold on the `scan_in` ports is +4.7 ps at FF with the specification's driving cell. Without it the hand-off views read -10.6 ps at SS and -4.0 ps at FF, so the chip's scan source must bring that delay (`doc/integration.rst`).
+- Hold at FF is +6.6 ps at sign-off and +7.0 ps in the FF view, on scan paths inside the block. The ECO keeps 5 ps at every end because flat timing of a chip can read hold inside a block a few picoseconds worse than the block alone; the chip's flat timing has not been run here (`runs/eco_hold.rst`).
 - The bump row at y = 225 um feeds the block through landings cut at the core's edge. The chip must place those three bumps and keep the other rail's metal from under their landings (`doc/integration.rst`, IR budget share).
 - Hold buffers on the ingest slots' input paths still draw the most current at the worst IR points (VSS 9.11 mV at 1.25 times, `runs/ir_hotspots.rst`).
 - Sign-off's DRC deck ran on 77 of the die's 384 windows, as the command samples them; other windows were not run.
+- `runs/signoff.csv` holds R3's figures, which R5 meets within 2%; it was not written again for R5.
+- The GDS carries the stream writer's time stamps, so a rebuild gives another checksum for it; the database, DEF and netlist repeat byte for byte.
 
 ## Closed
 
 - The full RTL with its testbench: twelve runs pass in Verilator and in the simulator, with the reference model as scoreboard, every review case covered, and the read choice of each lane checked from the ports (`runs/bench.rst`).
-- The review after the first whole sign-off (`doc/design_review.rst`, C-1 to C-7): the shared-row cause traced and fixed in the read choice, with the rest of its start-up loss traced to the input's lead; the frozen outline in the floorplan settings and the limits; the reset constraints; the specification's size statement; the macro power wording; the README picture.
-- The flow from synthesis to GDS: floorplan on the frozen outline, power grid with a dense band over the macro column and the ingest channel and VSS straps at the channel's row ends, scan swap and 16 stitched chains, placement with port buffers, clock tree with padded tree buffers, routing on M2 to M7, fill, an ECO stage and the GDS merge (`runs/index.rst`).
+- The review after the first whole sign-off (`doc/design_review.rst`, C-1 to C-7): the shared-row cause traced and fixed in the read choice, the frozen outline in the floorplan settings and the limits, the reset constraints, the specification's size statement, the macro power wording, the README picture.
+- The flow from synthesis to GDS: floorplan on the frozen outline, power grid with a dense band over the macro column and the ingest channel and VSS straps at the channel's row ends, scan swap and 16 stitched chains, placement with port buffers, clock tree with padded tree buffers, routing on M2 to M7, fill, an ECO stage that mends hold end by end against the hand-off constraints, and the GDS merge (`runs/index.rst`).
 - IR hot spots: the current around each hot spot was binned by kind of cell, and the tree buffers' padding, the VSS straps and the bump row at y = 225 um took the drop from 1.59% and 1.57% to 0.98% and 0.96% at the virus power (`runs/ir_hotspots.rst`).
-- Own checks, each seen to fail on its bad input, all run by `make signoff`: the frozen outline, port buffers, floorplan and scan targets, scan shift through every chain, a four-state reset simulation, MBIST and TAP on the final netlist, SLVT share, the pin order, the idle power ratio, the IR maps at 1.25 times the virus power and the hand-off set (`runs/netlist_checks.rst`, `runs/power.rst`).
-- Hand-off set: `make handoff` writes the GDS, the routed database and its DEF, the netlist, abstract LEF, Liberty at SS and FF, SPEF, each mode's SDC, the pin order, the IR maps and voltage files at 1.25 times the virus power, the idle, workload and virus power reports and a manifest with checksums (`doc/integration.rst`, Hand-off views).
+- Hold at the hand-off: the path from `scan_in[9]` that read -10.6 ps in the SS view without the driving cell got one buffer in the ECO and reads +21.5 ps (`runs/eco_hold.rst`).
+- Own checks, each seen to fail on its bad input, all run by `make signoff`: the frozen outline, the ECO's constraints, port buffers, floorplan and scan targets, scan shift through every chain, a four-state reset simulation, MBIST and TAP on the final netlist, SLVT share, the pin order, the idle power ratio, the IR maps at 1.25 times the virus power and the hand-off set (`runs/netlist_checks.rst`, `runs/power.rst`).
 
 ## Using the repository
 
