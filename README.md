@@ -14,7 +14,7 @@ The figures come from these runs, each from a clean clone with an empty HOME (`r
 - **R5 release**: `signoff run signoff/cgm.toml --release` on the build of R5: SIGNOFF PASS with the release bars (28 checks passed; the same six not applicable; 58.3 minutes).
 - **R3**: `make signoff SIGNOFF_FLAGS=--record` at `76b7772`, which wrote `runs/signoff.csv`; R5 meets those figures within the command's 2%.
 - **B3**: the sign-off command's mutant check with `--seed 2`, `3` and `4` on the bench of release 1.0, which has not changed since `99bd1c7` (`runs/bench.rst`).
-- **C6**: `.ci/run` from a clean clone with an empty HOME at `265c235`: passed in 575 s, beside the release check (C5 at `a802a00`: 466 s).
+- **C7**: `.ci/run` from a clean clone with an empty HOME at `d180778`, which adds documents only to `265c235`: passed in 599 s (C6 at `265c235`: 575 s, beside the release check).
 - **R4**: the release run at `d72f85d` before the ECO change, for the figures marked "before".
 
 | Target | Limit or goal | Measured | Run |
