@@ -1,6 +1,13 @@
 include = "signoff/cgm.limits.toml"
 design = "design.json"
 
+# The constraint audit of each mode traces every one of the 760 inputs alone,
+# before and after the path exceptions, and each such search times the whole
+# block again (1.3 s here). The audits took 36 to 40 minutes here and ran past
+# the hour on another machine of this kind, so every time-out is four hours,
+# twice an audit of two hours.
+patience = 4
+
 # A placed DEF stands in for the final one while the crossings are drafted: -D final=build/cgm/3_place
 [vars]
 final = "build/cgm/7_eco"
