@@ -3,6 +3,18 @@
 if {![info exists mode]} {
   set mode flow
 }
+# The core clock's grade in MHz. Each mode's file names it, and the layout
+# flow and synthesis take theirs from FLOW_GRADE.
+if {![info exists grade]} {
+  if {[info exists ::env(FLOW_GRADE)]} {
+    set grade $::env(FLOW_GRADE)
+  } else {
+    set grade 900
+  }
+}
+if {$grade ni {900 1000}} {
+  error "grade $grade: the core clock is 900 or 1000 MHz"
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -23,6 +35,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Scan shift runs the core clock at 100 MHz
 if {$mode eq "shift"} {
   set core_period 10000
+} elseif {$grade == 1000} {
+  set core_period 1000
 } else {
   set core_period 1111
 }
@@ -51,6 +65,13 @@ if {$mode eq "shift"} {
   set east_input_min 0
   set east_input_max [expr {0.50 * $core_period}]
   set east_output_max [expr {0.50 * $core_period}]
+} elseif {$grade == 1000} {
+  set west_input_min 20
+  set west_input_max 400
+  set west_output_max 500
+  set east_input_min 20
+  set east_input_max 500
+  set east_output_max 500
 } else {
   set west_input_min 20
   set west_input_max 445
@@ -124,7 +145,12 @@ set_output_delay {*}$outside -clock_fall -min 0 [get_ports tdo]
 set_output_delay {*}$outside -clock_fall -max [expr {0.50 * $tap_period}] [get_ports tdo]
 
 # RESETS
-set crossing_bound 1111
+# One functional period of the core clock
+if {$grade == 1000} {
+  set crossing_bound 1000
+} else {
+  set crossing_bound 1111
+}
 set reset_inputs [get_ports {rst_core_n ring_rst_n trst_n}]
 
 # Each reset port reaches only the two flops of its own synchronizer (u_core_rst, u_ring_rst, u_tap_rst),

@@ -1,4 +1,5 @@
 set mode func
+set grade 900
 
 # Functional operation holds scan and MBIST off
 set_case_analysis 0 [get_ports test_mode]

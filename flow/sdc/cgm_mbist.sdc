@@ -1,4 +1,5 @@
 set mode mbist
+set grade 900
 
 # MBIST runs only under test mode
 set_case_analysis 1 [get_ports test_mode]

@@ -1,4 +1,5 @@
 set mode shift
+set grade 900
 
 # Test mode on for scan shift
 set_case_analysis 1 [get_ports test_mode]
