@@ -31,8 +31,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/cgm_synth.v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-# Rewritten only when FANIN, the file list or the libraries change, so that the netlist follows them
-SYNTH_SETTINGS = FANIN=$(FANIN) $(RTL_FILES) $(SYNTH_LIBS)
+# Rewritten only when FANIN, the grade, the file list or the libraries change, so that the netlist follows them
+SYNTH_SETTINGS = FANIN=$(FANIN) FLOW_GRADE=$(FLOW_GRADE) $(RTL_FILES) $(SYNTH_LIBS)
 
 $(SYNTH_DIR)/settings: tools-settings-check
 	@mkdir -p $(@D)
