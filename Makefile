@@ -19,6 +19,12 @@ ECO_SDC      := $(BUILD)/eco/cgm_ideal_inputs.sdc
 export PLATFORM_DIR NETLIST FLOW_SDC ECO_SDC
 export BUILD_DIR := $(BUILD)
 
+# GRADE
+# Synthesis and the layout flow close clk_core at this grade in MHz (900 or
+# 1000), which the flow's constraints take from the environment
+FLOW_GRADE ?= 900
+export FLOW_GRADE
+
 # Every layout run takes eight threads, so that results repeat, and runs alone
 PNR_RUN = $(PNR) -exit -no_init -threads 8
 .NOTPARALLEL:
@@ -35,7 +41,11 @@ define inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-COMMON := flow/scripts/common.tcl flow/scripts/libraries.tcl flow/scripts/floorplan_settings.tcl
+COMMON := flow/scripts/common.tcl flow/scripts/libraries.tcl flow/scripts/floorplan_settings.tcl $(BUILD)/flow_grade.txt
+
+$(BUILD)/flow_grade.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(FLOW_GRADE) | cmp -s - $@ || echo $(FLOW_GRADE) > $@
 
 $(BUILD)/1_floorplan.inputs: $(NETLIST) $(FLOW_SDC) $(COMMON) flow/scripts/1_floorplan.tcl FORCE
 	$(inputs)
@@ -96,14 +106,15 @@ $(BUILD)/%.gds: $(BUILD)/%.def scripts/merge_gds.py
 	@cat $(LOGS)/$*_gds.log
 
 # TIMING REPORTS
-# One report a mode for each stage, with the mode's own constraints
+# One report a mode for each stage, with the mode's own constraints at the flow's grade
+MODE_SDC_PREFIX := $(if $(filter 1000,$(FLOW_GRADE)),cgm_1000_,cgm_)
 define stage_reports
-$(BUILD)/reports/$(1)_%.inputs: $(BUILD)/$(1).odb flow/sdc/cgm_%.sdc $(FLOW_SDC) $(COMMON) flow/scripts/report_timing.tcl FORCE
+$(BUILD)/reports/$(1)_%.inputs: $(BUILD)/$(1).odb flow/sdc/$(MODE_SDC_PREFIX)%.sdc $(FLOW_SDC) $(COMMON) flow/scripts/report_timing.tcl FORCE
 	$$(inputs)
 
 $(BUILD)/reports/$(1)_%.rpt: $(BUILD)/reports/$(1)_%.inputs
 	@mkdir -p $(LOGS)
-	STAGE=$(1) MODE=$$* MODE_SDC=flow/sdc/cgm_$$*.sdc $(PNR_RUN) flow/scripts/report_timing.tcl \
+	STAGE=$(1) MODE=$$* MODE_SDC=flow/sdc/$(MODE_SDC_PREFIX)$$*.sdc $(PNR_RUN) flow/scripts/report_timing.tcl \
 	  > $(LOGS)/$(1)_$$*.log 2>&1 || { tail -30 $(LOGS)/$(1)_$$*.log; exit 1; }
 	@$(SUMMARY) $(LOGS)/$(1)_$$*.log
 endef
@@ -128,11 +139,12 @@ equiv-place: $(BUILD)/3_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/3_place.v EQUIV_DIR=$(BUILD)/equiv-place
 
 # EARLY SIGN-OFF
-# Constraints and taps of every mode on the placed DEF, before the tree
+# Constraints and taps of every mode of both grades on the placed DEF, before the tree
 EARLY_DEF ?= $(BUILD)/3_place.def
 .PHONY: early
 early: $(EARLY_DEF) macro-views
 	$(SIGNOFF) run signoff/cgm.toml --early $(EARLY_DEF) --out build/signoff-early
+	$(SIGNOFF) run signoff/cgm_1000.toml --early $(EARLY_DEF) --out build/signoff-early-1000
 
 # IR ESTIMATE
 .PHONY: ir-estimate
@@ -255,25 +267,34 @@ $(MACRO_LIB): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib scripts/macro_lib_
 	python3 scripts/macro_lib_nopower.py $< $@
 
 # SIGN-OFF
-# The whole flow, every check of the sign-off command, then the project's own
-# checks on the final netlist and database, each with its bad case. Every step
-# runs to its verdict even when an earlier one fails, and the target fails if
-# any did. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
-SIGNOFF_FLAGS ?=
-OWN_CHECKS := outline-bad eco-sdc-bad port-buffers port-buffers-bad netlist-checks netlist-checks-bad \
-  power-ratio power-ratio-bad ir-maps ir-maps-bad handoff handoff-bad
+# The whole flow, every check of the sign-off command in each configuration on
+# the one layout, then the project's own checks on the final netlist and
+# database, each with its bad case. A check with a grade runs at that clock
+# (CHECK_GRADE). Every step runs to its verdict even when an earlier one fails,
+# and the target fails if any did. SIGNOFF_FLAGS=--record writes the figures
+# to runs/signoff.csv.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_CONFIGS := cgm cgm_1000
+OWN_CHECKS := outline-bad eco-sdc-bad port-buffers port-buffers-bad netlist-checks:1000 netlist-checks-bad:1000 \
+  power-ratio:900 power-ratio:1000 power-ratio-bad:1000 ir-maps:1000 ir-maps-bad:1000 handoff:1000 handoff-bad:1000
 SIGNOFF_SUMMARY := build/signoff-summary.txt
 
 .PHONY: signoff
 signoff: eco macro-views
 	@failed=; \
-	$(SIGNOFF) run signoff/cgm.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff:$$config"; \
+	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FINAL).v PORT_ODB=$(FINAL).odb || failed="$$failed $$check"; \
+	  target=$${check%%:*}; grade=$${check#$$target}; grade=$${grade#:}; \
+	  $(MAKE) --no-print-directory $$target CHECK_NETLIST=$(FINAL).v PORT_ODB=$(FINAL).odb \
+	    $${grade:+CHECK_GRADE=$$grade} || failed="$$failed $$check"; \
 	done; \
 	{ echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
-	  python3 -c 'import json; print("sign-off verdict:", json.load(open("build/signoff/cgm/report.json"))["verdict"])' \
-	    2>/dev/null || echo "sign-off: no report"; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    python3 -c 'import json, sys; print(sys.argv[1], "sign-off verdict:", json.load(open(sys.argv[2]))["verdict"])' \
+	      $$config build/signoff/$$config/report.json 2>/dev/null || echo "$$config sign-off: no report"; \
+	  done; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; else echo "own checks: all passed"; fi; } > $(SIGNOFF_SUMMARY); \
 	cat $(SIGNOFF_SUMMARY); \
 	[ -z "$$failed" ]
@@ -286,6 +307,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci-bench ci-flow ci
 ci-bench: macro-views
 	$(SIGNOFF) run signoff/cgm.toml --only $(CI_CHECKS) --out build/signoff-ci
+	$(SIGNOFF) run signoff/cgm_1000.toml --only lock,design --out build/signoff-ci-1000
 
 ci-flow: place check-floorplan check-floorplan-bad outline-bad eco-sdc-bad port-buffers port-buffers-bad
 

@@ -1,12 +1,17 @@
 # NETLIST CHECKS
 PLATFORM_DIR   ?= /opt/orfs/flow/platforms/asap7
 BUILD          ?= build/cgm
-CHECK_DIR      ?= build/nsim
+CHECK_GRADE    ?= $(FLOW_GRADE)
+GRADE_SUFFIX   := $(if $(filter 1000,$(CHECK_GRADE)),_1000,)
+GRADE_DESIGN   := design$(GRADE_SUFFIX).json
+GRADE_LIMITS   := signoff/cgm$(GRADE_SUFFIX).limits.toml
+CHECK_DIR      ?= build/nsim$(GRADE_SUFFIX)
 CHECK_NETLIST  ?= $(BUILD)/3_place.v
 CHECK_DEF      ?= $(CHECK_NETLIST:.v=.def)
 XPROP_NETLISTS ?= $(SYNTH_NETLIST) $(CHECK_NETLIST)
 MACRO_MODEL    := model/fakeregfile_128x64.sv
-CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DESIGN)"))["clocks"][0]["period_ns"])')
+MACRO_MW       := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(GRADE_LIMITS)", "rb"))["power"]["macro_mw"]["fakeregfile_128x64"])')
 SCAN_PERIOD_NS := 10
 SLVT_LIMIT     := 28
 PIN_ORDER      ?= $(BUILD)/cgm_pin_order.csv

@@ -5,8 +5,10 @@ HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_WORK     = $(HANDOFF)/work
 HANDOFF_BAD      = $(HANDOFF_WORK)/bad
 HANDOFF_THREADS ?= 4
+# Every mode's constraints at both grades; the 1,000 MHz files carry the grade in their names
+HANDOFF_MODES    = $(MODES) $(addprefix 1000_,$(MODES))
 HANDOFF_FILES    = cgm.gds cgm.v cgm.lef cgm_ss.lib cgm_ff.lib cgm_ss.spef cgm_ff.spef cgm_pin_order.csv \
-                   $(foreach mode,$(MODES),cgm_$(mode).sdc) cgm.odb cgm.def \
+                   $(foreach mode,$(HANDOFF_MODES),cgm_$(mode).sdc) cgm.odb cgm.def \
                    cgm_idle_power.rpt cgm_workload_power.rpt cgm_virus_power.rpt \
                    cgm_ir_vdd.png cgm_ir_vss.png cgm_ir_vdd.csv cgm_ir_vss.csv cgm_ir_result.txt
 HANDOFF_RESULTS  = $(POWER_DIR)/idle.power.rpt $(POWER_DIR)/workload.power.rpt $(IR_DIR)/virus.power.rpt \
@@ -98,10 +100,10 @@ handoff:
 	cp $(IR_DIR)/ir_result.txt $(HANDOFF)/cgm_ir_result.txt
 	$(MAKE) --no-print-directory pin-order CHECK_DEF=$(FINAL).def PIN_ORDER=$(HANDOFF)/cgm_pin_order.csv
 
-	@# The timing views take the functional constraints without the inputs' driving cell, which the
-	@# model would otherwise count into every arc from the clock port
+	@# The timing views take the functional constraints of the flow's grade without the inputs' driving
+	@# cell, which the model would otherwise count into every arc from the clock port
 	grep -v '^set_driving_cell' flow/sdc/cgm.sdc > $(HANDOFF_WORK)/cgm.sdc
-	sed -e 's|^source flow/sdc/cgm.sdc$$|source $(HANDOFF_WORK)/cgm.sdc|' flow/sdc/cgm_func.sdc > $(HANDOFF_WORK)/cgm_func.sdc
+	sed -e 's|^source flow/sdc/cgm.sdc$$|source $(HANDOFF_WORK)/cgm.sdc|' flow/sdc/$(MODE_SDC_PREFIX)func.sdc > $(HANDOFF_WORK)/cgm_func.sdc
 	@grep -q '^source $(HANDOFF_WORK)/cgm.sdc$$' $(HANDOFF_WORK)/cgm_func.sdc \
 	  || { echo "FAIL  the functional constraints do not source flow/sdc/cgm.sdc"; exit 1; }
 
@@ -112,7 +114,7 @@ handoff:
 	  $(call handoff_run,scripts/handoff.tcl,view_ff)
 
 	@# Every mode's constraints as the timer resolved them, read back in a new session
-	@for mode in $(MODES); do \
+	@for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SPEF=$(HANDOFF)/cgm_ss.spef \
 	    $(call handoff_run,scripts/handoff_sdc.tcl,sdc_$$mode); \
 	  HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SPEF=$(HANDOFF)/cgm_ss.spef \

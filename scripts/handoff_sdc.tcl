@@ -2,9 +2,9 @@ set flow_scripts [file join [file dirname [info script]] .. flow scripts]
 source $flow_scripts/common.tcl
 set_thread_count 4
 source $flow_scripts/libraries.tcl
-set mode $::env(HANDOFF_MODE)
-set written $::env(HANDOFF_DIR)/cgm_$mode.sdc
-set figures $::env(HANDOFF_WORK)/cgm_$mode.slack
+set view $::env(HANDOFF_MODE)
+set written $::env(HANDOFF_DIR)/cgm_$view.sdc
+set figures $::env(HANDOFF_WORK)/cgm_$view.slack
 
 read_db $build/7_eco.odb
 read_spef $::env(HANDOFF_SPEF)
@@ -19,12 +19,12 @@ if {![info exists ::env(HANDOFF_READBACK)]} {
   # WRITE
   # The mode's own constraints are read with the tree built, so the written file
   # holds the port delays resolved against this layout's clock arrival
-  read_flow_sdc flow/sdc/cgm_$mode.sdc
+  read_flow_sdc flow/sdc/cgm_$view.sdc
   write_sdc -digits 4 $written
   set file [open $figures w]
   puts $file [slacks]
   close $file
-  puts "handoff: $mode constraints written, setup, hold, clocks, inputs [slacks]"
+  puts "handoff: $view constraints written, setup, hold, clocks, inputs [slacks]"
 } else {
   # READ BACK
   # The written file must read without a miss and time the layout as the source did
@@ -38,5 +38,5 @@ if {![info exists ::env(HANDOFF_READBACK)]} {
       error "handoff: $written gives $name $got, the source $want"
     }
   }
-  puts "handoff: $mode constraints read back, setup, hold, clocks, inputs $found"
+  puts "handoff: $view constraints read back, setup, hold, clocks, inputs $found"
 }

@@ -6,10 +6,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # POWER FOR THE GRID
 # Every cell takes its own power from the run times the scale. The macros take
-# the specified 1.8 mW times the scale, since their Liberty energies are placeholders.
+# the specified figure of the grade times the scale, since their Liberty energies are placeholders.
 set supply 0.70
 set scale $::env(IR_SCALE)
-set macro_each [expr {$scale * 1.8e-3}]
+set macro_each [expr {$scale * $::env(MACRO_MW) * 1e-3}]
 dict for {name watts} $cell_power {
   set_pdnsim_inst_power -inst $name -power [expr {$scale * $watts}]
 }

@@ -1,10 +1,10 @@
 # POWER AND STATIC IR DROP
 # Activity comes from the simulator on the routed netlist, and power from the layout tool at TT on its own
 # extraction of the routed database. The layout is read as it stands, and no layout stage is started from here.
-POWER_DIR     ?= $(BUILD)/power
-IR_DIR        ?= $(BUILD)/ir/virus
+POWER_DIR     ?= $(BUILD)/power$(GRADE_SUFFIX)
+IR_DIR        ?= $(BUILD)/ir/virus$(GRADE_SUFFIX)
 IR_MAP_DIR    ?= doc
-POWER_SIM_DIR ?= build/nsim-power/$(notdir $(BUILD))
+POWER_SIM_DIR ?= build/nsim-power/$(notdir $(BUILD))$(GRADE_SUFFIX)
 POWER_NETLIST ?= $(FINAL).v
 POWER_INPUTS   = $(FINAL).odb $(POWER_NETLIST)
 POWER_FILES    = $(firstword $(RTL_FILES)) $(MACRO_MODEL) $(BENCH_FILES) tests/power_window.sv $(POWER_NETLIST)
@@ -32,7 +32,7 @@ endef
 
 # $(call power_run,SCRIPT,RUN,FOLDER,ACTIVITY) leaves RUN.txt, RUN.power.rpt and RUN.log in FOLDER
 power_run = mkdir -p $(3) && rm -f $(3)/$(2).txt && \
-  POWER_RUN=$(2) POWER_DIR=$(3) POWER_ACTIVITY=$(4) \
+  POWER_RUN=$(2) POWER_DIR=$(3) POWER_ACTIVITY=$(4) POWER_SDC=flow/sdc/cgm$(GRADE_SUFFIX)_func.sdc MACRO_MW=$(MACRO_MW) \
   IR_SCALE=$(IR_SCALE) IR_BUMPS=$(BUILD)/bumps.txt \
   $(PNR) -exit -no_init -threads $(POWER_THREADS) $(1) > $(3)/$(2).log 2>&1
 

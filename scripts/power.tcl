@@ -11,7 +11,7 @@ file mkdir $out
 read_db $build/7_eco.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_flow_sdc flow/sdc/cgm_func.sdc
+read_flow_sdc $::env(POWER_SDC)
 source $platform/setRC.tcl
 
 # PARASITICS
@@ -122,7 +122,7 @@ report_power -highest_power_instances 25 -digits 4 >> $out/$run.power.rpt
 # GROUP TOTALS
 # The table's Macro row holds the placeholder energies, so the report ends with
 # the standard cells by group and the macros at the specified figure beside it
-set macro_specified 1.8e-3
+set macro_specified [expr {$::env(MACRO_MW) * 1e-3}]
 set groups [sta::design_power $corner]   ;# four figures each for the design, sequential, combinational, clock, macro, pad
 set sequential [lindex $groups 7]
 set combinational [lindex $groups 11]
