@@ -1,0 +1,63 @@
+=====================
+The 1,000 MHz grade
+=====================
+
+The faster bin of the chip runs ``clk_core`` at 1,000 MHz on the same footprint as release 1.0: outline, pins, bumps and macros stay, and only the cells, their drive and Vt, and their places may change. Sign-off then runs configuration ``cgm`` at 900 MHz and ``cgm_1000`` at 1,000 MHz on one GDS. These notes record where the 1,000 MHz paths stood on the released layout, what closed them and what each class of path gives after the change.
+
+Constraints
+===========
+
+``flow/sdc/cgm.sdc`` takes the grade from the mode's file (``set grade 900`` in ``cgm_func.sdc``, ``set grade 1000`` in ``cgm_1000_func.sdc``, and so on), or, read alone by synthesis and the layout flow, from ``FLOW_GRADE``. At 1,000 MHz the period is 1,000 ps in ``func`` and ``mbist``, the cell and row-index inputs have 400 ps, their ready and credit outputs and the family outputs 500 ps, ``famN_tready`` 500 ps, and the crossing bounds are 1,000 ps. ``shift`` stays at 100 MHz, and the uncertainty (33 ps setup, 8 ps hold) and the 5% derates stay.
+
+Classes of path
+===============
+
+``flow/scripts/path_classes.tcl`` times a stage's database at SS in the layout tool, with the wire estimate at placement and the tool's own extraction after routing, and reports the worst end of each class:
+
+* lane loop: from a lane's registers and cell-queue macros back to them;
+* row merge loop: the same over the row merge and the row-index macros;
+* threshold: into ``u_row_seq.threshold_q``, the subtract of the job start;
+* macro read: from any macro's read data;
+* input ports other than ``famN_tready``, output ports, and ``famN_tready``;
+* all: the worst end of the block.
+
+Before any change
+-----------------
+
+The released layout (the ``7_eco`` database of release run R6, which equals R5's) against the constraints of each grade, mode ``func``:
+
+=================  ==========  ===========  ==========  ===========
+Class              Placed 900  Placed 1000  Final 900   Final 1000
+=================  ==========  ===========  ==========  ===========
+Lane loop          +61.7       -49.3        +45.8       -65.2
+Row merge loop     +76.0       -35.0        +43.5       -67.5
+Threshold          +64.5       -46.5        +43.5       -67.5
+Macro read         +62.4       -48.6        +77.4       -33.6
+Input ports        +177.3      +121.8       +173.3      +107.3
+Output ports       +100.7      +44.7        +95.9       +39.9
+``famN_tready``    +154.6      +98.6        +55.8       -0.2
+All                +51.7       -59.3        +43.5       -67.5
+=================  ==========  ===========  ==========  ===========
+
+Slacks are in ps. At placement the block's worst end at 1,000 MHz was a 32-bit job counter (``u_row_seq.g_counter[3].counter_q``), at -59.3 ps. On the final layout it was the threshold subtract (``copy_ctime[0]`` to ``threshold_q[0][16]``), then the row merge loop into the row-index read address and the lane loop into the matrix (``nonzero_q`` to ``order``). The released flow had repaired these paths only to the 900 MHz target, so every class with under 111 ps at 900 MHz missed at 1,000 MHz by about as much as its slack fell short, as the plan's budget said.
+
+Cell choice
+===========
+
+Each missing path was a chain of cells sized and given a Vt for 1,111 ps. No path needed a new stage or another structure at placement: the released netlist, placed and routed by the unchanged flow against the 1,000 MHz constraints, already met every class. Synthesis against the 1,000 MHz constraints then mapped the same RTL with faster cells on these paths, and the flow's repair kept the margin through routing:
+
+=================  ===================  =============  ===================  =============
+Class              Released netlist,    Final          Synthesis and        Final
+                   placed at 1000                      layout at 1000
+=================  ===================  =============  ===================  =============
+Lane loop          +54.8                +27.3          +52.8                +43.8
+Row merge loop     +61.9                +42.2          +67.5                +52.2
+Threshold          +54.8                +22.5          +72.8                +35.5
+Macro read         +56.9                +63.0          +52.8                +69.4
+Input ports        +152.3               +106.8         +141.8               +95.0
+Output ports       +84.1                +90.6          +47.4                +80.1
+``famN_tready``    +100.8               +27.4          +102.8               +60.4
+All                +54.8                +22.5          +47.4                +35.5
+=================  ===================  =============  ===================  =============
+
+The same final layouts at 900 MHz give +83.4 ps (released netlist) and +116.4 ps (synthesis at 1,000 MHz) as their worst end, both on ``famN_tready``. The layout with synthesis at 1,000 MHz holds 109,432 cells against 107,251 (+2.0%), starts its floorplan at 53.3% utilization against 53.1%, and has 6.3% SLVT cells against 3.4% (limit 28%). Hold at FF stays at +5.7 ps in the flow's report, after the ECO stage's margin of 5 ps. The RTL, the read choice, the matrix update and the row order are unchanged, and no stage or exception was added.
