@@ -21,8 +21,9 @@ export BUILD_DIR := $(BUILD)
 
 # GRADE
 # Synthesis and the layout flow close clk_core at this grade in MHz (900 or
-# 1000), which the flow's constraints take from the environment
-FLOW_GRADE ?= 900
+# 1000), which the flow's constraints take from the environment. The layout
+# closed at 1,000 MHz serves both grades.
+FLOW_GRADE ?= 1000
 export FLOW_GRADE
 
 # Every layout run takes eight threads, so that results repeat, and runs alone
