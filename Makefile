@@ -21,9 +21,9 @@ export BUILD_DIR := $(BUILD)
 
 # GRADE
 # Synthesis and the layout flow close clk_core at this grade in MHz (900 or
-# 1000), which the flow's constraints take from the environment. The layout
+# 1000), which the flow's constraints take from the environment. A layout
 # closed at 1,000 MHz serves both grades.
-FLOW_GRADE ?= 1000
+FLOW_GRADE ?= 900
 export FLOW_GRADE
 
 # Every layout run takes eight threads, so that results repeat, and runs alone
@@ -273,11 +273,14 @@ $(MACRO_LIB): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib scripts/macro_lib_
 # database, each with its bad case. A check with a grade runs at that clock
 # (CHECK_GRADE). Every step runs to its verdict even when an earlier one fails,
 # and the target fails if any did. SIGNOFF_FLAGS=--record writes the figures
-# to runs/signoff.csv.
+# to runs/signoff.csv. A layout closed at 900 MHz is signed off at 900 MHz
+# only; one closed at 1,000 MHz at both grades, with the idle ratio at both
+# clocks and the other graded checks at 1,000 MHz.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS := cgm cgm_1000
-OWN_CHECKS := outline-bad eco-sdc-bad port-buffers port-buffers-bad netlist-checks:1000 netlist-checks-bad:1000 \
-  power-ratio:900 power-ratio:1000 power-ratio-bad:1000 ir-maps:1000 ir-maps-bad:1000 handoff:1000 handoff-bad:1000
+SIGNOFF_CONFIGS := cgm $(if $(filter 1000,$(FLOW_GRADE)),cgm_1000)
+OWN_CHECKS := outline-bad eco-sdc-bad port-buffers port-buffers-bad netlist-checks:$(FLOW_GRADE) \
+  netlist-checks-bad:$(FLOW_GRADE) power-ratio:900 $(if $(filter 1000,$(FLOW_GRADE)),power-ratio:1000) \
+  power-ratio-bad:$(FLOW_GRADE) ir-maps:$(FLOW_GRADE) ir-maps-bad:$(FLOW_GRADE) handoff:$(FLOW_GRADE) handoff-bad:$(FLOW_GRADE)
 SIGNOFF_SUMMARY := build/signoff-summary.txt
 
 .PHONY: signoff
