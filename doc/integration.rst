@@ -86,6 +86,14 @@ The limit is a static drop of 3% per rail at 1.25 times the virus power, which i
 A bump whose centre lies over the block feeds the block, also when its landing crosses the die edge. The chip places its bumps on the 50 um grid whatever the block does, so the three bumps at y = 225 um stand over the block and reach down to whatever M9 lies under them. Under each of them the block cuts the other rail's M9 out, as under every landing, so that each ties only to its own rail, and each is a pin of the block. If the block left them out, they would come down on the interleaved VDD and VSS mesh, and the chip would have to drop them. The release runs R1 and R2 counted only bumps whose whole landing lay inside the die, 12 in all, and so fed the north-west corner from VDD bumps 75 um away.
 
 
+Grades
+======
+
+One layout serves both grades of the chip. A copy on a DDR5-7200 channel runs ``clk_core`` at 900 MHz and is timed with ``cgm_func.sdc``, ``cgm_shift.sdc`` and ``cgm_mbist.sdc``. A copy on a DDR5-8000 channel runs it at 1,000 MHz and is timed with ``cgm_1000_func.sdc``, ``cgm_1000_shift.sdc`` and ``cgm_1000_mbist.sdc``, whose port budgets are 40% and 50% of the shorter period (Chabahar-CGM specification, The 1,000 MHz grade). Shift runs at 100 MHz in both. The GDS, LEF, netlist, SPEF and timing views are the same for every copy, and the chip picks the constraints by channel. The power reports, the virus IR result and the maps of the hand-off set are taken at 1,000 MHz with 2.0 mW per macro, the worse of the two grades.
+
+Against the hand-off of release 1.0 the set adds the three 1,000 MHz constraint files, and its layout was closed at 1,000 MHz, so its cells, routing, GDS, netlist, SPEF and views are new, on the same outline, pins, bumps and macros.
+
+
 Hand-off views
 ==============
 
@@ -124,7 +132,11 @@ Hand-off views
      - ``handoff``
      - ``handoff.tcl``
    * - ``cgm_func.sdc``, ``cgm_shift.sdc``, ``cgm_mbist.sdc``
-     - Each mode's constraints as the timer resolved them after the clock tree, read back without error in a new session
+     - Each mode's constraints at 900 MHz as the timer resolved them after the clock tree, read back without error in a new session
+     - ``handoff``
+     - ``handoff_sdc.tcl``
+   * - ``cgm_1000_func.sdc``, ``cgm_1000_shift.sdc``, ``cgm_1000_mbist.sdc``
+     - The same at 1,000 MHz
      - ``handoff``
      - ``handoff_sdc.tcl``
    * - ``cgm_pin_order.csv``
@@ -158,7 +170,7 @@ Hand-off views
 
 The manifest begins with the commit of the tree that ran ``make handoff``, whether that tree was clean, and the path of the database. It records the commit of the hand-off run and not of the layout, so a set for the chip must be made from a clean tree at the commit that built the layout, as ``make signoff`` does. After writing the manifest, ``make handoff`` checks every file against it, and the chip can repeat that check with ``sha256sum``. The set of release 1.0 was written by release run R5 from a clean clone at commit ``265c235``; its manifest gives ``cgm.gds`` 181,149,812 bytes with SHA-256 ``435d25230af73e9af10e779f16374b5b8f57a9464aa9f58a03ccd982dc3f5285`` and ``cgm.odb`` ``b3024e28e120fbe0e7d7fd3b498dc8e512d2a235455b7dc6b5ee61a49816c1a2``. The build folder is not kept in the repository: ``make signoff`` at that commit writes the set again. The same ECO stage, run on a copy of R4's build before R5, gave a database, DEF and netlist byte-equal to R5's, while its GDS differed only in the time stamps that the stream writer puts in its header and cell records, so a rebuilt GDS has another checksum.
 
-Each power report holds the timer's table by group (sequential, combinational, clock, macro, pad) and the 25 instances with the most power, and ends with three lines: the standard cells with their sequential, combinational and clock parts, the macros, and the share of nets with activity. The table's macro row comes from the register file's Liberty, whose energies are placeholders. The macro line therefore gives the ten macros at 1.8 mW each (Chabahar-CGM specification, Power grid and IR) beside their Liberty figure, and the chip should budget the former. The specification gives no idle figure for the macros.
+Each power report holds the timer's table by group (sequential, combinational, clock, macro, pad) and the 25 instances with the most power, and ends with three lines: the standard cells with their sequential, combinational and clock parts, the macros, and the share of nets with activity. The table's macro row comes from the register file's Liberty, whose energies are placeholders. The macro line therefore gives the ten macros at the specified figure of the grade, 2.0 mW each at 1,000 MHz and 1.8 mW at 900 MHz (Chabahar-CGM specification, Power grid and IR), beside their Liberty figure, and the chip should budget the former. The specification gives no idle figure for the macros.
 
 We ran ``make power-ratio``, ``make ir-maps``, ``make handoff`` and ``make handoff-bad`` on a copy of the build of release run R2 (commit ``cb97c1f``). The standard-cell totals and both maps came out the same as in R2, and ``make handoff-bad`` rejected each of its cases: an empty fast view, a port renamed in the functional constraints, an empty database, a missing map, a voltage file in place of a map, a virus report without its macro line and a manifest with a wrong checksum. The split of that run is given below in mW.
 

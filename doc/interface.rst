@@ -23,7 +23,7 @@ Ports
      - in
      -
      - South, centre
-     - 900 MHz, 100 MHz in shift
+     - 900 MHz or 1,000 MHz, 100 MHz in shift
    * - ``rst_core_n``
      - 1
      - in
@@ -47,121 +47,121 @@ Ports
      - in
      - ``clk_core``
      - West, centre
-     - Input delay 445 ps
+     - Input delay 445 ps (400 ps at 1,000 MHz)
    * - ``cin_tready``
      - 1
      - out
      - ``clk_core``
      - West, centre
-     - Output delay 555 ps
+     - Output delay 555 ps (500 ps at 1,000 MHz)
    * - ``cin_tdata``
      - 512
      - in
      - ``clk_core``
      - West, slot f beside lane f
-     - Input delay 445 ps
+     - Input delay 445 ps (400 ps at 1,000 MHz)
    * - ``cin_tkeep``
      - 64
      - in
      - ``clk_core``
      - West, slot f beside lane f
-     - Input delay 445 ps
+     - Input delay 445 ps (400 ps at 1,000 MHz)
    * - ``cin_tdest``
      - 3
      - in
      - ``clk_core``
      - West, centre
-     - Input delay 445 ps
+     - Input delay 445 ps (400 ps at 1,000 MHz)
    * - ``cin_credit_valid``
      - 4
      - out
      - ``clk_core``
      - West, bit f beside lane f
-     - Output delay 555 ps
+     - Output delay 555 ps (500 ps at 1,000 MHz)
    * - ``cin_credit_run``
      - 12
      - out
      - ``clk_core``
      - West, [3f+2:3f] beside lane f
-     - Output delay 555 ps
+     - Output delay 555 ps (500 ps at 1,000 MHz)
    * - ``rin_tvalid``
      - 1
      - in
      - ``clk_core``
      - West, centre
-     - Input delay 445 ps
+     - Input delay 445 ps (400 ps at 1,000 MHz)
    * - ``rin_tready``
      - 1
      - out
      - ``clk_core``
      - West, centre
-     - Output delay 555 ps
+     - Output delay 555 ps (500 ps at 1,000 MHz)
    * - ``rin_tdata``
      - 128
      - in
      - ``clk_core``
      - West, centre
-     - Input delay 445 ps
+     - Input delay 445 ps (400 ps at 1,000 MHz)
    * - ``rin_tdest``
      - 3
      - in
      - ``clk_core``
      - West, centre
-     - Input delay 445 ps
+     - Input delay 445 ps (400 ps at 1,000 MHz)
    * - ``rin_tlast``
      - 1
      - in
      - ``clk_core``
      - West, centre
-     - Input delay 445 ps
+     - Input delay 445 ps (400 ps at 1,000 MHz)
    * - ``rin_credit_valid``
      - 1
      - out
      - ``clk_core``
      - West, centre
-     - Output delay 555 ps
+     - Output delay 555 ps (500 ps at 1,000 MHz)
    * - ``rin_credit_run``
      - 3
      - out
      - ``clk_core``
      - West, centre
-     - Output delay 555 ps
+     - Output delay 555 ps (500 ps at 1,000 MHz)
    * - ``famN_tvalid``
      - 1
      - out
      - ``clk_core``
      - East, band N
-     - Output delay 555 ps
+     - Output delay 555 ps (500 ps at 1,000 MHz)
    * - ``famN_tready``
      - 1
      - in
      - ``clk_core``
      - East, band N
-     - Input delay 555 ps
+     - Input delay 555 ps (500 ps at 1,000 MHz)
    * - ``famN_tdata``
      - 128
      - out
      - ``clk_core``
      - East, band N
-     - Output delay 555 ps
+     - Output delay 555 ps (500 ps at 1,000 MHz)
    * - ``famN_tkeep``
      - 16
      - out
      - ``clk_core``
      - East, band N
-     - Output delay 555 ps
+     - Output delay 555 ps (500 ps at 1,000 MHz)
    * - ``famN_tlast``
      - 1
      - out
      - ``clk_core``
      - East, band N
-     - Output delay 555 ps
+     - Output delay 555 ps (500 ps at 1,000 MHz)
    * - ``famN_tuser``
      - 48
      - out
      - ``clk_core``
      - East, band N
-     - Output delay 555 ps
+     - Output delay 555 ps (500 ps at 1,000 MHz)
    * - ``ring_in_valid``
      - 1
      - in
@@ -522,7 +522,7 @@ Test-Logic-Reset, reached by ``trst_n`` low or by five ``tck`` edges with ``tms`
 MBIST
 -----
 
-MBIST needs mbist mode (``test_mode`` 1, ``scan_en`` 0), ``clk_core`` at 900 MHz and ``rst_core_n`` high. The sequence is:
+MBIST needs mbist mode (``test_mode`` 1, ``scan_en`` 0), ``clk_core`` at 900 MHz or 1,000 MHz and ``rst_core_n`` high. The sequence is:
 
 #. Load MBIST_CTRL, shift in 1 and pass Update-DR. START is now 1.
 #. The engine runs March C- on all ten macros in parallel once it sees START through its synchronizer.

@@ -191,7 +191,7 @@ The rest of the loss in the shared rows is set by the input and not by the read 
 Loop timing
 -----------
 
-The loop runs from the matrix flops through the winner AND, the new-head mux, the 82-bit compares of both sets and back into the matrix. A second path runs from the winner through the read-run choice and the address mux to the macro's read address. The macro's read data leaves 218 ps after the clock and its address needs 50 ps of setup. Macro paths carry a 10% derate because the macro has a typical view only. Both paths must fit 1,078 ps (1,111 ps less 33 ps of setup uncertainty) at SS, 0.63 V, 100 C, with scan, clock gates and 5% OCV in. The onehot selects are flat AND-OR trees, with no priority encoder in the loop.
+The loop runs from the matrix flops through the winner AND, the new-head mux, the 82-bit compares of both sets and back into the matrix. A second path runs from the winner through the read-run choice and the address mux to the macro's read address. The macro's read data leaves 218 ps after the clock and its address needs 50 ps of setup. Macro paths carry a 10% derate because the macro has a typical view only. Both paths must fit 1,078 ps (1,111 ps less 33 ps of setup uncertainty) at SS, 0.63 V, 100 C, with scan, clock gates and 5% OCV in, and 967 ps in the 1,000 MHz grade. The onehot selects are flat AND-OR trees, with no priority encoder in the loop.
 
 Select output
 -------------
@@ -259,7 +259,7 @@ Clocks and crossings
      - Source
      - Domain
    * - ``clk_core``
-     - 1.111 ns (func, mbist), 10 ns (shift)
+     - 1.111 ns at 900 MHz or 1.0 ns at 1,000 MHz (func, mbist), 10 ns (shift)
      - Port, south centre
      - Every lane, queue, macro, the row merge, sequencer and MBIST engine
    * - ``ring_clk``
@@ -506,6 +506,36 @@ Release 1.0
 ~~~~~~~~~~~
 
 Release 1.0 is declared at commit ``265c235``. Release run R5, ``make signoff`` from a clean clone with an empty HOME at that commit, gave SIGNOFF PASS with every own check passed and its bad case rejected, and ``signoff run signoff/cgm.toml --release`` on R5's build passed as well (``runs/signoff.rst``). The release holds the RTL of the freeze with the lane's read choice of ``ce00c88``, the frozen outline above, and the ECO stage's hold repair against the hand-off constraints (``runs/eco_hold.rst``), which added one buffer to the layout of R3 and R4. A checkout of ``265c235`` rebuilds release 1.0 with ``make signoff``, since the build reads only committed files and the installed tools. A later change to the design is released under a new number, on a whole run of its own.
+
+The 1,000 MHz grade
+~~~~~~~~~~~~~~~~~~~
+
+The chip's faster bin uses DDR5-8000 channels, whose 1:4 controller clock is 1,000 MHz, so one 512-bit beat per cycle matches the channel's 64 GB/s. One layout serves both grades, with the outline, pins, bumps and macros of release 1.0, and its GDS is signed off twice: configuration ``cgm`` with the 900 MHz limits and ``cgm_1000`` with the 1,000 MHz limits. The function, the modes, ``ring_clk``, ``tck`` and shift at 100 MHz are the same in both, and so are the uncertainty and the derates. The goals in cycles stay: at least 3,990 cells per 1,000 cycles, a latency of at most 11 cycles and a virus of at most 20,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget
+     - 900 MHz
+     - 1,000 MHz
+   * - ``clk_core`` period (func, mbist)
+     - 1,111 ps
+     - 1,000 ps
+   * - Cell and row-index inputs, maximum
+     - 445 ps
+     - 400 ps
+   * - Their ready and credit outputs, family outputs, ``famN_tready``
+     - 555 ps
+     - 500 ps
+   * - Crossing bounds
+     - 1,111 ps
+     - 1,000 ps
+   * - Macro power, each
+     - 1.8 mW
+     - 2.0 mW
+
+Synthesis and the layout flow close the block at 1,000 MHz, the tighter grade. Power and IR drop are worst there, because the virus reads and writes every macro each cycle, so the sign-off IR and the own IR maps are taken at 1,000 MHz. The idle ratio is measured at both clocks, since leakage weighs most at the slower one. The RTL is that of release 1.0. The paths that missed at 1,000 MHz on the released layout closed by cell choice alone (``runs/grade_1000.rst``).
 
 Latency
 -------

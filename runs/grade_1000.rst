@@ -61,3 +61,33 @@ All                +54.8                +22.5          +47.4                +35.
 =================  ===================  =============  ===================  =============
 
 The same final layouts at 900 MHz give +83.4 ps (released netlist) and +116.4 ps (synthesis at 1,000 MHz) as their worst end, both on ``famN_tready``. The layout with synthesis at 1,000 MHz holds 109,432 cells against 107,251 (+2.0%), starts its floorplan at 53.3% utilization against 53.1%, and has 6.3% SLVT cells against 3.4% (limit 28%). Hold at FF stays at +5.7 ps in the flow's report, after the ECO stage's margin of 5 ps. The RTL, the read choice, the matrix update and the row order are unchanged, and no stage or exception was added.
+
+Sign-off trials of the 1,000 MHz layout
+========================================
+
+Trial T2 is the layout of synthesis and the flow at 1,000 MHz (the second layout above), built from the working tree before commit ``183efcb`` with ``FLOW_GRADE=1000``. ``make eco FLOW_GRADE=1000`` at ``c43083d``, in a clean clone, gave a synthesized netlist, final DEF and final netlist byte-equal to T2's. On it we ran parts of the sign-off command's configuration ``cgm_1000`` and the own checks at their grades. No whole sign-off of either configuration has run on it.
+
+===============================================  ====================================  ==========================
+Check                                            Result on T2                          Release 1.0 (R7, 900 MHz)
+===============================================  ====================================  ==========================
+``cgm_1000`` setup, worst mode, SS               +44.6 ps at 1,000 ps                  +53.2 ps at 1,111 ps
+``cgm_1000`` hold, worst mode, FF                +4.8 ps                               +6.6 ps
+``cgm_1000`` electrical                          pass, 19 of 19                        pass
+``cgm_1000`` power, virus at TT                  74.74 mW (22.0 mW of it macros)       66.22 mW
+``cgm_1000`` IR drop at the virus power          1.18% VDD, 1.10% VSS (limit 2.4%)     0.98%, 0.96%
+IR at 1.25 times, 2.0 mW a macro (own)           1.62% VDD, 1.50% VSS (limit 3%)       1.45%, 1.30% at 1.8 mW
+Idle ratio at 1,000 MHz and at 900 MHz (own)     2.34% and 2.41% (limit 15%)           2.02% at 900 MHz
+SLVT share (own)                                 6.3% (limit 28%)                      3.4%
+Scan shift, four-state reset, MBIST at 1.0 ns    pass                                  pass at 1.111 ns
+Hand-off at 1,000 MHz, and its bad cases         24 files, every bad case rejected     21 files
+===============================================  ====================================  ==========================
+
+The setup, hold and electrical figures come from ``signoff run signoff/cgm_1000.toml --only slack,electrical``, and the power and IR figures from ``--only power,ir``, both on T2's build. The own figures come from ``make power-ratio``, ``make ir-maps``, ``make netlist-checks``, ``make handoff`` and ``make handoff-bad`` with ``CHECK_GRADE`` set, on the same build. The power rose 12.9% against the 11% the plan expected, and the drop at the virus power is as the plan expected.
+
+Still open
+==========
+
+* Whole sign-off runs of both configurations on one layout closed at 1,000 MHz, with ``--record``, then without it, and the release checks of both. ``make signoff FLOW_GRADE=1000`` runs the first; the runs take about an hour each (``signoff.rst``, Release 1.0.1) and must run one after the other.
+* Until then the default build stays the 900 MHz layout of release 1.0.1 (``FLOW_GRADE`` 900), and the default ``make signoff`` runs configuration ``cgm`` alone.
+* Hold at FF on T2 is +4.8 ps at sign-off, under the ECO stage's margin of 5 ps by the flow's own estimate (+5.7 ps); the two timers differ there by about 1 ps.
+* The placement of the lane matrices against their macros and the tree's skew between a loop's flops were not changed, since cell choice closed every class.

@@ -134,3 +134,21 @@ Every layout run of ``cgm`` that decided something is listed here, with a record
      - 0
      - 20,183
      - ``eco_hold.rst``, ``signoff.rst``
+   * - Trial T1: release netlist placed and routed against the 1,000 MHz constraints
+     - GDS (ECO)
+     - +22.5 at 1,000 MHz
+     - 0
+     - +6.7
+     - 24 edges, none over the full capacity
+     - 0
+     - 20,277
+     - ``grade_1000.rst``
+   * - Trial T2: synthesis and layout at 1,000 MHz
+     - GDS (ECO)
+     - +35.5 at 1,000 MHz (sign-off +44.6)
+     - 0
+     - +5.7 (sign-off +4.8)
+     - 19 edges, none over the full capacity
+     - 0
+     - 20,280
+     - ``grade_1000.rst``

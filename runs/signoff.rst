@@ -45,7 +45,81 @@ Each whole run is ``make signoff`` from a clean clone of the repository, with an
      - PASS
      - ``signoff run signoff/cgm.toml --release`` on the build of R5, in its clean clone with an empty HOME. Release 1.0 is commit ``265c235`` on R5 and this run.
 
+   * - R6
+     - ``b224fed``
+     - PASS, own checks all pass
+     - ``make signoff`` at release 1.0 with documents, to time the constraint audits on this machine (``Release 1.0.1`` below).
+   * - R7
+     - ``ee2899a``
+     - PASS, own checks all pass
+     - ``make signoff`` with ``patience = 4``: release 1.0.1.
+   * - R7, release bars
+     - ``ee2899a``
+     - PASS
+     - ``signoff run signoff/cgm.toml --release`` on the build of R7, in its clean clone with an empty HOME.
+
 The layout trials between S1 and R1 are in ``index.rst``.
+
+Release 1.0.1
+=============
+
+A run of ``make signoff`` at ``b224fed`` on another machine of the same kind (15 cores, 48 GB) ended ``SIGNOFF FAIL`` after 109.6 minutes. The constraint audits of the three modes at SS, one thread each, had not finished when the command's time-out of 60 minutes stopped them, so ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` could not run and ``record`` missed the four figures they give. Every other check gave R5's figures there.
+
+Where the audit's time goes
+---------------------------
+
+The audit of a mode reads the constraints with the path exceptions held back, counts what is timed, puts the exceptions in and counts again. Each count traces every input port alone with a path search from that port. In a whole run the command groups no bits of a bus (it does so only in an early run), so the 760 inputs give 1,520 searches an audit, whatever the constraints name. We timed such searches on R6's final database in a session of our own at SS, with the functional constraints:
+
+==================================================  ================
+Search                                              Time, each
+==================================================  ================
+From one input, 11 inputs of every kind             1.27 to 1.47 s
+From one input without its reference pin            1.43 to 1.62 s
+To one output, 20 outputs                           0.5 ms
+Every endpoint at once, 49,699 paths                6.1 s
+==================================================  ================
+
+A search from ``scan_en`` or ``test_mode``, which case analysis holds constant and which reach no timed path, took as long as one from ``cin_tdata[5]``, and taking the reference pin off a port's delay made it no faster. Each search from an input times the whole block again, so its cost follows the block's size and not the constraints, and the SDC's port lists (bus patterns, or the scan inputs named bit by bit) do not change how often it runs. We changed no constraint. 1,520 searches at 1.3 s are about 33 minutes, most of each audit below.
+
+``patience = 4`` in ``signoff/cgm.toml`` (commit ``ee2899a``) makes every time-out of the command four times its own, so the constraint audits may take four hours. The slowest audit seen on this machine took 40.6 minutes. On the other machine they took more than 60, and four hours leave an audit of up to two hours twice its time. No bar and no file of the design changed: ``signoff/cgm.toml`` is the only file that differs from release 1.0 (``265c235``) outside the documents.
+
+Runs
+----
+
+R6 is ``make signoff`` at ``b224fed`` (the commit that failed elsewhere), from a clean clone with an empty HOME, alone on this machine, 08:28 to 09:28 UTC on 2026-12-23 (59.1 minutes): ``SIGNOFF PASS cgm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``, the record 26 of 26, and every own check passed with its bad case rejected.
+
+R7 is ``make signoff`` at ``ee2899a``, from a clean clone with an empty HOME, 09:25 to 10:28 UTC (62.3 minutes; a CI run ran beside its minutes 13 to 27): the same verdict, the record 26 of 26, every own check passed. Its figures line equals R5's to the last digit (setup 53.23 ps, hold 6.632 ps, power 66.22 mW, 89,922 synthesized cells, bench 3,991 / 4,000 / 3,999 / 3,985, latency 8). Its database, DEF, netlist and synthesized netlist are byte-equal to R6's.
+
+``signoff run signoff/cgm.toml --release`` on R7's build, in its clean clone with an empty HOME, 11:50 to 12:41 UTC (51.1 minutes, alone but for a layout flow and a power and IR check of the 1,000 MHz trial): ``SIGNOFF PASS cgm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults``, the record 26 of 26, the goals 6 of 6, and ``"release": true`` in ``report.json`` with R7's figures. R7 and this run sign release 1.0.1 at ``ee2899a``.
+
+Constraint audits, from the start and end of each audit's log (``build/signoff/cgm/timing/MODE/SS/audit.log``):
+
+=======  ===============  ===============  ===============
+Mode     R6               R7               R7, release
+=======  ===============  ===============  ===============
+func     39.3 min         40.6 min         36.5 min
+shift    35.5 min         37.8 min         34.2 min
+mbist    39.2 min         40.6 min         36.9 min
+=======  ===============  ===============  ===============
+
+Time by check group
+-------------------
+
+The checks of a run start together, and ``report.json`` gives for each the time from the start of the run at which it ended. A group ends with its last check:
+
+===========  ===================  ========  ========
+Group        Last check           R6        R7
+===========  ===================  ========  ========
+project      lock, goals, record  0 s      0 s
+function     gatesim              484 s    542 s
+logic        rtl, crossings       403 s    535 s
+decks        drc                  593 s    681 s
+layout       routing              1,314 s  1,762 s
+timing       slack                774 s    888 s
+timing       sdc (the audits)     3,147 s  3,338 s
+===========  ===================  ========  ========
+
+So a whole sign-off of this block takes about 53 to 56 minutes here, and the audits take 35 of them after the others end; without the audits the run would end with ``routing`` at 22 to 30 minutes. Synthesis and the layout flow take about 4 minutes before it and the own checks about 3 minutes after it. A job that signs off two configurations on one layout needs two such runs one after the other: a second run beside the first ran this machine out of memory before (R4 below), and the machine held up to about 25 GB in use during R6.
 
 Run R5 and release 1.0
 ======================

@@ -8,8 +8,11 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ## Targets and results
 
-The figures come from these runs, each from a clean clone with an empty HOME (`runs/signoff.rst`):
+The figures come from these runs, each from a clean clone with an empty HOME (`runs/signoff.rst`). R7, the run of release 1.0.1, gave every figure of R5 to the last digit, so the table's R5 figures stand for both:
 
+- **R7**: `make signoff` at commit `ee2899a`, release 1.0.1: SIGNOFF PASS (28 checks passed; the record 26 of 26; the same six not applicable) and every own check passed with its bad case rejected (62.3 minutes).
+- **R7 release**: `signoff run signoff/cgm.toml --release` on the build of R7: SIGNOFF PASS with the release bars (28 checks passed; `"release": true` in its report; 51.1 minutes).
+- **R6**: `make signoff` at `b224fed`, alone on this machine: SIGNOFF PASS and every own check passed (59.1 minutes).
 - **R5**: `make signoff` at commit `265c235`, the release 1.0 commit: SIGNOFF PASS (28 checks passed, the record compared with `runs/signoff.csv`: 26 of 26 items; lock, frozen, antenna, rebuilt, levels and faults not applicable) and every own check passed with its bad case rejected (69.7 minutes).
 - **R5 release**: `signoff run signoff/cgm.toml --release` on the build of R5: SIGNOFF PASS with the release bars (28 checks passed; the same six not applicable; 58.3 minutes).
 - **R3**: `make signoff SIGNOFF_FLAGS=--record` at `76b7772`, which wrote `runs/signoff.csv`; R5 meets those figures within the command's 2%.
@@ -48,6 +51,10 @@ IR maps per rail at 1.25 times the virus power (R5, made by `scripts/ir_map.py` 
 
 ![VDD drop](doc/ir_vdd.png) ![VSS drop](doc/ir_vss.png)
 
+## Release 1.0.1
+
+Release 1.0.1 is commit `ee2899a`, signed off by R7 and its release check. It is the design of release 1.0 with one file changed, `signoff/cgm.toml`, which now sets `patience = 4`. A run of `make signoff` at release 1.0 on another machine of this kind had failed when the command stopped its constraint audits at their 60-minute time-out. Each audit traces every one of the 760 inputs alone, before and after the exceptions, and each such search times the whole block again (1.3 s here), so the audits' time follows the block and not the constraints, which were left as they were. Here the audits took 35.5 to 39.3 minutes in R6, 37.8 to 40.6 minutes in R7 and 34.2 to 36.9 minutes in its release check, and four hours leave an audit of up to two hours twice its time. A whole sign-off takes 53 to 56 minutes here, 35 of them in the audits after every other check has ended; `runs/signoff.rst` (Release 1.0.1) gives the time by check group. R7's layout, netlist and database are byte-equal to R6's and to the default build of the present commit.
+
 ## Release 1.0
 
 Release 1.0 is commit `265c235`, signed off by R5 and its release check. The commits after it change documents only. The hand-off set of `make handoff` (GDS, routed database and DEF, netlist, abstract LEF, Liberty at SS and FF, SPEF, each mode's SDC, pin order, IR maps and voltage files at 1.25 times the virus power, idle, workload and virus power reports, manifest) was written by R5 from a clean tree at that commit (`doc/integration.rst`, Hand-off views).
@@ -72,6 +79,12 @@ Open, with figures:
 - `runs/signoff.csv` holds R3's figures, which R5 meets within 2%; it was not written again for R5.
 - The GDS carries the stream writer's time stamps, so a rebuild gives another checksum for it; the database, DEF and netlist repeat byte for byte.
 
+## The 1,000 MHz grade (in progress)
+
+One layout is to serve both grades of the chip, 900 MHz on DDR5-7200 channels and 1,000 MHz on DDR5-8000, on the outline, pins, bumps and macros of release 1.0 (Chabahar-CGM specification, The 1,000 MHz grade). The 1,000 MHz constraints of each mode, configuration `cgm_1000` with its own design file, the own checks by grade (`CHECK_GRADE`) and the hand-off constraints of both grades are in place. On the released layout the lane loop, the row merge loop, the threshold subtract and the macro reads missed at 1,000 MHz by 34 to 68 ps. Synthesis and layout against the 1,000 MHz constraints (`make signoff FLOW_GRADE=1000`) closed every class by cell choice, with the RTL unchanged (`runs/grade_1000.rst`). On that trial layout `cgm_1000` gives setup +44.6 ps, hold +4.8 ps, 74.7 mW and 1.18% / 1.10% of static drop, and the own IR maps at 1.25 times with 2.0 mW a macro give 1.62% / 1.50%.
+
+Open: no whole sign-off of either configuration has run on a 1,000 MHz layout, so the default build stays the 900 MHz layout of release 1.0.1 and release 1.1 is not declared. Hold at FF on the trial layout is +4.8 ps.
+
 ## Closed
 
 - The full RTL with its testbench: twelve runs pass in Verilator and in the simulator, with the reference model as scoreboard, every review case covered, and the read choice of each lane checked from the ports (`runs/bench.rst`).
@@ -89,6 +102,6 @@ The test command, which `.ci/run` runs in CI:
 make -k ci
 ```
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks, synthesis and the flow through placement with the floorplan, frozen-outline and port checks, the equivalence proof of the placed netlist, the early sign-off on the placed DEF and the netlist checks. `make signoff` builds the block to GDS, runs the whole sign-off and then every own check on the final netlist and database; `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. `make handoff`, `make power-ratio`, `make ir-maps` and `make layout-picture` run alone on a built layout. `make sim` runs the bench in the simulator.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks (lock and design for `cgm_1000` too), synthesis and the flow through placement with the floorplan, frozen-outline and port checks, the equivalence proof of the placed netlist, the early sign-off of both configurations on the placed DEF and the netlist checks. `make signoff` builds the block to GDS, runs the whole sign-off and then every own check on the final netlist and database; `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. `make signoff FLOW_GRADE=1000` closes the layout at 1,000 MHz and signs it off in both configurations, `cgm` and `cgm_1000`, one after the other. `make handoff`, `make power-ratio`, `make ir-maps` and `make layout-picture` run alone on a built layout. `make sim` runs the bench in the simulator.
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS signs the design off. The tools of synthesis, layout, simulation and equivalence, their versions and the steps they run are listed in `tools/README.rst`; everything that names them lives in `tools/`. OpenROAD draws the pictures and KLayout merges the GDS. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` (`/opt/orfs/flow` by default). `build/` holds every result and is never committed.
