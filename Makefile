@@ -245,12 +245,13 @@ doc/floorplan.png: $(BUILD)/3_place.def scripts/picture.tcl
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 .PHONY: layout-picture
-layout-picture: doc/layout.png
+LAYOUT_PICTURE ?= doc/layout.png
+layout-picture: $(LAYOUT_PICTURE)
 
 # Macro column, placement density and pins of the final layout, without
 # routing. The router's database is of a newer schema than openroad reads, so
 # the final DEF is drawn.
-doc/layout.png: $(FINAL).def scripts/picture.tcl
+$(LAYOUT_PICTURE): $(FINAL).def scripts/picture.tcl
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL).def PICTURE=$@ PICTURE_WIDTH=405 PICTURE_VIEW=density \
 	  $(OPENROAD) -gui -no_init -threads 4 scripts/picture.tcl > $(LOGS)/layout_picture.log 2>&1 \

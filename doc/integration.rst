@@ -89,9 +89,9 @@ A bump whose centre lies over the block feeds the block, also when its landing c
 Grades
 ======
 
-One layout serves both grades of the chip. A copy on a DDR5-7200 channel runs ``clk_core`` at 900 MHz and is timed with ``cgm_func.sdc``, ``cgm_shift.sdc`` and ``cgm_mbist.sdc``. A copy on a DDR5-8000 channel runs it at 1,000 MHz and is timed with ``cgm_1000_func.sdc``, ``cgm_1000_shift.sdc`` and ``cgm_1000_mbist.sdc``, whose port budgets are 40% and 50% of the shorter period (Chabahar-CGM specification, The 1,000 MHz grade). Shift runs at 100 MHz in both. The GDS, LEF, netlist, SPEF and timing views are the same for every copy, and the chip picks the constraints by channel. The power reports, the virus IR result and the maps of the hand-off set are taken at 1,000 MHz with 2.0 mW per macro, the worse of the two grades.
+One layout serves both grades of the chip. A copy on a DDR5-7200 channel runs ``clk_core`` at 900 MHz and is timed with ``cgm_func.sdc``, ``cgm_shift.sdc`` and ``cgm_mbist.sdc``. A copy on a DDR5-8000 channel runs it at 1,000 MHz and is timed with ``cgm_1000_func.sdc``, ``cgm_1000_shift.sdc`` and ``cgm_1000_mbist.sdc``, whose port budgets are 40% and 50% of the shorter period (Chabahar-CGM specification, The 1,000 MHz grade). Shift runs at 100 MHz in both. The GDS, LEF, netlist, SPEF and timing views are the same for every copy, and the chip picks the constraints by channel. In a set from a 1,000 MHz layout the power reports, the virus IR result and the maps are taken at 1,000 MHz with 2.0 mW per macro, the worse of the two grades.
 
-Against the hand-off of release 1.0 the set adds the three 1,000 MHz constraint files, and its layout was closed at 1,000 MHz, so its cells, routing, GDS, netlist, SPEF and views are new, on the same outline, pins, bumps and macros.
+A set that serves both grades comes from a layout closed at 1,000 MHz, with ``make signoff FLOW_GRADE=1000``, which writes it with the power and IR results at 1,000 MHz. Against the hand-off of release 1.0 such a set adds the three 1,000 MHz constraint files, and its cells, routing, GDS, netlist, SPEF and views are new, on the same outline, pins, bumps and macros. The default build is still the 900 MHz layout of release 1.0.1, whose set carries the constraint files of both grades but is signed off at 900 MHz only.
 
 
 Hand-off views

@@ -507,6 +507,8 @@ Release 1.0
 
 Release 1.0 is declared at commit ``265c235``. Release run R5, ``make signoff`` from a clean clone with an empty HOME at that commit, gave SIGNOFF PASS with every own check passed and its bad case rejected, and ``signoff run signoff/cgm.toml --release`` on R5's build passed as well (``runs/signoff.rst``). The release holds the RTL of the freeze with the lane's read choice of ``ce00c88``, the frozen outline above, and the ECO stage's hold repair against the hand-off constraints (``runs/eco_hold.rst``), which added one buffer to the layout of R3 and R4. A checkout of ``265c235`` rebuilds release 1.0 with ``make signoff``, since the build reads only committed files and the installed tools. A later change to the design is released under a new number, on a whole run of its own.
 
+Release 1.0.1 is commit ``ee2899a``, the design of release 1.0 with the sign-off command's time-outs set to four times their own, because its constraint audits ran past the hour on a slower machine (``runs/signoff.rst``, Release 1.0.1). Release run R7 and its release check signed it off.
+
 The 1,000 MHz grade
 ~~~~~~~~~~~~~~~~~~~
 
@@ -535,7 +537,7 @@ The chip's faster bin uses DDR5-8000 channels, whose 1:4 controller clock is 1,0
      - 1.8 mW
      - 2.0 mW
 
-Synthesis and the layout flow close the block at 1,000 MHz, the tighter grade. Power and IR drop are worst there, because the virus reads and writes every macro each cycle, so the sign-off IR and the own IR maps are taken at 1,000 MHz. The idle ratio is measured at both clocks, since leakage weighs most at the slower one. The RTL is that of release 1.0. The paths that missed at 1,000 MHz on the released layout closed by cell choice alone (``runs/grade_1000.rst``).
+Synthesis and the layout flow close the block at 1,000 MHz, the tighter grade, when ``FLOW_GRADE`` is 1000. Until both configurations pass on such a layout the default build stays that of release 1.0.1. Power and IR drop are worst there, because the virus reads and writes every macro each cycle, so the sign-off IR and the own IR maps are taken at 1,000 MHz. The idle ratio is measured at both clocks, since leakage weighs most at the slower one. The RTL is that of release 1.0. The paths that missed at 1,000 MHz on the released layout closed by cell choice alone (``runs/grade_1000.rst``).
 
 Latency
 -------

@@ -82,6 +82,11 @@ Scan shift, four-state reset, MBIST at 1.0 ns    pass                           
 Hand-off at 1,000 MHz, and its bad cases         24 files, every bad case rejected     21 files
 ===============================================  ====================================  ==========================
 
+.. image:: ../doc/layout_1000.png
+   :alt: Trial layout T2: the macro column, placement density from blue (empty) to red (full), pins by bus
+
+The picture of T2 (``doc/layout_1000.png``) is drawn by ``make layout-picture FLOW_GRADE=1000 LAYOUT_PICTURE=doc/layout_1000.png`` from its final DEF. It keeps the macro column, the lane bands and the pins of release 1.0.
+
 The setup, hold and electrical figures come from ``signoff run signoff/cgm_1000.toml --only slack,electrical``, and the power and IR figures from ``--only power,ir``, both on T2's build. The own figures come from ``make power-ratio``, ``make ir-maps``, ``make netlist-checks``, ``make handoff`` and ``make handoff-bad`` with ``CHECK_GRADE`` set, on the same build. The power rose 12.9% against the 11% the plan expected, and the drop at the virus power is as the plan expected.
 
 Still open
