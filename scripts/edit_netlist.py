@@ -62,6 +62,13 @@ def main():
                 output, scan_in = pins["QN"].strip(), pins["SI"].strip()
                 takers = [i for i, s in enumerate(statements)
                           if INSTANCE.match(s) and pins_of(s).get("SI", "").strip() == output]
+                # A hold buffer may stand between the flop and the next one in the chain
+                if not takers:
+                    buffered = [pins_of(s)["Y"].strip() for s in statements
+                                if INSTANCE.match(s) and INSTANCE.match(s).group(1).startswith("BUF")
+                                and pins_of(s).get("A", "").strip() == output]
+                    takers = [i for i, s in enumerate(statements)
+                              if INSTANCE.match(s) and pins_of(s).get("SI", "").strip() in buffered]
                 if len(takers) != 1:
                     raise ValueError(f"{len(takers)} scan flops take {output} on SI")
                 statements[takers[0]] = set_pin(statements[takers[0]], "SI", scan_in)
