@@ -89,10 +89,23 @@ The picture of T2 (``doc/layout_1000.png``) is drawn by ``make layout-picture FL
 
 The setup, hold and electrical figures come from ``signoff run signoff/cgm_1000.toml --only slack,electrical``, and the power and IR figures from ``--only power,ir``, both on T2's build. The own figures come from ``make power-ratio``, ``make ir-maps``, ``make netlist-checks``, ``make handoff`` and ``make handoff-bad`` with ``CHECK_GRADE`` set, on the same build. The power rose 12.9% against the 11% the plan expected, and the drop at the virus power is as the plan expected.
 
+Run R8
+======
+
+``make signoff FLOW_GRADE=1000 SIGNOFF_CONFIGS=cgm_1000 SIGNOFF_FLAGS=--record`` at ``c43083d``, from a clean clone with an empty HOME, 12:24 to 13:44 UTC on 2026-12-23 (the layout first, then 61.0 minutes of sign-off and own checks from 12:43, beside two CI runs). Its synthesized netlist, final DEF and final netlist are byte-equal to T2's. Verdict line::
+
+   SIGNOFF PASS cgm_1000: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the 24 rows of ``cgm_1000`` in ``runs/signoff.csv`` (the record is not judged in a recording run): setup +44.6 ps, hold +4.77 ps, 74.74 mW, 91,798 synthesized cells, the workload at 3,994 cells per 1,000 cycles, the shared rows at 3,999 (3,985 in the first 4,000 cycles), latency 8. Its constraint audits took 40.0 (func), 36.7 (shift) and 40.9 (mbist) minutes.
+
+Every own check passed but ``netlist-checks-bad`` at 1,000 MHz. Its scan case bypasses one flop of a chain by editing the netlist, and on this layout that flop reaches the next one's SI through a hold buffer, so the edit found no flop to change and the check stopped before its simulation. The edit now follows one buffer (``scripts/edit_netlist.py``, commit after ``7019226``). Run again on R8's build, ``make netlist-checks-bad CHECK_GRADE=1000`` rejected all its cases (one of 16 chains broken, an unknown ``fam0_tvalid``, a stuck macro bit, an SLVT-heavy netlist, bad pins); on R7's 900 MHz netlist the edited copy is byte-equal to before. The idle ratio passed at both clocks, the IR maps at 1.25 times at 1,000 MHz, and the hand-off of 24 files with its bad cases.
+
+Configuration ``cgm`` has not run on this layout.
+
 Still open
 ==========
 
-* Whole sign-off runs of both configurations on one layout closed at 1,000 MHz, with ``--record``, then without it, and the release checks of both. ``make signoff FLOW_GRADE=1000`` runs the first; the runs take about an hour each (``signoff.rst``, Release 1.0.1) and must run one after the other.
+* A whole run of configuration ``cgm`` on this layout with ``--record``, then ``make signoff FLOW_GRADE=1000`` without it for both configurations, and the release checks of both. Each sign-off takes about an hour (``signoff.rst``, Release 1.0.1), and they must run one after the other.
 * Until then the default build stays the 900 MHz layout of release 1.0.1 (``FLOW_GRADE`` 900), and the default ``make signoff`` runs configuration ``cgm`` alone.
 * Hold at FF on T2 is +4.8 ps at sign-off, under the ECO stage's margin of 5 ps by the flow's own estimate (+5.7 ps); the two timers differ there by about 1 ps.
 * The placement of the lane matrices against their macros and the tree's skew between a loop's flops were not changed, since cell choice closed every class.

@@ -58,6 +58,11 @@ Each whole run is ``make signoff`` from a clean clone of the repository, with an
      - PASS
      - ``signoff run signoff/cgm.toml --release`` on the build of R7, in its clean clone with an empty HOME.
 
+   * - R8
+     - ``c43083d``
+     - ``cgm_1000`` PASS; own checks all pass but one bad case, mended after
+     - ``make signoff FLOW_GRADE=1000 SIGNOFF_CONFIGS=cgm_1000 SIGNOFF_FLAGS=--record``: the layout closed at 1,000 MHz (``grade_1000.rst``). Wrote the ``cgm_1000`` rows of ``runs/signoff.csv``.
+
 The layout trials between S1 and R1 are in ``index.rst``.
 
 Release 1.0.1

@@ -17,7 +17,7 @@ The figures come from these runs, each from a clean clone with an empty HOME (`r
 - **R5 release**: `signoff run signoff/cgm.toml --release` on the build of R5: SIGNOFF PASS with the release bars (28 checks passed; the same six not applicable; 58.3 minutes).
 - **R3**: `make signoff SIGNOFF_FLAGS=--record` at `76b7772`, which wrote `runs/signoff.csv`; R5 meets those figures within the command's 2%.
 - **B3**: the sign-off command's mutant check with `--seed 2`, `3` and `4` on the bench of release 1.0, which has not changed since `99bd1c7` (`runs/bench.rst`).
-- **C7**: `.ci/run` from a clean clone with an empty HOME at `d180778`, which adds documents only to `265c235`: passed in 599 s (C6 at `265c235`: 575 s, beside the release check).
+- **C11**: `.ci/run` from a clean clone with an empty HOME at `7019226`: passed in 700 s beside a sign-off run (C10 at `7ad0aab`: 908 s). The commits after it change documents only.
 - **R4**: the release run at `d72f85d` before the ECO change, for the figures marked "before".
 
 | Target | Limit or goal | Measured | Run |
@@ -81,9 +81,9 @@ Open, with figures:
 
 ## The 1,000 MHz grade (in progress)
 
-One layout is to serve both grades of the chip, 900 MHz on DDR5-7200 channels and 1,000 MHz on DDR5-8000, on the outline, pins, bumps and macros of release 1.0 (Chabahar-CGM specification, The 1,000 MHz grade). The 1,000 MHz constraints of each mode, configuration `cgm_1000` with its own design file, the own checks by grade (`CHECK_GRADE`) and the hand-off constraints of both grades are in place. On the released layout the lane loop, the row merge loop, the threshold subtract and the macro reads missed at 1,000 MHz by 34 to 68 ps. Synthesis and layout against the 1,000 MHz constraints (`make signoff FLOW_GRADE=1000`) closed every class by cell choice, with the RTL unchanged (`runs/grade_1000.rst`). On that trial layout `cgm_1000` gives setup +44.6 ps, hold +4.8 ps, 74.7 mW and 1.18% / 1.10% of static drop, and the own IR maps at 1.25 times with 2.0 mW a macro give 1.62% / 1.50%.
+One layout is to serve both grades of the chip, 900 MHz on DDR5-7200 channels and 1,000 MHz on DDR5-8000, on the outline, pins, bumps and macros of release 1.0 (Chabahar-CGM specification, The 1,000 MHz grade). The 1,000 MHz constraints of each mode, configuration `cgm_1000` with its own design file, the own checks by grade (`CHECK_GRADE`) and the hand-off constraints of both grades are in place. On the released layout the lane loop, the row merge loop, the threshold subtract and the macro reads missed at 1,000 MHz by 34 to 68 ps. Synthesis and layout against the 1,000 MHz constraints (`make signoff FLOW_GRADE=1000`) closed every class by cell choice, with the RTL unchanged (`runs/grade_1000.rst`). Run R8, `make signoff FLOW_GRADE=1000 SIGNOFF_CONFIGS=cgm_1000 SIGNOFF_FLAGS=--record` at `c43083d`, gave `SIGNOFF PASS cgm_1000` (27 checks passed; the record not judged in a recording run): setup +44.6 ps, hold +4.8 ps, 74.7 mW and 1.18% / 1.10% of static drop. The own IR maps at 1.25 times with 2.0 mW a macro give 1.62% / 1.50%, and the idle ratio 2.34% at 1,000 MHz and 2.41% at 900 MHz. Its scan bad case could not edit the new netlist; the edit was mended after it and passed on R8's build.
 
-Open: no whole sign-off of either configuration has run on a 1,000 MHz layout, so the default build stays the 900 MHz layout of release 1.0.1 and release 1.1 is not declared. Hold at FF on the trial layout is +4.8 ps.
+Open: configuration `cgm` has not run on the 1,000 MHz layout, and no run without `--record` or with `--release` has run on it, so the default build stays the 900 MHz layout of release 1.0.1 and release 1.1 is not declared. Hold at FF on that layout is +4.8 ps.
 
 ## Closed
 
