@@ -57,7 +57,6 @@ Each whole run is ``make signoff`` from a clean clone of the repository, with an
      - ``ee2899a``
      - PASS
      - ``signoff run signoff/cgm.toml --release`` on the build of R7, in its clean clone with an empty HOME.
-
    * - R8
      - ``c43083d``
      - ``cgm_1000`` PASS; own checks all pass but one bad case, mended after
