@@ -111,17 +111,17 @@ Time by check group
 
 The checks of a run start together, and ``report.json`` gives for each the time from the start of the run at which it ended. A group ends with its last check:
 
-===========  ===================  ========  ========
-Group        Last check           R6        R7
-===========  ===================  ========  ========
-project      lock, goals, record  0 s      0 s
-function     gatesim              484 s    542 s
-logic        rtl, crossings       403 s    535 s
-decks        drc                  593 s    681 s
-layout       routing              1,314 s  1,762 s
-timing       slack                774 s    888 s
-timing       sdc (the audits)     3,147 s  3,338 s
-===========  ===================  ========  ========
+===========  ====================  =========  =========
+Group        Last check            R6         R7
+===========  ====================  =========  =========
+project      lock, goals, record   0 s        0 s
+function     gatesim               484 s      542 s
+logic        rtl, crossings        403 s      535 s
+decks        drc                   593 s      681 s
+layout       routing               1,314 s    1,762 s
+timing       slack                 774 s      888 s
+timing       sdc (the audits)      3,147 s    3,338 s
+===========  ====================  =========  =========
 
 So a whole sign-off of this block takes about 53 to 56 minutes here, and the audits take 35 of them after the others end; without the audits the run would end with ``routing`` at 22 to 30 minutes. Synthesis and the layout flow take about 4 minutes before it and the own checks about 3 minutes after it. A job that signs off two configurations on one layout needs two such runs one after the other: a second run beside the first ran this machine out of memory before (R4 below), and the machine held up to about 25 GB in use during R6.
 
