@@ -17,7 +17,7 @@ The figures come from these runs, each from a clean clone with an empty HOME (`r
 - **R5 release**: `signoff run signoff/cgm.toml --release` on the build of R5: SIGNOFF PASS with the release bars (28 checks passed; the same six not applicable; 58.3 minutes).
 - **R3**: `make signoff SIGNOFF_FLAGS=--record` at `76b7772`, which wrote `runs/signoff.csv`; R5 meets those figures within the command's 2%.
 - **B3**: the sign-off command's mutant check with `--seed 2`, `3` and `4` on the bench of release 1.0, which has not changed since `99bd1c7` (`runs/bench.rst`).
-- **C11**: `.ci/run` from a clean clone with an empty HOME at `7019226`: passed in 700 s beside a sign-off run (C10 at `7ad0aab`: 908 s). The commits after it change documents only.
+- **C12**: `.ci/run` from a clean clone with an empty HOME at `385efb6`: passed in 663 s (C11 at `7019226`: 700 s, and C10 at `7ad0aab`: 908 s, each beside a sign-off run). The last commit changes only this line.
 - **R4**: the release run at `d72f85d` before the ECO change, for the figures marked "before".
 
 | Target | Limit or goal | Measured | Run |
