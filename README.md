@@ -17,7 +17,7 @@ The figures come from these runs, each from a clean clone with an empty HOME (`r
 - **R5 release**: `signoff run signoff/cgm.toml --release` on the build of R5: SIGNOFF PASS with the release bars (28 checks passed; the same six not applicable; 58.3 minutes).
 - **R3**: `make signoff SIGNOFF_FLAGS=--record` at `76b7772`, which wrote `runs/signoff.csv`; R5 meets those figures within the command's 2%.
 - **B3**: the sign-off command's mutant check with `--seed 2`, `3` and `4` on the bench of release 1.0, which has not changed since `99bd1c7` (`runs/bench.rst`).
-- **C12**: `.ci/run` from a clean clone with an empty HOME at `385efb6`: passed in 663 s (C11 at `7019226`: 700 s, and C10 at `7ad0aab`: 908 s, each beside a sign-off run). The last commit changes only this line.
+- **C12**: `.ci/run` from a clean clone with an empty HOME at `385efb6`: passed in 663 s (C11 at `7019226`: 700 s, and C10 at `7ad0aab`: 908 s, each beside a sign-off run). The commits after it change documents only.
 - **R4**: the release run at `d72f85d` before the ECO change, for the figures marked "before".
 
 | Target | Limit or goal | Measured | Run |
@@ -53,7 +53,7 @@ IR maps per rail at 1.25 times the virus power (R5, made by `scripts/ir_map.py` 
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit `ee2899a`, signed off by R7 and its release check. It is the design of release 1.0 with one file changed, `signoff/cgm.toml`, which now sets `patience = 4`. A run of `make signoff` at release 1.0 on another machine of this kind had failed when the command stopped its constraint audits at their 60-minute time-out. Each audit traces every one of the 760 inputs alone, before and after the exceptions, and each such search times the whole block again (1.3 s here), so the audits' time follows the block and not the constraints, which were left as they were. Here the audits took 35.5 to 39.3 minutes in R6, 37.8 to 40.6 minutes in R7 and 34.2 to 36.9 minutes in its release check, and four hours leave an audit of up to two hours twice its time. A whole sign-off takes 53 to 56 minutes here, 35 of them in the audits after every other check has ended; `runs/signoff.rst` (Release 1.0.1) gives the time by check group. R7's layout, netlist and database are byte-equal to R6's and to the default build of the present commit.
+Release 1.0.1 is commit `ee2899a`, signed off by R7 and its release check. It is the design of release 1.0 with one file changed, `signoff/cgm.toml`, which now sets `patience = 4`. A run of `make signoff` at release 1.0 on another machine of this kind had failed when the command stopped its constraint audits at their 60-minute time-out. Each audit traces every one of the 760 inputs alone, before and after the exceptions, and each such search times the whole block again (1.3 s here), so the audits' time follows the block and not the constraints, which were left as they were. Here the audits took 35.5 to 39.3 minutes in R6, 37.8 to 40.6 minutes in R7 and 34.2 to 36.9 minutes in its release check, and four hours leave an audit of up to two hours twice its time. A whole sign-off takes 53 to 56 minutes here, 35 of them in the audits after every other check has ended; `runs/signoff.rst` (Release 1.0.1) gives the time by check group. R7's layout, netlist and database are byte-equal to R6's and to the default build of commit `c43083d`, and no later commit changes an input of the layout.
 
 ## Release 1.0
 
