@@ -23,7 +23,7 @@ export BUILD_DIR := $(BUILD)
 # Synthesis and the layout flow close clk_core at this grade in MHz (900 or
 # 1000), which the flow's constraints take from the environment. A layout
 # closed at 1,000 MHz serves both grades.
-FLOW_GRADE ?= 900
+FLOW_GRADE ?= 1000
 export FLOW_GRADE
 
 # Every layout run takes eight threads, so that results repeat, and runs alone

@@ -83,7 +83,7 @@ Open, with figures:
 
 One layout is to serve both grades of the chip, 900 MHz on DDR5-7200 channels and 1,000 MHz on DDR5-8000, on the outline, pins, bumps and macros of release 1.0 (Chabahar-CGM specification, The 1,000 MHz grade). The 1,000 MHz constraints of each mode, configuration `cgm_1000` with its own design file, the own checks by grade (`CHECK_GRADE`) and the hand-off constraints of both grades are in place. On the released layout the lane loop, the row merge loop, the threshold subtract and the macro reads missed at 1,000 MHz by 34 to 68 ps. Synthesis and layout against the 1,000 MHz constraints (`make signoff FLOW_GRADE=1000`) closed every class by cell choice, with the RTL unchanged (`runs/grade_1000.rst`). Run R8, `make signoff FLOW_GRADE=1000 SIGNOFF_CONFIGS=cgm_1000 SIGNOFF_FLAGS=--record` at `c43083d`, gave `SIGNOFF PASS cgm_1000` (27 checks passed; the record not judged in a recording run): setup +44.6 ps, hold +4.8 ps, 74.7 mW and 1.18% / 1.10% of static drop. The own IR maps at 1.25 times with 2.0 mW a macro give 1.62% / 1.50%, and the idle ratio 2.34% at 1,000 MHz and 2.41% at 900 MHz. Its scan bad case could not edit the new netlist; the edit was mended after it and passed on R8's build.
 
-Open: configuration `cgm` has not run on the 1,000 MHz layout, and no run without `--record` or with `--release` has run on it, so the default build stays the 900 MHz layout of release 1.0.1 and release 1.1 is not declared. Hold at FF on that layout is +4.8 ps.
+From the commit after `c864286` on, the default build is the 1,000 MHz layout (`FLOW_GRADE ?= 1000`); `make signoff FLOW_GRADE=900` closes it at 900 MHz, as release 1.0.1 did. Open: configuration `cgm` has not yet been recorded on the 1,000 MHz layout, and no run without `--record` or with `--release` has run on it, so release 1.1 is not declared. Hold at FF on that layout is +4.8 ps.
 
 ## Closed
 
