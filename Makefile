@@ -316,9 +316,10 @@ ci-bench: macro-views
 
 ci-flow: place check-floorplan check-floorplan-bad outline-bad eco-sdc-bad port-buffers port-buffers-bad
 
-ci: ci-bench ci-flow equiv-place early netlist-checks
+ci: ci-bench ci-flow equiv-place early netlist-checks extra-bench
 
 include scripts/checks.mk
+include scripts/extra_bench.mk
 include tools/power.mk
 include scripts/power.mk
 include scripts/handoff.mk

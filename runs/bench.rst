@@ -446,3 +446,17 @@ Misses and weaknesses
 * The lanes are held to no empty cycle only in rows whose cells were all queued before the job started. Elsewhere the bench still bounds only the rates.
 * An error while no job runs leaves DONE as the last job left it. The bench expected DONE low after every error until the interface said so.
 * Not covered by these runs: scan shift, gate-level runs from random starts and the four-state reset simulation of the netlist, which the sign-off gate-level check and the project's own scripts run. A snapshot in the cycle a job starts, and STATUS read while a cause bit and ERROR cross on different cycles, are not aimed at.
+
+Mutant 107 at 1.0 ns
+====================
+
+Configuration ``cgm_1000`` runs the same bench with ``clk_core`` at 1.0 ns (``design_1000.json``). Its default draw of control mutants then catches 18 of 20 where ``cgm`` at 1.111 ns catches 19 (R8, R9 and R10). The one more survivor is mutant 107, which holds the clear of the row merge's ``out_valid`` at 0 (``rtl/cgm_row_merge.sv``, ``!rst_local_n || flush``). At 1.111 ns the ``resets`` run catches it, and at 1.0 ns no run does. Why the ``resets`` run misses it at 1.0 ns was not traced. The bench is locked and the RTL is unchanged, so the better test stands as an extra bench.
+
+``tests/row_merge_flush_tb.sv`` drives ``cgm_row_merge`` alone, with the row-index macro pair as ``cgm.sv`` connects it and ``row_ready`` held low. A row is issued and held, and then:
+
+* a flush must clear ``row_valid`` at the next edge, and only the key written after it may be offered;
+* a reset must clear it within two edges (the local reset is one register behind), keep it low through 12 idle cycles, and again offer only the new key.
+
+``make extra-bench`` runs the bench in the simulator on the RTL, which must end in ``ROWMERGE PASS``, and on a copy of the RTL with that one condition replaced by ``1'b0``, which must fail both checks. The target stops if the edit changes anything but that line. It runs in CI and takes about 2 s. In the simulator's four states the mutant's ``out_valid`` is never cleared and stays unknown, so both checks see X and not 0. Run outside the target in two states, with the flops starting at 0, at 1 and at random (seeds 1 and 7), the mutant failed the same two checks with ``row_valid`` at 1 and the stale key offered, and the RTL passed.
+
+The sign-off command's mutant check does not run this bench, so its count for ``cgm_1000`` stays 18 of 20 (bar 14).
