@@ -238,17 +238,17 @@ The plan for a second grade on the released footprint was reviewed in the same w
      - The lane loop is not the only path that misses at 1,000 MHz. The worst end at 900 MHz is the job start's copy of the compaction time into the TTL thresholds (+53.2 ps, about -58 ps at 1,000 MHz), and the row merge loop has +44 ps. A stage in the row merge loop halves the rate of one-cell rows, and the thresholds feed a job that starts on the next cycle, so a multicycle path would be false.
      - high
      - Every end with under 111 ps of slack at 900 MHz is closed by cell choice: synthesis and the layout flow take the 1,000 MHz constraints. The row merge loop and the threshold subtract are reported beside the lane loop. No stage and no exception was added.
-     - ``flow/scripts/path_classes.tcl`` at placement and on the final layout, before and after (``runs/grade_1000.rst``); sign-off ``slack`` of ``cgm_1000``
+     - ``flow/scripts/path_classes.tcl`` at placement and on the final layout, before and after, at both grades (``runs/grade_1000.rst``); sign-off ``slack`` of ``cgm`` and ``cgm_1000`` in release run R10
    * - G-02
      - One design file holds one period. Sign-off runs the bench at the design file's first clock and judges power only at the signed-off period, so ``cgm_1000`` read from ``design.json`` runs the virus 11% slow and fails its power check, while 1.0 ns in ``design.json`` breaks ``cgm``. The own IR maps used 1.8 mW per macro.
      - medium
      - ``design_1000.json`` gives ``clk_core`` 1.0 ns for ``cgm_1000``. The own power and IR runs take the grade's period, functional constraints and macro power from its design file and limits (``CHECK_GRADE``).
-     - Both configurations' ``power`` check; ``make ir-maps CHECK_GRADE=1000``
+     - Both configurations' ``power`` check and ``make ir-maps CHECK_GRADE=1000``, in release run R10
    * - G-03
      - The idle ratio is worst at the lower clock, where leakage weighs most, and SLVT added for the grade raises leakage. Measured only at 1,000 MHz it would be judged at the kinder clock.
      - low
      - ``make signoff`` measures the idle ratio at both clocks.
-     - ``make power-ratio CHECK_GRADE=900`` and ``CHECK_GRADE=1000``
+     - ``make power-ratio CHECK_GRADE=900`` and ``CHECK_GRADE=1000``, both in ``make signoff`` (release run R10)
    * - G-04
      - The plan's text had ``famN_tready`` lose 111 ps inside the block at 1,000 MHz. With its budget at half the period it keeps 467 ps (1,000 ps less 500 ps and 33 ps of uncertainty) against 523 ps at 900 MHz.
      - low

@@ -91,7 +91,7 @@ Grades
 
 One layout serves both grades of the chip. A copy on a DDR5-7200 channel runs ``clk_core`` at 900 MHz and is timed with ``cgm_func.sdc``, ``cgm_shift.sdc`` and ``cgm_mbist.sdc``. A copy on a DDR5-8000 channel runs it at 1,000 MHz and is timed with ``cgm_1000_func.sdc``, ``cgm_1000_shift.sdc`` and ``cgm_1000_mbist.sdc``, whose port budgets are 40% and 50% of the shorter period (Chabahar-CGM specification, The 1,000 MHz grade). Shift runs at 100 MHz in both. The GDS, LEF, netlist, SPEF and timing views are the same for every copy, and the chip picks the constraints by channel. In a set from a 1,000 MHz layout the power reports, the virus IR result and the maps are taken at 1,000 MHz with 2.0 mW per macro, the worse of the two grades.
 
-A set that serves both grades comes from a layout closed at 1,000 MHz, with ``make signoff FLOW_GRADE=1000``, which writes it with the power and IR results at 1,000 MHz. Against the hand-off of release 1.0 such a set adds the three 1,000 MHz constraint files, and its cells, routing, GDS, netlist, SPEF and views are new, on the same outline, pins, bumps and macros. The default build is still the 900 MHz layout of release 1.0.1, whose set carries the constraint files of both grades but is signed off at 900 MHz only.
+The set of release 1.1 serves both grades. It comes from the layout closed at 1,000 MHz, the default build, and ``make signoff`` writes it with the power and IR results at 1,000 MHz. Against the hand-off of release 1.0 it adds the three 1,000 MHz constraint files, and its cells, routing, GDS, netlist, SPEF, Liberty and LEF are new, on the same outline, pins, bumps and macros. The Liberty views are written with the 1,000 MHz functional constraints. Their arcs do not depend on the period, so they serve both grades. In release run R10 they read hold +21.1 ps in the SS view and +5.7 ps in the FF view without the inputs' driving cell, against +21.5 ps and +7.0 ps in release 1.0. A set made with ``FLOW_GRADE=900`` is the 900 MHz layout of release 1.0.1 and serves the 900 MHz grade only.
 
 
 Hand-off views
@@ -168,7 +168,7 @@ Hand-off views
      - ``handoff``
      - ``handoff.mk``
 
-The manifest begins with the commit of the tree that ran ``make handoff``, whether that tree was clean, and the path of the database. It records the commit of the hand-off run and not of the layout, so a set for the chip must be made from a clean tree at the commit that built the layout, as ``make signoff`` does. After writing the manifest, ``make handoff`` checks every file against it, and the chip can repeat that check with ``sha256sum``. The set of release 1.0 was written by release run R5 from a clean clone at commit ``265c235``; its manifest gives ``cgm.gds`` 181,149,812 bytes with SHA-256 ``435d25230af73e9af10e779f16374b5b8f57a9464aa9f58a03ccd982dc3f5285`` and ``cgm.odb`` ``b3024e28e120fbe0e7d7fd3b498dc8e512d2a235455b7dc6b5ee61a49816c1a2``. The build folder is not kept in the repository: ``make signoff`` at that commit writes the set again. The same ECO stage, run on a copy of R4's build before R5, gave a database, DEF and netlist byte-equal to R5's, while its GDS differed only in the time stamps that the stream writer puts in its header and cell records, so a rebuilt GDS has another checksum.
+The manifest begins with the commit of the tree that ran ``make handoff``, whether that tree was clean, and the path of the database. It records the commit of the hand-off run and not of the layout, so a set for the chip must be made from a clean tree at the commit that built the layout, as ``make signoff`` does. After writing the manifest, ``make handoff`` checks every file against it, and the chip can repeat that check with ``sha256sum``. The set of release 1.0 was written by release run R5 from a clean clone at commit ``265c235``; its manifest gives ``cgm.gds`` 181,149,812 bytes with SHA-256 ``435d25230af73e9af10e779f16374b5b8f57a9464aa9f58a03ccd982dc3f5285`` and ``cgm.odb`` ``b3024e28e120fbe0e7d7fd3b498dc8e512d2a235455b7dc6b5ee61a49816c1a2``. The set of release 1.1 was written by release run R10 from a clean clone at commit ``354f90c``. Its manifest gives ``cgm.gds`` 181,417,586 bytes with SHA-256 ``001e527e9796832a0c335aa2648da4bfe1087681fb009d121fe0d28bfab5c9f0`` and ``cgm.odb`` ``fb87df6be0dfa5c78d37261e3dd93bf4b650d7bde69626636032d5283026dc42``, the database byte-equal to that of R8. The build folder is not kept in the repository: ``make signoff`` at that commit writes the set again. The same ECO stage, run on a copy of R4's build before R5, gave a database, DEF and netlist byte-equal to R5's, while its GDS differed only in the time stamps that the stream writer puts in its header and cell records, so a rebuilt GDS has another checksum.
 
 Each power report holds the timer's table by group (sequential, combinational, clock, macro, pad) and the 25 instances with the most power, and ends with three lines: the standard cells with their sequential, combinational and clock parts, the macros, and the share of nets with activity. The table's macro row comes from the register file's Liberty, whose energies are placeholders. The macro line therefore gives the ten macros at the specified figure of the grade, 2.0 mW each at 1,000 MHz and 1.8 mW at 900 MHz (Chabahar-CGM specification, Power grid and IR), beside their Liberty figure, and the chip should budget the former. The specification gives no idle figure for the macros.
 

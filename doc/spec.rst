@@ -509,6 +509,8 @@ Release 1.0 is declared at commit ``265c235``. Release run R5, ``make signoff`` 
 
 Release 1.0.1 is commit ``ee2899a``, the design of release 1.0 with the sign-off command's time-outs set to four times their own, because its constraint audits ran past the hour on a slower machine (``runs/signoff.rst``, Release 1.0.1). Release run R7 and its release check signed it off.
 
+Release 1.1 is to be commit ``354f90c``, the RTL of release 1.0 laid out at 1,000 MHz on the same outline, pins, bumps and macros (The 1,000 MHz grade, below). Release run R10, ``make signoff`` from a clean clone with an empty HOME at that commit, signed off configurations ``cgm`` and ``cgm_1000`` on its one GDS with every own check passed, and ``signoff run ... --release`` of both configurations on R10's build is to follow before 1.1 is declared (``runs/grade_1000.rst``).
+
 The 1,000 MHz grade
 ~~~~~~~~~~~~~~~~~~~
 
@@ -537,7 +539,7 @@ The chip's faster bin uses DDR5-8000 channels, whose 1:4 controller clock is 1,0
      - 1.8 mW
      - 2.0 mW
 
-Synthesis and the layout flow close the block at 1,000 MHz, the tighter grade, when ``FLOW_GRADE`` is 1000. Until both configurations pass on such a layout the default build stays that of release 1.0.1. Power and IR drop are worst there, because the virus reads and writes every macro each cycle, so the sign-off IR and the own IR maps are taken at 1,000 MHz. The idle ratio is measured at both clocks, since leakage weighs most at the slower one. The RTL is that of release 1.0. The paths that missed at 1,000 MHz on the released layout closed by cell choice alone (``runs/grade_1000.rst``).
+Synthesis and the layout flow close the block at 1,000 MHz, the tighter grade, which is the default build (``FLOW_GRADE`` 1000); ``FLOW_GRADE`` 900 closes it at 900 MHz as release 1.0.1 did. Power and IR drop are worst there, because the virus reads and writes every macro each cycle, so the sign-off IR and the own IR maps are taken at 1,000 MHz. The idle ratio is measured at both clocks, since leakage weighs most at the slower one. The RTL is that of release 1.0. The paths that missed at 1,000 MHz on the released layout closed by cell choice alone (``runs/grade_1000.rst``).
 
 Latency
 -------

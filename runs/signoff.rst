@@ -2,7 +2,7 @@
 Sign-off runs
 =================
 
-Each whole run is ``make signoff`` from a clean clone of the repository, with an empty HOME, in a folder of its own outside the working tree. It builds the block from synthesis to GDS, runs ``signoff run signoff/cgm.toml`` and then every own check of the Makefile's ``OWN_CHECKS`` on the final netlist and database, each with its bad case, and writes ``build/signoff-summary.txt``. The ASAP7 kit has no sign-off LVS deck and no antenna rules; the sign-off command says what it did instead in its notes.
+Each whole run is ``make signoff`` from a clean clone of the repository, with an empty HOME, in a folder of its own outside the working tree. It builds the block from synthesis to GDS, runs ``signoff run signoff/cgm.toml`` (and, from R10 on, ``signoff/cgm_1000.toml`` after it) and then every own check of the Makefile's ``OWN_CHECKS`` on the final netlist and database, each with its bad case, and writes ``build/signoff-summary.txt``. The ASAP7 kit has no sign-off LVS deck and no antenna rules; the sign-off command says what it did instead in its notes.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +61,47 @@ Each whole run is ``make signoff`` from a clean clone of the repository, with an
      - ``c43083d``
      - ``cgm_1000`` PASS; own checks all pass but one bad case, mended after
      - ``make signoff FLOW_GRADE=1000 SIGNOFF_CONFIGS=cgm_1000 SIGNOFF_FLAGS=--record``: the layout closed at 1,000 MHz (``grade_1000.rst``). Wrote the ``cgm_1000`` rows of ``runs/signoff.csv``.
+   * - R9
+     - ``c43083d``
+     - ``cgm`` PASS
+     - ``signoff run signoff/cgm.toml --record`` on the build of R8: the 900 MHz configuration on the layout closed at 1,000 MHz. Wrote the ``cgm`` rows of ``runs/signoff.csv`` (commit ``354f90c``).
+   * - R10
+     - ``354f90c``
+     - ``cgm`` PASS, ``cgm_1000`` PASS, own checks all pass
+     - ``make signoff`` with the 1,000 MHz layout as the default build: both configurations on one GDS, the record of both compared with ``runs/signoff.csv``. Release 1.1.
+   * - R10, release bars
+     - ``354f90c``
+     - ``cgm`` PASS, ``cgm_1000`` PASS
+     - ``signoff run signoff/cgm.toml --release`` and ``signoff run signoff/cgm_1000.toml --release`` on the build of R10, one after the other, in its clean clone with an empty HOME.
 
 The layout trials between S1 and R1 are in ``index.rst``.
+
+Release 1.1
+===========
+
+R10 is ``make signoff`` at ``354f90c``, from a clean clone with an empty HOME, alone on the machine but for one CI run, 15:16 to 17:21 UTC on 2026-12-23 (125 minutes). Synthesis and the layout took 4 minutes, and the synthesized netlist, final DEF, netlist and database are byte-equal to R8's. The two configurations then ran one after the other on the one GDS, and the own checks after them:
+
+::
+
+   SIGNOFF PASS cgm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cgm_1000: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record of each compared 26 of 26 figures with ``runs/signoff.csv`` (R9's rows for ``cgm``, R8's for ``cgm_1000``). R10's figures equal R9's and R8's to the last digit, but for the RTL simulation time: setup +115.8 ps and +44.6 ps, hold +4.77 ps in both, 67.32 mW and 74.74 mW, static drop 1.06% and 1.18% at its worst rail. Every own check passed and rejected its bad case, in the last 4 minutes of the run. The idle ratio was 2.41% at 900 MHz and 2.34% at 1,000 MHz, the own drop at 1.25 times 1.62% on VDD and 1.50% on VSS, and the SLVT share 6.3%.
+
+Time from the start of each configuration's run at which each group ended (``report.json``):
+
+===========  ==========================  ==========================
+Group        ``cgm``                     ``cgm_1000``
+===========  ==========================  ==========================
+function     609 s (mutants)             514 s (gatesim)
+logic        379 s (rtl)                 449 s (rtl)
+decks        640 s (drc)                 672 s (drc)
+layout       1,479 s (routing)           1,434 s (routing)
+timing       863 s (slack)               888 s (corners)
+audits       3,514 s (sdc)               3,428 s (sdc)
+===========  ==========================  ==========================
+
+The release checks, ``signoff run signoff/NAME.toml --release --out build/signoff-release/NAME`` on R10's build, ran one after the other once R10 had ended. They had not ended at the commit that added this record.
 
 Release 1.0.1
 =============

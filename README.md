@@ -1,14 +1,74 @@
 # Chabahar-CGM
 
-Chabahar-CGM (block `cgm`) is the column-group compaction merger of a database offload chip. It merges up to six sorted runs of 128-bit cell descriptors row by row and, in each of four column families, column by column. It applies row, family, column and cell deletes, TTL expiry and per-family version limits, and streams the surviving cells of each family to that family's encoder at one cell per family per cycle. The block runs at 900 MHz on `clk_core` in the ASAP7 kit, with a register ring on `ring_clk` and a TAP with MBIST on `tck`. It holds ten `fakeregfile_128x64` two-port macros (two per family lane for the cell queues, two for the row-index queues) and is hardened flat as one level.
+Chabahar-CGM (block `cgm`) is the column-group compaction merger of a database offload chip. It merges up to six sorted runs of 128-bit cell descriptors row by row and, in each of four column families, column by column. It applies row, family, column and cell deletes, TTL expiry and per-family version limits, and streams the surviving cells of each family to that family's encoder at one cell per family per cycle. One layout in the ASAP7 kit serves two grades of the chip: `clk_core` at 900 MHz on DDR5-7200 channels and at 1,000 MHz on DDR5-8000 channels. A register ring runs on `ring_clk` and a TAP with MBIST on `tck`. The block holds ten `fakeregfile_128x64` two-port macros (two per family lane for the cell queues, two for the row-index queues) and is hardened flat as one level.
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the chip-level notes in `doc/integration.rst` and the review table in `doc/design_review.rst`.
 
-![Final layout of release run R5, 154 x 230 um: the macro column, placement density from blue (empty) to red (full), pins by bus](doc/layout.png)
+![Final layout of release run R10, 154 x 230 um: the macro column, placement density from blue (empty) to red (full), pins by bus](doc/layout_1000.png)
 
 ## Targets and results
 
-The figures come from these runs, each from a clean clone with an empty HOME (`runs/signoff.rst`). R7, the run of release 1.0.1, gave every figure of R5 to the last digit, so the table's R5 figures stand for both:
+Release 1.1 is signed off in two configurations on one GDS: `cgm` with the 900 MHz limits and `cgm_1000` with the 1,000 MHz limits. The figures come from these runs, each from a clean clone with an empty HOME (`runs/signoff.rst`, `runs/grade_1000.rst`):
+
+- **R10**: `make signoff` at commit `354f90c`: `SIGNOFF PASS cgm` and `SIGNOFF PASS cgm_1000` (28 checks passed in each; the record compared with `runs/signoff.csv`; lock, frozen, antenna, rebuilt, levels and faults not applicable), then every own check passed with its bad case rejected (125 minutes).
+- **R10 release**: `signoff run signoff/cgm.toml --release` and `signoff run signoff/cgm_1000.toml --release` on the build of R10, one after the other: running at this commit, no verdict yet.
+- **R9**: `signoff run signoff/cgm.toml --record` on the build of R8, which wrote the `cgm` rows of `runs/signoff.csv`.
+- **R8**: `make signoff FLOW_GRADE=1000 SIGNOFF_CONFIGS=cgm_1000 SIGNOFF_FLAGS=--record` at `c43083d`, which wrote the `cgm_1000` rows. R10's synthesized netlist, final DEF, netlist and database are byte-equal to R8's.
+- **B3**: the sign-off command's mutant check with `--seed 2`, `3` and `4` on the bench of release 1.0, which has not changed since `99bd1c7` (`runs/bench.rst`).
+- **C14**: `.ci/run` from a clean clone with an empty HOME at `133e12a`, which adds the extra bench: passed in 724 s beside R10's constraint audits (C13 at `8d944e1`, the first commit with the 1,000 MHz default: 681 s). The commits after it change documents only.
+
+| Target | Limit or goal | `cgm` at 900 MHz | `cgm_1000` at 1,000 MHz | Run |
+|---|---|---|---|---|
+| `clk_core` setup, worst of func, shift, mbist | 0 at SS | +115.8 ps (SS), +239.3 ps (TT), +305.6 ps (FF) | +44.6 ps (SS), +183.3 ps (TT), +249.6 ps (FF) | R10 |
+| Hold, worst of all modes | 0 | +4.8 ps (FF), +10.9 ps (TT), +20.6 ps (SS) | the same | R10 |
+| Hold in the hand-off views, without the driving cell (this project's) | 0 | one set of views for both grades, written with the 1,000 MHz constraints | +21.1 ps (SS view), +5.7 ps (FF view) | R10 (`make handoff`) |
+| Clock skew, port skew, clock slew | port skew 55.6 ps (900), 50.0 ps (1,000); slew 60 ps | 28.7 ps, 14.9 ps, 28.0 ps | the same | R10 |
+| Sustained workload, `cells_per_kcycle` | goal 3,990 | 3,991 | 3,994 | R10 |
+| Rows shared by two or three runs, steady window | goal 3,990 (this project's) | 3,999; first 4,000 cycles of the job 3,985 | the same | R10 |
+| Power virus, `virus_cells_per_kcycle` | goal 3,990 | 4,000 | 4,000 | R10 |
+| Latency, `latency_cycles` | at most 11 | 8 | 8 | R10 |
+| Die area | 35,531 to 35,532 um2 | 35,531.8 um2 | the same | R10 |
+| Synthesized cells (FANIN 6) | at most 150,000 | 91,798 (23,658 registers) | the same | R10 |
+| Placed cells, utilization | about 50,000 in the requirements, corrected to about 108,000 (specification, Cell count at FANIN 6) | 109,432, 58.4% | the same | R10 |
+| Static IR drop at the virus power (sign-off) | 2.4% | 1.06% VDD, 0.99% VSS | 1.18% VDD, 1.10% VSS | R10 |
+| Static IR drop at 1.25 times the virus power, 2.0 mW a macro (own grid analysis) | 3% | not run (1,000 MHz binds) | 1.62% VDD, 1.50% VSS | R10 (`make ir-maps`) |
+| Power at the virus workload, TT | | 67.3 mW, 20.7 mW of it in the macros (1.8 mW each) and the nets they drive | 74.7 mW, 23.0 mW of it in the macros (2.0 mW each) and the nets they drive | R10 |
+| Idle against workload standard-cell power, TT, extracted | at most 15% | 2.41% | 2.34% | R10 (`make power-ratio`) |
+| SLVT share of cells | at most 28% | 6.3% | the same | R10 (`make slvt-share`) |
+| Port buffers | every port | 0 ports without | the same | R10 |
+| Router DRC and sign-off DRC | 0 | 0 and 0 | the same | R10 |
+| LVS | clean | pass (metal traced to cell pins; no ASAP7 device deck) | the same | R10 |
+| Equivalence of the final netlist to synthesis and RTL | proved | pass | the same | R10 |
+| Clock-domain crossings | all listed | 638 crossings, 11 of 11 items pass | the same | R10 |
+| Scan | 16 chains | 23,604 flops shift through all 16 chains (1.0 ns bench clock) | the same | R10 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | R10 |
+| Coverage | 90% lines and branches | 100% lines, 95.9% branches | the same | R10 |
+
+IR maps per rail at 1.25 times the virus power at 1,000 MHz (R10, made by `scripts/ir_map.py` through `make ir-maps`):
+
+![VDD drop](doc/ir_vdd.png) ![VSS drop](doc/ir_vss.png)
+
+## Release 1.1
+
+Release 1.1 is to be commit `354f90c`, signed off by R10, once the release checks of both configurations pass on R10's build; they had not ended at this commit, so 1.1 is not declared yet. It is the RTL, bench, outline, pins, bumps and macros of release 1.0, synthesized and laid out against the 1,000 MHz constraints, so that one GDS serves both grades (Chabahar-CGM specification, The 1,000 MHz grade). On the layout of release 1.0 the lane loop, the row merge loop, the threshold subtract and the macro reads missed at 1,000 MHz by 34 to 68 ps. Cell choice closed every class, without an RTL change, a new stage or an exception, for 2.0% more cells and an SLVT share of 6.3% (`runs/grade_1000.rst`). The default build is this layout (`FLOW_GRADE ?= 1000`), and `make signoff` signs it off as `cgm` and `cgm_1000` one after the other, then runs every own check at the grade that binds it. The hand-off set carries the SDC of each mode for each grade (`doc/integration.rst`, Grades). Against release 1.0, power at the virus workload rises from 66.2 to 67.3 mW at 900 MHz and is 74.7 mW at 1,000 MHz, and hold at FF falls from +6.6 to +4.8 ps.
+
+Open in release 1.1:
+
+- Hold at FF is +4.8 ps, on scan links inside the row merge (QN to the next flop's SI), with the 8 ps of hold uncertainty inside it. A chip's flat timing can read hold inside a block a few picoseconds worse than the block alone, and it has not been run here.
+- Mutant 107 of the default draw (the reset and flush term of the row merge's `out_valid` held at 0) survives the bench at the 1.0 ns clock of `cgm_1000` and is caught at 1.111 ns. An extra bench, `tests/row_merge_flush_tb.sv` run by `make extra-bench` in CI, catches it at 1.0 ns and fails on that mutant (`runs/bench.rst`, Mutant 107 at 1.0 ns); the sign-off command does not run it.
+- The IR hot spots were analysed by kind of cell on the layout of release 1.0 (`runs/ir_hotspots.rst`) and not again on this one.
+- The own IR maps at 1.25 times ran at 1,000 MHz only, the grade with the higher power.
+- Still open from release 1.0 (listed there): `lock` is N/A in a clean clone; the shared-row job's first 4,000 cycles run at 3,985; seed 3 of the mutant draw sits at the bar; the chip must place the top bump row; sign-off's DRC samples 77 of 384 windows; the GDS carries time stamps. The macro timing, power and IR figures are estimates, as there.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit `ee2899a`, signed off by R7 and its release check. It is the design of release 1.0 with one file changed, `signoff/cgm.toml`, which now sets `patience = 4`. A run of `make signoff` at release 1.0 on another machine of this kind had failed when the command stopped its constraint audits at their 60-minute time-out. Each audit traces every one of the 760 inputs alone, before and after the exceptions, and each such search times the whole block again (1.3 s here), so the audits' time follows the block and not the constraints, which were left as they were. Here the audits took 35.5 to 39.3 minutes in R6, 37.8 to 40.6 minutes in R7 and 34.2 to 36.9 minutes in its release check, and four hours leave an audit of up to two hours twice its time. A whole sign-off takes 53 to 56 minutes here, 35 of them in the audits after every other check has ended; `runs/signoff.rst` (Release 1.0.1) gives the time by check group. R7's layout, netlist and database are byte-equal to R6's and to the default build of commit `c43083d`, and no later commit changes an input of the layout.
+
+## Release 1.0
+
+Release 1.0 is commit `265c235`, signed off by R5 and its release check. The commits after it change documents only. The hand-off set of `make handoff` (GDS, routed database and DEF, netlist, abstract LEF, Liberty at SS and FF, SPEF, each mode's SDC, pin order, IR maps and voltage files at 1.25 times the virus power, idle, workload and virus power reports, manifest) was written by R5 from a clean tree at that commit (`doc/integration.rst`, Hand-off views).
+
+The figures of releases 1.0 and 1.0.1 come from these runs, each from a clean clone with an empty HOME (`runs/signoff.rst`). R7, the run of release 1.0.1, gave every figure of R5 to the last digit, so the table's R5 figures stand for both:
 
 - **R7**: `make signoff` at commit `ee2899a`, release 1.0.1: SIGNOFF PASS (28 checks passed; the record 26 of 26; the same six not applicable) and every own check passed with its bad case rejected (62.3 minutes).
 - **R7 release**: `signoff run signoff/cgm.toml --release` on the build of R7: SIGNOFF PASS with the release bars (28 checks passed; `"release": true` in its report; 51.1 minutes).
@@ -47,17 +107,7 @@ The figures come from these runs, each from a clean clone with an empty HOME (`r
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (default draw); seeds 2, 3, 4: 27, 26, 29 of 30 | R5, B3 |
 | Coverage | 90% lines and branches | 100% lines, 95.9% branches | R5 |
 
-IR maps per rail at 1.25 times the virus power (R5, made by `scripts/ir_map.py` through `make ir-maps`; byte for byte those of R3 and R4):
-
-![VDD drop](doc/ir_vdd.png) ![VSS drop](doc/ir_vss.png)
-
-## Release 1.0.1
-
-Release 1.0.1 is commit `ee2899a`, signed off by R7 and its release check. It is the design of release 1.0 with one file changed, `signoff/cgm.toml`, which now sets `patience = 4`. A run of `make signoff` at release 1.0 on another machine of this kind had failed when the command stopped its constraint audits at their 60-minute time-out. Each audit traces every one of the 760 inputs alone, before and after the exceptions, and each such search times the whole block again (1.3 s here), so the audits' time follows the block and not the constraints, which were left as they were. Here the audits took 35.5 to 39.3 minutes in R6, 37.8 to 40.6 minutes in R7 and 34.2 to 36.9 minutes in its release check, and four hours leave an audit of up to two hours twice its time. A whole sign-off takes 53 to 56 minutes here, 35 of them in the audits after every other check has ended; `runs/signoff.rst` (Release 1.0.1) gives the time by check group. R7's layout, netlist and database are byte-equal to R6's and to the default build of commit `c43083d`, and no later commit changes an input of the layout.
-
-## Release 1.0
-
-Release 1.0 is commit `265c235`, signed off by R5 and its release check. The commits after it change documents only. The hand-off set of `make handoff` (GDS, routed database and DEF, netlist, abstract LEF, Liberty at SS and FF, SPEF, each mode's SDC, pin order, IR maps and voltage files at 1.25 times the virus power, idle, workload and virus power reports, manifest) was written by R5 from a clean tree at that commit (`doc/integration.rst`, Hand-off views).
+The IR maps of release 1.0 at 1.25 times the virus power (R5, byte for byte those of R3 and R4) are `doc/ir_vdd.png` and `doc/ir_vss.png` at commit `265c235`; those files now hold R10's maps.
 
 Signed off: every check of the sign-off command that applies to a flat ASAP7 block, in the three modes `func`, `shift` and `mbist` at the slow, typical and fast corners with extracted parasitics and 5% OCV, with the release bars, and every own check with its bad case.
 
@@ -69,7 +119,7 @@ Estimates, not signed-off figures:
 
 Open, with figures:
 
-- `lock` is N/A in a clean clone, which has no lock folder beside it. In the working repository beside the lock folder, `signoff run signoff/cgm.toml --only lock` passes (2 of 2 items) at commit `14c63a0`.
+- `lock` is N/A in a clean clone, which has no lock folder beside it. In the working repository beside the lock folder, `signoff run signoff/cgm.toml --only lock` passed (2 of 2 items) at commit `14c63a0`, and for both configurations (3 of 3 items each) at `133e12a`.
 - The first 4,000 cycles of the shared-row job run at 3,985 cells per 1,000 cycles while the sender's lead over the lanes builds (steady window 3,999). A third cell per run would hold it higher and does not fit the frozen outline (`runs/lane_throughput.rst`). The workload is at 3,991, one cell in 1,000 cycles above its goal, and its window also starts early in its job.
 - The mutant draw with seed 3 sits exactly at the bar (26 of 30); survivors and their reasons are listed in `runs/bench.rst`.
 - Hold at FF is +6.6 ps at sign-off and +7.0 ps in the FF view, on scan paths inside the block. The ECO keeps 5 ps at every end because flat timing of a chip can read hold inside a block a few picoseconds worse than the block alone; the chip's flat timing has not been run here (`runs/eco_hold.rst`).
@@ -78,12 +128,6 @@ Open, with figures:
 - Sign-off's DRC deck ran on 77 of the die's 384 windows, as the command samples them; other windows were not run.
 - `runs/signoff.csv` holds R3's figures, which R5 meets within 2%; it was not written again for R5.
 - The GDS carries the stream writer's time stamps, so a rebuild gives another checksum for it; the database, DEF and netlist repeat byte for byte.
-
-## The 1,000 MHz grade (in progress)
-
-One layout is to serve both grades of the chip, 900 MHz on DDR5-7200 channels and 1,000 MHz on DDR5-8000, on the outline, pins, bumps and macros of release 1.0 (Chabahar-CGM specification, The 1,000 MHz grade). The 1,000 MHz constraints of each mode, configuration `cgm_1000` with its own design file, the own checks by grade (`CHECK_GRADE`) and the hand-off constraints of both grades are in place. On the released layout the lane loop, the row merge loop, the threshold subtract and the macro reads missed at 1,000 MHz by 34 to 68 ps. Synthesis and layout against the 1,000 MHz constraints (`make signoff FLOW_GRADE=1000`) closed every class by cell choice, with the RTL unchanged (`runs/grade_1000.rst`). Run R8, `make signoff FLOW_GRADE=1000 SIGNOFF_CONFIGS=cgm_1000 SIGNOFF_FLAGS=--record` at `c43083d`, gave `SIGNOFF PASS cgm_1000` (27 checks passed; the record not judged in a recording run): setup +44.6 ps, hold +4.8 ps, 74.7 mW and 1.18% / 1.10% of static drop. The own IR maps at 1.25 times with 2.0 mW a macro give 1.62% / 1.50%, and the idle ratio 2.34% at 1,000 MHz and 2.41% at 900 MHz. Its scan bad case could not edit the new netlist; the edit was mended after it and passed on R8's build.
-
-From the commit after `c864286` on, the default build is the 1,000 MHz layout (`FLOW_GRADE ?= 1000`); `make signoff FLOW_GRADE=900` closes it at 900 MHz, as release 1.0.1 did. Open: configuration `cgm` has not yet been recorded on the 1,000 MHz layout, and no run without `--record` or with `--release` has run on it, so release 1.1 is not declared. Hold at FF on that layout is +4.8 ps.
 
 ## Closed
 
@@ -102,6 +146,6 @@ The test command, which `.ci/run` runs in CI:
 make -k ci
 ```
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks (lock and design for `cgm_1000` too), synthesis and the flow through placement with the floorplan, frozen-outline and port checks, the equivalence proof of the placed netlist, the early sign-off of both configurations on the placed DEF and the netlist checks. `make signoff` builds the block to GDS, runs the whole sign-off and then every own check on the final netlist and database; `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. `make signoff FLOW_GRADE=1000` closes the layout at 1,000 MHz and signs it off in both configurations, `cgm` and `cgm_1000`, one after the other. `make handoff`, `make power-ratio`, `make ir-maps` and `make layout-picture` run alone on a built layout. `make sim` runs the bench in the simulator.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks (lock and design for `cgm_1000` too), synthesis and the flow through placement with the floorplan, frozen-outline and port checks, the equivalence proof of the placed netlist, the early sign-off of both configurations on the placed DEF, the netlist checks and the extra bench of the row merge's flush (`make extra-bench`). `make signoff` builds the block to GDS, closed at 1,000 MHz, signs it off in both configurations, `cgm` and `cgm_1000`, one after the other, and then runs every own check on the final netlist and database; `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. `make signoff FLOW_GRADE=900` closes the layout at 900 MHz, as release 1.0.1 did, and signs it off as `cgm` alone. A whole `make signoff` took 125 minutes in R10, and two sign-off runs must not run side by side on a 47 GB machine. `make handoff`, `make power-ratio`, `make ir-maps` and `make layout-picture` run alone on a built layout. `make sim` runs the bench in the simulator.
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS signs the design off. The tools of synthesis, layout, simulation and equivalence, their versions and the steps they run are listed in `tools/README.rst`; everything that names them lives in `tools/`. OpenROAD draws the pictures and KLayout merges the GDS. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` (`/opt/orfs/flow` by default). `build/` holds every result and is never committed.
