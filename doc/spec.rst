@@ -509,7 +509,7 @@ Release 1.0 is declared at commit ``265c235``. Release run R5, ``make signoff`` 
 
 Release 1.0.1 is commit ``ee2899a``, the design of release 1.0 with the sign-off command's time-outs set to four times their own, because its constraint audits ran past the hour on a slower machine (``runs/signoff.rst``, Release 1.0.1). Release run R7 and its release check signed it off.
 
-Release 1.1 is to be commit ``354f90c``, the RTL of release 1.0 laid out at 1,000 MHz on the same outline, pins, bumps and macros (The 1,000 MHz grade, below). Release run R10, ``make signoff`` from a clean clone with an empty HOME at that commit, signed off configurations ``cgm`` and ``cgm_1000`` on its one GDS with every own check passed, and ``signoff run ... --release`` of both configurations on R10's build is to follow before 1.1 is declared (``runs/grade_1000.rst``).
+Release 1.1 is commit ``354f90c``, the RTL of release 1.0 laid out at 1,000 MHz on the same outline, pins, bumps and macros (The 1,000 MHz grade, below). Release run R10, ``make signoff`` from a clean clone with an empty HOME at that commit, signed off configurations ``cgm`` and ``cgm_1000`` on its one GDS with every own check passed, and ``signoff run ... --release`` of both configurations on R10's build passed (``runs/grade_1000.rst``).
 
 The 1,000 MHz grade
 ~~~~~~~~~~~~~~~~~~~

@@ -115,7 +115,7 @@ Run R10 and release 1.1
    SIGNOFF PASS cgm_1000: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    own checks: all passed
 
-Each record compared 26 of 26 figures, and every figure but the RTL simulation time equals R9's (``cgm``) and R8's (``cgm_1000``). The run record, with the time of each check group, is in ``signoff.rst`` (Release 1.1). The release checks of both configurations followed on R10's build, one after the other.
+Each record compared 26 of 26 figures, and every figure but the RTL simulation time equals R9's (``cgm``) and R8's (``cgm_1000``). The run record, with the time of each check group, is in ``signoff.rst`` (Release 1.1). The release checks of both configurations followed on R10's build, one after the other, and both passed with the release bars (``cgm`` in 65.6 minutes, ``cgm_1000`` in 63.0). Release 1.1 is declared on them.
 
 Both grades, before and after
 =============================

@@ -101,7 +101,7 @@ timing       863 s (slack)               888 s (corners)
 audits       3,514 s (sdc)               3,428 s (sdc)
 ===========  ==========================  ==========================
 
-The release checks, ``signoff run signoff/NAME.toml --release --out build/signoff-release/NAME`` on R10's build, ran one after the other once R10 had ended. They had not ended at the commit that added this record.
+The release checks, ``signoff run signoff/NAME.toml --release --out build/signoff-release/NAME`` on R10's build, ran one after the other once R10 had ended, from 17:21 to 19:30 UTC. Both gave SIGNOFF PASS with 28 checks passed and ``"release": true``: ``cgm`` in 65.6 minutes, its audits ending at 3,920 s, and ``cgm_1000`` in 63.0 minutes. Release 1.1 is commit ``354f90c`` on R10 and these two checks.
 
 Release 1.0.1
 =============

@@ -11,7 +11,7 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 Release 1.1 is signed off in two configurations on one GDS: `cgm` with the 900 MHz limits and `cgm_1000` with the 1,000 MHz limits. The figures come from these runs, each from a clean clone with an empty HOME (`runs/signoff.rst`, `runs/grade_1000.rst`):
 
 - **R10**: `make signoff` at commit `354f90c`: `SIGNOFF PASS cgm` and `SIGNOFF PASS cgm_1000` (28 checks passed in each; the record compared with `runs/signoff.csv`; lock, frozen, antenna, rebuilt, levels and faults not applicable), then every own check passed with its bad case rejected (125 minutes).
-- **R10 release**: `signoff run signoff/cgm.toml --release` and `signoff run signoff/cgm_1000.toml --release` on the build of R10, one after the other: running at this commit, no verdict yet.
+- **R10 release**: `signoff run signoff/cgm.toml --release` and `signoff run signoff/cgm_1000.toml --release` on the build of R10, one after the other: `SIGNOFF PASS cgm` and `SIGNOFF PASS cgm_1000` with the release bars (28 checks passed in each; `"release": true` in both reports; 65.6 and 63.0 minutes).
 - **R9**: `signoff run signoff/cgm.toml --record` on the build of R8, which wrote the `cgm` rows of `runs/signoff.csv`.
 - **R8**: `make signoff FLOW_GRADE=1000 SIGNOFF_CONFIGS=cgm_1000 SIGNOFF_FLAGS=--record` at `c43083d`, which wrote the `cgm_1000` rows. R10's synthesized netlist, final DEF, netlist and database are byte-equal to R8's.
 - **B3**: the sign-off command's mutant check with `--seed 2`, `3` and `4` on the bench of release 1.0, which has not changed since `99bd1c7` (`runs/bench.rst`).
@@ -50,7 +50,7 @@ IR maps per rail at 1.25 times the virus power at 1,000 MHz (R10, made by `scrip
 
 ## Release 1.1
 
-Release 1.1 is to be commit `354f90c`, signed off by R10, once the release checks of both configurations pass on R10's build; they had not ended at this commit, so 1.1 is not declared yet. It is the RTL, bench, outline, pins, bumps and macros of release 1.0, synthesized and laid out against the 1,000 MHz constraints, so that one GDS serves both grades (Chabahar-CGM specification, The 1,000 MHz grade). On the layout of release 1.0 the lane loop, the row merge loop, the threshold subtract and the macro reads missed at 1,000 MHz by 34 to 68 ps. Cell choice closed every class, without an RTL change, a new stage or an exception, for 2.0% more cells and an SLVT share of 6.3% (`runs/grade_1000.rst`). The default build is this layout (`FLOW_GRADE ?= 1000`), and `make signoff` signs it off as `cgm` and `cgm_1000` one after the other, then runs every own check at the grade that binds it. The hand-off set carries the SDC of each mode for each grade (`doc/integration.rst`, Grades). Against release 1.0, power at the virus workload rises from 66.2 to 67.3 mW at 900 MHz and is 74.7 mW at 1,000 MHz, and hold at FF falls from +6.6 to +4.8 ps.
+Release 1.1 is commit `354f90c`, signed off by R10 and by the release checks of both configurations on R10's build. The commits after it add the extra bench of the row merge's flush to CI, and documents. It is the RTL, bench, outline, pins, bumps and macros of release 1.0, synthesized and laid out against the 1,000 MHz constraints, so that one GDS serves both grades (Chabahar-CGM specification, The 1,000 MHz grade). On the layout of release 1.0 the lane loop, the row merge loop, the threshold subtract and the macro reads missed at 1,000 MHz by 34 to 68 ps. Cell choice closed every class, without an RTL change, a new stage or an exception, for 2.0% more cells and an SLVT share of 6.3% (`runs/grade_1000.rst`). The default build is this layout (`FLOW_GRADE ?= 1000`), and `make signoff` signs it off as `cgm` and `cgm_1000` one after the other, then runs every own check at the grade that binds it. The hand-off set carries the SDC of each mode for each grade (`doc/integration.rst`, Grades). Against release 1.0, power at the virus workload rises from 66.2 to 67.3 mW at 900 MHz and is 74.7 mW at 1,000 MHz, and hold at FF falls from +6.6 to +4.8 ps.
 
 Open in release 1.1:
 
