@@ -452,6 +452,8 @@ Counters
 
 The counters are 32 bits wide, wrap, and clear when a job starts. ROWS counts rows granted. CELLS_IN_f counts cells selected by lane f, kept or dropped, without row-delete markers. CELLS_OUT_f counts cell beats of family f as they leave the resolver, row-delete markers included and end-of-row beats without a cell excluded, so some may still wait in the output FIFO.
 
+A delete marker that a minor compaction drops because the row's state already covers it (Chabahar-CGM specification, Resolver, rule 5) produces no cell beat and is not counted in CELLS_OUT_f. This rule came with release 1.2. Software that compares CELLS_OUT_f with release 1.1 will see fewer beats in minor compactions whose rows hold covered markers, one fewer for each such marker, and never more. When a covered marker is a row's last entry, the family sends an end-of-row beat without a cell in its place, which is not counted either. Major compactions and the other counters count as in release 1.1.
+
 Counters are read through snapshots:
 
 #. Write SNAP_REQ 1. The core copies every counter in one cycle, holds the copies and raises its acknowledge. The ring loads its shadow registers when the synchronized acknowledge rises, and then shows SNAP_ACK 1.

@@ -222,7 +222,13 @@ The resolver applies these rules to one family's entries in merge order. Its sta
 
    Otherwise the put is kept and ``versions`` counts it. The version count therefore advances only for puts that survive duplicate removal, every delete and TTL.
 #. The family's threshold is the compaction time less the family's TTL when the TTL is not zero and not above the compaction time. Otherwise it is 0 and nothing expires.
-#. A major compaction drops every delete marker after applying it. A minor compaction keeps every delete marker that is not a duplicate.
+#. A major compaction drops every delete marker after applying it. A minor compaction drops a delete marker that the row's state already covers and keeps every other delete marker that is not a duplicate. A marker is covered when it is:
+
+   * a delete family with its timestamp at or below ``df_ts``,
+   * a delete column with its timestamp at or below ``df_ts`` or ``dc_ts``,
+   * a delete cell with its timestamp at or below ``df_ts`` or ``dc_ts``, or equal to ``dcell_ts``.
+
+   A covered marker still updates ``df_ts``, ``dc_ts`` and ``dcell_ts`` by rule 2, so later entries see the same state as in release 1.1. Every put in an older file that it would mask is masked by the marker that set the covering value, which is kept or is covered in turn by a kept one. The kept markers of a row and family therefore mask the same (column, timestamp) pairs as when every marker was kept. There is no row-delete term, because ``df_ts`` is at or above the row delete after the first entry, and such a term would also drop a delete family equal to the row delete, which made the marker redundant and is then all that masks the row. A delete column is not dropped for equalling ``dcell_ts``, because it masks more than the delete cell did. The row-delete marker is decided by rule 6 alone. This rule is new in release 1.2. Release 1.1 kept every delete marker that was not a duplicate.
 #. In a minor compaction, a row with a row delete gets a row-delete marker first in every family, families with no cell in the row included. A marker flagged redundant is dropped and changes no state, not even the previous entry that rule 1 compares with, so the delete family that made it redundant is still kept. A marker that is kept also sets ``df_ts`` to the row delete.
 
 A kept cell is sent at once, so the end-of-row flag cannot wait for later cells. ``famN_tlast`` is set on a kept cell only when it is the row's last entry in that family. When the last entry is dropped after some beat of the row was sent, the family sends an end-of-row beat without a cell in its place. A family with no surviving beat in a row sends nothing for that row.
