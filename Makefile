@@ -12,8 +12,10 @@ LOGS         := $(BUILD)/logs
 NETLIST      ?= $(SYNTH_NETLIST)
 FLOW_SDC     ?= flow/sdc/cgm.sdc
 MODES        := func shift mbist
-REPORTED     := 3_place 4_cts 5_route 6_final 7_eco
-FINAL        := $(BUILD)/7_eco
+REPORTED     := 3_place 4_cts 5_route 6_final 7_eco 8_patch
+# The layout that sign-off, the own checks and the hand-off take: release 1.1's
+# routed database with the ECO of release 1.2 (make signoff-1.1 takes 7_eco)
+FINAL        ?= $(BUILD)/8_patch
 
 ECO_SDC      := $(BUILD)/eco/cgm_ideal_inputs.sdc
 export PLATFORM_DIR NETLIST FLOW_SDC ECO_SDC
@@ -29,7 +31,7 @@ export FLOW_GRADE
 # Every layout run takes eight threads, so that results repeat, and runs alone
 PNR_RUN = $(PNR) -exit -no_init -threads 8
 .NOTPARALLEL:
-SUMMARY = grep -hE '^(outline|floorplan|power|scan|timing|ir|cts|route|finish|eco):'
+SUMMARY = grep -hE '^(outline|floorplan|power|scan|timing|ir|cts|route|finish|eco|patch):'
 
 # STAGE INPUTS
 # A stage reruns only when the content of its inputs changes. Its .inputs file
@@ -130,7 +132,7 @@ place: $(BUILD)/3_place.odb $(call stage_timing,3_place)
 cts: $(BUILD)/4_cts.odb $(call stage_timing,4_cts)
 route: $(BUILD)/5_route.odb $(call stage_timing,5_route)
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.def
-eco: $(FINAL).odb $(FINAL).def $(FINAL).gds $(call stage_timing,7_eco)
+eco: $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.gds $(call stage_timing,7_eco)
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # The placed netlist has its scan chains, so scan_en is held at 0 and scan_out
@@ -143,9 +145,11 @@ equiv-place: $(BUILD)/3_place.v
 # Constraints and taps of every mode of both grades on the placed DEF, before the tree
 EARLY_DEF ?= $(BUILD)/3_place.def
 .PHONY: early
-early: $(EARLY_DEF) macro-views
+early: $(EARLY_DEF) macro-views eco-src eco-synth
 	$(SIGNOFF) run signoff/cgm.toml --early $(EARLY_DEF) --out build/signoff-early
 	$(SIGNOFF) run signoff/cgm_1000.toml --early $(EARLY_DEF) --out build/signoff-early-1000
+	$(SIGNOFF) run signoff/cgm_eco.toml --early $(EARLY_DEF) --out build/signoff-early-eco
+	$(SIGNOFF) run signoff/cgm_eco_1000.toml --early $(EARLY_DEF) --out build/signoff-early-eco-1000
 
 # IR ESTIMATE
 .PHONY: ir-estimate
@@ -246,6 +250,8 @@ doc/floorplan.png: $(BUILD)/3_place.def scripts/picture.tcl
 
 .PHONY: layout-picture
 LAYOUT_PICTURE ?= doc/layout.png
+# The eco view marks the spare clusters and the ECO's cells
+LAYOUT_VIEW    ?= density
 layout-picture: $(LAYOUT_PICTURE)
 
 # Macro column, placement density and pins of the final layout, without
@@ -253,7 +259,7 @@ layout-picture: $(LAYOUT_PICTURE)
 # the final DEF is drawn.
 $(LAYOUT_PICTURE): $(FINAL).def scripts/picture.tcl
 	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL).def PICTURE=$@ PICTURE_WIDTH=405 PICTURE_VIEW=density \
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL).def PICTURE=$@ PICTURE_WIDTH=405 PICTURE_VIEW=$(LAYOUT_VIEW) \
 	  $(OPENROAD) -gui -no_init -threads 4 scripts/picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
 
@@ -274,28 +280,34 @@ $(MACRO_LIB): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib scripts/macro_lib_
 # database, each with its bad case. A check with a grade runs at that clock
 # (CHECK_GRADE). Every step runs to its verdict even when an earlier one fails,
 # and the target fails if any did. SIGNOFF_FLAGS=--record writes the figures
-# to runs/signoff.csv. A layout closed at 900 MHz is signed off at 900 MHz
-# only; one closed at 1,000 MHz at both grades, with the idle ratio at both
-# clocks and the other graded checks at 1,000 MHz.
+# to runs/signoff.csv. make signoff builds release 1.1's database and the ECO
+# of release 1.2 on it, and signs that off at both grades. make signoff-1.1
+# signs off release 1.1's own database as cgm and cgm_1000, or at 900 MHz
+# alone as cgm when the layout is closed at 900 MHz (FLOW_GRADE=900).
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS := cgm $(if $(filter 1000,$(FLOW_GRADE)),cgm_1000)
-OWN_CHECKS := outline-bad eco-sdc-bad port-buffers port-buffers-bad netlist-checks:$(FLOW_GRADE) \
+SIGNOFF_CONFIGS ?= cgm_eco cgm_eco_1000
+SIGNOFF_LAYOUT  ?= patch eco-src eco-synth
+SIGNOFF_BENCH   ?= $(ECO_BENCH_FILES)
+SIGNOFF_ECO_CHECKS ?= eco-covers-bad clock-wiring clock-wiring-bad
+OWN_CHECKS = outline-bad eco-sdc-bad port-buffers port-buffers-bad netlist-checks:$(FLOW_GRADE) \
   netlist-checks-bad:$(FLOW_GRADE) power-ratio:900 $(if $(filter 1000,$(FLOW_GRADE)),power-ratio:1000) \
-  power-ratio-bad:$(FLOW_GRADE) ir-maps:$(FLOW_GRADE) ir-maps-bad:$(FLOW_GRADE) handoff:$(FLOW_GRADE) handoff-bad:$(FLOW_GRADE)
+  power-ratio-bad:$(FLOW_GRADE) ir-maps:$(FLOW_GRADE) ir-maps-bad:$(FLOW_GRADE) handoff:$(FLOW_GRADE) handoff-bad:$(FLOW_GRADE) \
+  $(SIGNOFF_ECO_CHECKS)
 SIGNOFF_SUMMARY := build/signoff-summary.txt
 
-.PHONY: signoff
-signoff: eco macro-views
+.PHONY: signoff signoff-1.1
+signoff: $(SIGNOFF_LAYOUT) macro-views
 	@failed=; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff:$$config"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  target=$${check%%:*}; grade=$${check#$$target}; grade=$${grade#:}; \
-	  $(MAKE) --no-print-directory $$target CHECK_NETLIST=$(FINAL).v PORT_ODB=$(FINAL).odb \
-	    $${grade:+CHECK_GRADE=$$grade} || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$target FINAL=$(FINAL) CHECK_NETLIST=$(FINAL).v PORT_ODB=$(FINAL).odb \
+	    BENCH_FILES="$(SIGNOFF_BENCH)" $${grade:+CHECK_GRADE=$$grade} || failed="$$failed $$check"; \
 	done; \
 	{ echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	  echo "layout $(FINAL)"; \
 	  for config in $(SIGNOFF_CONFIGS); do \
 	    python3 -c 'import json, sys; print(sys.argv[1], "sign-off verdict:", json.load(open(sys.argv[2]))["verdict"])' \
 	      $$config build/signoff/$$config/report.json 2>/dev/null || echo "$$config sign-off: no report"; \
@@ -304,22 +316,30 @@ signoff: eco macro-views
 	cat $(SIGNOFF_SUMMARY); \
 	[ -z "$$failed" ]
 
+signoff-1.1:
+	$(MAKE) --no-print-directory signoff FINAL=$(BUILD)/7_eco SIGNOFF_LAYOUT=eco SIGNOFF_BENCH="$(BENCH_FILES)" \
+	  SIGNOFF_CONFIGS="cgm $(if $(filter 1000,$(FLOW_GRADE)),cgm_1000)" SIGNOFF_ECO_CHECKS=
+
 # CI
 # The flow through placement stops on a constraint that matches nothing, an
 # illegal macro, an unconnected supply or an unconstrained endpoint.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-bench ci-flow ci
-ci-bench: macro-views
+ci-bench: macro-views eco-src
 	$(SIGNOFF) run signoff/cgm.toml --only $(CI_CHECKS) --out build/signoff-ci
 	$(SIGNOFF) run signoff/cgm_1000.toml --only lock,design --out build/signoff-ci-1000
+	$(SIGNOFF) run signoff/cgm_eco.toml --only lock,design,bench --out build/signoff-ci-eco
+	$(SIGNOFF) run signoff/cgm_eco_1000.toml --only lock,design,bench --out build/signoff-ci-eco-1000
 
 ci-flow: place check-floorplan check-floorplan-bad outline-bad eco-sdc-bad port-buffers port-buffers-bad
 
-ci: ci-bench ci-flow equiv-place early netlist-checks extra-bench
+ci: ci-bench ci-flow equiv-place early netlist-checks extra-bench eco-bench-bad
 
 include scripts/checks.mk
 include scripts/extra_bench.mk
+include scripts/eco.mk
+include scripts/eco_bench.mk
 include tools/power.mk
 include scripts/power.mk
 include scripts/handoff.mk

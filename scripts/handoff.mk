@@ -10,7 +10,10 @@ HANDOFF_MODES    = $(MODES) $(addprefix 1000_,$(MODES))
 HANDOFF_FILES    = cgm.gds cgm.v cgm.lef cgm_ss.lib cgm_ff.lib cgm_ss.spef cgm_ff.spef cgm_pin_order.csv \
                    $(foreach mode,$(HANDOFF_MODES),cgm_$(mode).sdc) cgm.odb cgm.def \
                    cgm_idle_power.rpt cgm_workload_power.rpt cgm_virus_power.rpt \
-                   cgm_ir_vdd.png cgm_ir_vss.png cgm_ir_vdd.csv cgm_ir_vss.csv cgm_ir_result.txt
+                   cgm_ir_vdd.png cgm_ir_vss.png cgm_ir_vdd.csv cgm_ir_vss.csv cgm_ir_result.txt $(HANDOFF_SPARES)
+# The ECO's layout carries its spare cells, with kind, name, cell and place
+HANDOFF_SPARES   = $(if $(filter %8_patch,$(FINAL)),cgm_spare_cells.csv)
+HANDOFF_STAGE    = $(if $(filter %8_patch,$(FINAL)),patch flow/scripts/8_patch.tcl,eco flow/scripts/7_eco.tcl)
 HANDOFF_RESULTS  = $(POWER_DIR)/idle.power.rpt $(POWER_DIR)/workload.power.rpt $(IR_DIR)/virus.power.rpt \
                    $(IR_DIR)/ir_vdd.png $(IR_DIR)/ir_vss.png $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv \
                    $(IR_DIR)/ir_result.txt
@@ -60,8 +63,8 @@ handoff_manifest = commit=$$(git rev-parse HEAD 2>/dev/null) || commit=unknown; 
     printf '%-24s %12s  %-64s  %-12s %s\n' file bytes sha256 target script; \
     for file in $(HANDOFF_FILES); do \
       case $$file in \
-        cgm.gds) made="eco scripts/merge_gds.py";; \
-        cgm.odb | cgm.def | cgm.v) made="eco flow/scripts/7_eco.tcl";; \
+        cgm.gds) made="$(firstword $(HANDOFF_STAGE)) scripts/merge_gds.py";; \
+        cgm.odb | cgm.def | cgm.v | cgm_spare_cells.csv) made="$(HANDOFF_STAGE)";; \
         cgm.lef | *.lib | *.spef) made="handoff scripts/handoff.tcl";; \
         *.sdc) made="handoff scripts/handoff_sdc.tcl";; \
         cgm_pin_order.csv) made="pin-order scripts/pin_order.py";; \
@@ -77,7 +80,7 @@ handoff_manifest = commit=$$(git rev-parse HEAD 2>/dev/null) || commit=unknown; 
 
 .PHONY: handoff handoff-bad
 handoff:
-	$(call need,$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(HANDOFF_RESULTS))
+	$(call need,$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(HANDOFF_RESULTS) $(if $(HANDOFF_SPARES),$(BUILD)/eco/spare_cells.csv))
 	@test $(FINAL).gds -nt $(FINAL).def || { echo "FAIL  $(FINAL).gds is older than $(FINAL).def"; exit 1; }
 	@for file in $(HANDOFF_RESULTS); do \
 	  test $$file -nt $(FINAL).odb || { echo "FAIL  $$file is older than $(FINAL).odb"; exit 1; }; \
@@ -88,6 +91,7 @@ handoff:
 	cp $(FINAL).v $(HANDOFF)/cgm.v
 	cp $(FINAL).odb $(HANDOFF)/cgm.odb
 	cp $(FINAL).def $(HANDOFF)/cgm.def
+	$(if $(HANDOFF_SPARES),cp $(BUILD)/eco/spare_cells.csv $(HANDOFF)/cgm_spare_cells.csv)
 
 	@# Power at TT, the virus at 1.0 times from the grid's own run, and the maps at 1.25 times
 	cp $(POWER_DIR)/idle.power.rpt $(HANDOFF)/cgm_idle_power.rpt

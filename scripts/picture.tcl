@@ -67,6 +67,28 @@ foreach key [array names pair] {
   gui::add_label $xc $yc $key center white 8
 }
 
+# ECO CELLS
+# In the ECO view each spare cluster gets a marker at its tie cell, and each
+# family's covered-delete cells a label.
+if {$view eq "eco"} {
+  array set patch {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    if {[string match spare_*_tie $name]} {
+      gui::add_label $x $y "●" center cyan 6
+    } elseif {[regexp {^eco_delete_(\d)_} $name -> family]} {
+      lappend patch($family) $x $y
+    }
+  }
+  foreach family [array names patch] {
+    lassign $patch($family) x y
+    gui::add_label $x $y "✚ eco $family" {left center} red 8
+  }
+}
+
 # PINS
 # A pin is far below one pixel, so each gets a marker coloured by its bus and
 # each bus a name at the centre of its pins.

@@ -43,6 +43,7 @@ proc unit_cells {pattern} {
 set lane_cells [concat [unit_cells {*u_lane.*}] [unit_cells {g_family*u_macro}]]
 set row_cells [concat [unit_cells {*u_row_merge.*}] [unit_cells {g_row_sram*u_macro}]]
 set threshold_cells [unit_cells {u_row_seq.threshold_q*}]
+set resolver_cells [unit_cells {*u_resolver.*}]
 set tready_ports [get_ports {fam0_tready fam1_tready fam2_tready fam3_tready}]
 set clock_ports [get_ports {clk_core ring_clk tck}]
 set other_inputs {}
@@ -57,11 +58,18 @@ set classes [list \
   lane_loop      [list -from $lane_cells -to $lane_cells] \
   row_merge_loop [list -from $row_cells -to $row_cells] \
   threshold      [list -to $threshold_cells] \
+  resolver       [list -to $resolver_cells] \
   macro_read     [list -from $macro_cells] \
   input_ports    [list -from $other_inputs] \
   output_ports   [list -to [all_outputs]] \
   fam_tready     [list -from $tready_ports] \
   all            {}]
+
+# The ECO's covered-delete cells, where the database has them
+set patch_outputs [get_pins -quiet eco_delete_*/Y]
+if {[llength $patch_outputs] > 0} {
+  lappend classes patch_cells [list -through $patch_outputs]
+}
 
 # REPORT
 file mkdir $build/reports
