@@ -5,7 +5,6 @@ ECO_BUILD := build/cgm_eco
 ECO_SRC   := $(ECO_BUILD)/src
 ECO_COPIES := $(ECO_SRC)/cgm_resolver.sv $(ECO_SRC)/cgm_ref_model.sv $(ECO_SRC)/cgm_tb.sv
 ECO_RTL_FILES := $(patsubst rtl/cgm_resolver.sv,$(ECO_SRC)/cgm_resolver.sv,$(RTL_FILES))
-ECO_BENCH_FILES := $(ECO_SRC)/cgm_ref_model.sv $(ECO_SRC)/cgm_tb.sv
 
 $(ECO_SRC)/cgm_resolver.sv: rtl/cgm_resolver.sv eco/cgm_resolver.patch
 $(ECO_SRC)/cgm_ref_model.sv: tb/cgm_ref_model.sv eco/cgm_ref_model.patch
