@@ -16,6 +16,7 @@ REPORTED     := 3_place 4_cts 5_route 6_final 7_eco 8_patch
 # The layout that sign-off, the own checks and the hand-off take: release 1.1's
 # routed database with the ECO of release 1.2 (make signoff-1.1 takes 7_eco)
 FINAL        ?= $(BUILD)/8_patch
+export FINAL_ODB = $(FINAL).odb
 
 ECO_SDC      := $(BUILD)/eco/cgm_ideal_inputs.sdc
 export PLATFORM_DIR NETLIST FLOW_SDC ECO_SDC

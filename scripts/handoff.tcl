@@ -6,7 +6,7 @@ set_thread_count 4
 source $flow_scripts/libraries.tcl
 set out $::env(HANDOFF_DIR)
 
-read_db $build/7_eco.odb
+read_db $::env(FINAL_ODB)
 source $platform/setRC.tcl
 
 # PARASITICS

@@ -6,7 +6,7 @@ set view $::env(HANDOFF_MODE)
 set written $::env(HANDOFF_DIR)/cgm_$view.sdc
 set figures $::env(HANDOFF_WORK)/cgm_$view.slack
 
-read_db $build/7_eco.odb
+read_db $::env(FINAL_ODB)
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 

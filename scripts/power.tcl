@@ -8,7 +8,7 @@ set run $::env(POWER_RUN)
 set out $::env(POWER_DIR)
 file mkdir $out
 
-read_db $build/7_eco.odb
+read_db $::env(FINAL_ODB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_flow_sdc $::env(POWER_SDC)
