@@ -254,3 +254,48 @@ The plan for a second grade on the released footprint was reviewed in the same w
      - low
      - Plan text corrected.
      - As G-01
+
+Covered delete markers as an ECO
+================================
+
+The plan for release 1.2, which drops covered delete markers in minor compactions by an ECO on release 1.1's routed database, was reviewed against the released RTL, bench and layout. The runs named below are listed in ``runs/eco.rst`` and ``runs/signoff.rst`` (Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-01
+     - A row-delete term drops a kept delete family. With row delete 100 and a delete family at 100 in family 1, rule 6 drops the redundant row-delete marker, and a term "at or below the row delete" then drops the delete family too, so nothing masks an older file's put at 90. A model written from the same rule would agree with the RTL.
+     - high
+     - No row-delete term: after a row's first entry ``df_ts`` is at or above the row delete. The bench compares, from the port beats alone, the (column, timestamp) pairs that the kept markers of every row and family mask with those of release 1.1.
+     - ``+test=resolve`` rows with a row delete below, equal to and above a delete family; the masked-set check in every run; ``make eco-bench-bad``, which fails on the row-delete term (B4)
+   * - E-02
+     - A copy of the patched synthesis's fan-in cone of ``s2_kept`` rebuilds the 48-bit compares beside the old ones (about 1,500 cells) and loads the state loop's start points. The resolver had no path class of its own.
+     - medium
+     - The patch reuses the three cover nets, found by simulating the cone against the RTL's covers, and adds an OA222, a NAND2 and the type decode: 22 cells. A resolver class and a class of the ECO's cells join the path classes.
+     - E1 (22 cells), K1 (resolver +217.3 and +106.3 ps at 900 and 1,000 MHz before and after), P1 (equivalence)
+   * - E-03
+     - A spare scan flip-flop is on no chain, so the own scan check fails it, and the frozen clock tree counts it as a new sink.
+     - medium
+     - The mix has no flip-flop. A spare register would need a clock leaf, and a leaf added later changes the tree that the hold margin rests on.
+     - The own scan check on the ECO's netlist with its bad case (O1), the frozen check with no excepted name (F1)
+   * - E-04
+     - The ECO routes the new cones and the tie nets of about 1,000 spares, and the router may move neighbouring wires and clock trunks while hold at FF is +4.8 ps.
+     - medium
+     - Extraction after the ECO route, the released hold repair with its 5 ps, a setup repair on the new cells only, a tie cell in each cluster, and a comparison of every clock net's wiring before and after (``make clock-wiring``, with a bad case).
+     - E1 (no clock net rewired of 1,767), P1 (hold +4.77 ps at FF, as in R10), K1
+   * - E-05
+     - ``runs/signoff.csv`` has no rows for the new configurations, so a first clean-clone run fails its record check, and four configurations one after another take about four hours.
+     - low
+     - A recording run of both new configurations first, with the rows committed; ``patience = 4`` in both; ``make signoff`` signs off the two ECO configurations and ``make signoff-1.1`` the released ones.
+     - R11 (recording)
+   * - E-06
+     - A thirteenth bench run fails the design check, which allows twelve.
+     - low
+     - The new cases go inside the existing ``+test=resolve`` run.
+     - The design and bench checks of ``cgm_eco`` and ``cgm_eco_1000`` (B4, CI)

@@ -94,6 +94,18 @@ One layout serves both grades of the chip. A copy on a DDR5-7200 channel runs ``
 The set of release 1.1 serves both grades. It comes from the layout closed at 1,000 MHz, the default build, and ``make signoff`` writes it with the power and IR results at 1,000 MHz. Against the hand-off of release 1.0 it adds the three 1,000 MHz constraint files, and its cells, routing, GDS, netlist, SPEF, Liberty and LEF are new, on the same outline, pins, bumps and macros. The Liberty views are written with the 1,000 MHz functional constraints. Their arcs do not depend on the period, so they serve both grades. In release run R10 they read hold +21.1 ps in the SS view and +5.7 ps in the FF view without the inputs' driving cell, against +21.5 ps and +7.0 ps in release 1.0. A set made with ``FLOW_GRADE=900`` is the 900 MHz layout of release 1.0.1 and serves the 900 MHz grade only.
 
 
+Release 1.2
+===========
+
+Release 1.2 changes one rule of the resolver, in minor compactions only. A delete marker that the row's state already covers is dropped, as a put that it covers would be (Chabahar-CGM specification, Resolver, rule 5). The output of a minor compaction therefore loses these covered markers and nothing else. A covered marker that ends a row leaves an end-of-row beat without a cell in its place, as any dropped last entry does. Every put in an older file that a dropped marker would have masked is still masked by a kept marker of the same row and family, so no masked put can come back when the output is merged with older files later. Against release 1.1, CELLS_OUT_f reads lower by the number of dropped markers and never higher (Chabahar-CGM interface, Counters). Major compactions, throughput, latency, the registers and the ports are those of release 1.1.
+
+The change was made as an ECO on the routed database of release 1.1, and spare cells were added in the same pass. The new keep term drives the input of the resolver's stage-2 keep register, which is a leaf of the state loop, so the loop's paths are not touched. The cells that the ECO added, the spare cells and the timing of the patched layout are given below.
+
+The ECO added 22 cells for the new term, five in each family and two inverters in family 1, where two covers were found only in their true form. Nothing was removed, resized or moved, and the clock tree and every clock net's wiring are those of release 1.1. The spare cells stand in 146 clusters on a 14 um grid, each of a NAND2, a NOR2, an AOI21, an AO22, an INVx2 and a BUFx2 with their inputs on a TIELO of their own, so that every cell has a cluster within 9.9 um. The AO22 and the inverter build a mux, which the library lacks. The spares have ``dont_touch`` set and names of the form ``spare_X_Y_KIND``, and ``cgm_spare_cells.csv`` lists each with its kind, cell and place. There is no spare flip-flop, because a register added later would need a new leaf of the clock tree. A metal fix that uses a spare must lift its inputs off the cluster's tie net.
+
+Every path class, hold at FF (+4.77 ps) and the worst setup of each grade are those of release 1.1. The worst path through the new cells has +262 ps at 1,000 MHz. The spares add leakage only, and the idle ratio reads 2.41% at 900 MHz and 2.34% at 1,000 MHz, as before. The ECO record is ``runs/eco.rst``.
+
+
 Hand-off views
 ==============
 
@@ -108,17 +120,21 @@ Hand-off views
      - Target
      - Script
    * - ``cgm.odb``, ``cgm.def``
-     - Routed database and its DEF, as the final stage wrote them
-     - ``eco``
-     - ``7_eco.tcl``
+     - Routed database and its DEF, as the final stage wrote them (the ECO's in release 1.2, ``7_eco`` in release 1.1)
+     - ``patch``
+     - ``8_patch.tcl``
    * - ``cgm.v``
      - Routed netlist without taps and fill
-     - ``eco``
-     - ``7_eco.tcl``
+     - ``patch``
+     - ``8_patch.tcl``
    * - ``cgm.gds``
      - Merged GDS, with the register file as an empty cell
-     - ``eco``
+     - ``patch``
      - ``merge_gds.py``
+   * - ``cgm_spare_cells.csv``
+     - Every spare cell with its kind, name, cell and place in um (release 1.2)
+     - ``patch``
+     - ``8_patch.tcl``
    * - ``cgm.lef``
      - Abstract
      - ``handoff``

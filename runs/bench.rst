@@ -450,7 +450,14 @@ Misses and weaknesses
 Mutant 107 at 1.0 ns
 ====================
 
-Configuration ``cgm_1000`` runs the same bench with ``clk_core`` at 1.0 ns (``design_1000.json``). Its default draw of control mutants then catches 18 of 20 where ``cgm`` at 1.111 ns catches 19 (R8, R9 and R10). The one more survivor is mutant 107, which holds the clear of the row merge's ``out_valid`` at 0 (``rtl/cgm_row_merge.sv``, ``!rst_local_n || flush``). At 1.111 ns the ``resets`` run catches it, and at 1.0 ns no run does. Why the ``resets`` run misses it at 1.0 ns was not traced. The bench is locked and the RTL is unchanged, so the better test stands as an extra bench.
+Configuration ``cgm_1000`` runs the same bench with ``clk_core`` at 1.0 ns (``design_1000.json``). Its default draw of control mutants then catches 18 of 20 where ``cgm`` at 1.111 ns catches 19 (R8, R9 and R10). The one more survivor is mutant 107, which holds the clear of the row merge's ``out_valid`` at 0 (``rtl/cgm_row_merge.sv``, ``!rst_local_n || flush``). At 1.111 ns the ``resets`` run catches it, and at 1.0 ns no run does. The bench is locked and the RTL is unchanged, so the better test stands as an extra bench.
+
+We traced both periods in two-state Verilator, which is how the sign-off command runs the bench, and the trace reproduced its verdicts: the mutant fails ``resets`` at 1.111 ns (ROWS 101, expected 100) and passes all twelve runs at 1.0 ns, and the RTL passes all twelve at both. The first step of ``resets`` resets the core while the row merge holds row 107 with ``row_ready`` low. The sequencer takes that row at a fixed core cycle, when the lanes start row 101 (family 1's beat 36 of row 100). The bench, though, places the reset by the ring clock, at about 226 ns whatever the core period.
+
+* At 1.111 ns the reset falls at beat 31 while the row is held. The RTL clears ``out_valid`` at the next edge and the mutant keeps it, now with the reset's key 0 and zero counts. START was kept across the reset, so after the release the job restarts and the stale row is granted in it: ROWS reads 101.
+* At 1.0 ns the reset falls at beat 36, in the very cycle the sequencer takes the row, so the mutant's ``out_valid`` is cleared by the handshake and the two designs never differ.
+
+A sweep of the period in the same copy caught the mutant at 1.02 ns and above and missed it at 1.01 ns and below. The 1.0 and 1.111 ns split is thus an alignment of a ring-timed reset with the row merge's handshake. The trace also showed a hole at both periods. ``errors`` reaches the same state, a flush while a row is held, and after the recovery reset the mutant's stale row is granted with no job running, so ROWS reads 1 until the next start clears it, but no run reads the counters there. A core reset that catches a row in the row merge, with START cleared first as the specification asks of software, was never checked. The bench patch of release 1.2 adds that step to ``resets`` (below), where it waits for the row-index sender to run out of credits rather than for a time, so the reset finds a held row at any period.
 
 ``tests/row_merge_flush_tb.sv`` drives ``cgm_row_merge`` alone, with the row-index macro pair as ``cgm.sv`` connects it and ``row_ready`` held low. A row is issued and held, and then:
 
