@@ -467,3 +467,28 @@ A sweep of the period in the same copy caught the mutant at 1.02 ns and above an
 ``make extra-bench`` runs the bench in the simulator on the RTL, which must end in ``ROWMERGE PASS``, and on a copy of the RTL with that one condition replaced by ``1'b0``, which must fail both checks. The target stops if the edit changes anything but that line. It runs in CI and takes about 2 s. In the simulator's four states the mutant's ``out_valid`` is never cleared and stays unknown, so both checks see X and not 0. Run outside the target in two states, with the flops starting at 0, at 1 and at random (seeds 1 and 7), the mutant failed the same two checks with ``row_valid`` at 1 and the stale key offered, and the RTL passed.
 
 The sign-off command's mutant check does not run this bench, so its count for ``cgm_1000`` stays 18 of 20 (bar 14).
+
+Release 1.2 bench patch
+=======================
+
+Release 1.2 drops covered delete markers in minor compactions. ``tb/`` stays the locked bench of release 1.1, and the change is the patch pair ``eco/cgm_ref_model.patch`` and ``eco/cgm_tb.patch``, which make applies to copies under ``build/cgm_eco/src`` for ``cgm_eco`` and ``cgm_eco_1000``. The bench keeps its twelve runs.
+
+* The model marks a delete marker covered by the state before it, as rule 5 gives it, drops it in a minor compaction and still updates the state.
+* ``resolve`` gains one job, run in a minor and a major compaction, whose rows hold a second and third delete family, delete columns and cells under a newer delete family, delete cells under their own column's delete column and not under another's, a row delete of 100 over a delete family above, equal to (E-01) and below it, a covered marker as the row's last entry after a sent beat in every family, next rows whose markers the last row's state would cover, twelve covered markers in a row, each returning its credit, and deletes with the reserved timestamp 0. The run now ends at 18.9 us against 16.5 us, inside its 40 us watchdog.
+* Every run checks, from the port beats alone, that the (column, timestamp) pairs which the kept markers of each row and family mask equal those of release 1.1's rule, computed from the job's input. The sets are compared once the job has ended, so that a design still sending cannot pass early. Mismatches print ``MASKED SET``, and each run ends with its count of rows compared (705 in ``resolve`` and 295 in ``random`` in the simulator).
+* ``resets`` gains the held-row reset described under Mutant 107 at 1.0 ns.
+
+Runs (B4 unless named): ``signoff run signoff/cgm_eco.toml --only design,bench`` and ``cgm_eco_1000.toml`` with the final patch pair passed 14 of 14 and 17 of 17 items each. The figures equal release 1.1's: 3,991 (``cgm_eco``) and 3,994 (``cgm_eco_1000``) cells per 1,000 cycles in the workload, 4,000 in the virus, 3,999 and 3,985 in the shared rows' steady and start-up windows, latency 8. Coverage is 100% of lines and 95.9% of branches, as before. ``make eco-bench`` passed twelve of twelve in the simulator. ``make eco-bench-bad`` applies the E-01 term to the patched resolver, and its ``resolve`` run fails with masked-set mismatches in family 1 at rows 0x103 (the existing row delete against a delete family) and 0xA03 (the new one). The patched bench on release 1.1's resolver fails ``resolve`` with 3,022 scoreboard mismatches, and the masked-set check agrees with it on all 705 rows, as it must, since release 1.1 keeps every marker.
+
+Mutants of the patched RTL (``--only mutants``, bars 26 of 30 and 14 of 20):
+
+==========  ==================  ==================  ==========================================
+Draw        ``cgm_eco``         ``cgm_eco_1000``    Survivors
+==========  ==================  ==================  ==========================================
+default     28 and 20           28 and 20            18, 27; none in control
+seed 2      27 and 18           27 and 18           10, 12, 22; control 94, 99
+seed 3      27 and 19           27 and 19           0, 5, 29; control 91
+seed 4      28 and 18           28 and 18           18, 27; control 93, 100
+==========  ==================  ==================  ==========================================
+
+Two resolver mutants came up. Mutant 95 of the default draw, ``sel_ts != '0`` held at 1, survived the first version of the patch: a delete of timestamp 0 must set no state, and no row sent one. The specification rules such cells out at the input, but the resolver gives 0 the meaning "none" and handles it, so the job's last rows send deletes of timestamp 0 and catch it. Seed 2's control mutant 99 holds one byte-equal term of the column-cover compare at 0. It can only turn "``dc_ts`` below this entry" into "not below", and in merge order a column's later entries never carry a higher timestamp, so no legal input shows it, as in release 1.1. Seed 4's mutant 27 was proved equivalent by the sign-off command in a run with the machine to itself (B4, 29 of 30) and left as a survivor in both runs beside a sign-off (28 of 30), so its proof depends on the load. The table gives the latter. The patched RTL's default draw holds the same mutant 107. ``resets`` catches it at 1.111 ns in ``cgm_eco`` (B4) and at 1.0 ns in ``cgm_eco_1000`` (R11), in the held-row reset. The held-row reset catches the mutant that holds the row merge's ``out_valid`` clear at 0 at every period from 0.90 to 1.25 ns in a two-state copy of the bench.

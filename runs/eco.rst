@@ -35,7 +35,7 @@ The ECO stage
 
 ``flow/scripts/8_patch.tcl`` reads ``7_eco.odb`` after make has checked the database, DEF and netlist against release 1.1's checksums. It takes out the fill, adds the 22 cells at their NAND2, adds the spare clusters, and runs the legalizer with every other cell locked. It then routes the nets whose pins changed, extracts again, runs the released hold repair (5 ps at every end, against the hand-off constraints without the inputs' driving cell) and a setup repair that may only resize the new cells, and fills again.
 
-Spare cells: a cluster every 14 um over the core, outside the macros and a 3 um margin round them, so no cell is more than 9.9 um from a cluster. Each cluster has a NAND2, a NOR2, an AOI21, an AO22, an INVx2 and a BUFx2, all inputs on a TIELO beside them, and ``dont_touch``. ASAP7 has no mux cell, so the AO22 with the cluster's inverter builds one. The mix has no flip-flop, because a spare register would need a clock leaf and a leaf added later changes the tree that the hold margin rests on. E1 placed 146 clusters: 876 spare gates and 146 tie cells, 0.93% of the block's 109,432 cells. The list with kind, name, cell and place is ``build/cgm/eco/spare_cells.csv`` and goes into the hand-off as ``cgm_spare_cells.csv``.
+Spare cells: a cluster every 14 um over the core, outside the macros and a 3 um margin round them, so no cell is more than 9.9 um from a cluster. Each cluster has a NAND2, a NOR2, an AOI21, an AO22, an INVx2 and a BUFx2, all inputs on a TIELO beside them, and ``dont_touch``. ASAP7 has no mux cell, so the AO22 with the cluster's inverter builds one. The mix has no flip-flop, because a spare register would need a clock leaf and a leaf added later changes the tree that the hold margin rests on. E1 placed 146 clusters: 876 spare gates and 146 tie cells, 0.93% of the block's 109,432 cells, in 87.3 um2. The new term takes 2.0 um2. The list with kind, name, cell and place is ``build/cgm/eco/spare_cells.csv`` and goes into the hand-off as ``cgm_spare_cells.csv``.
 
 From E1's log::
 
@@ -47,7 +47,7 @@ From E1's log::
     patch: no repair after routing
     patch: after, setup worst 35.5 ps, total negative 0.0 ps at ss, hold worst 5.7 ps at ss and ff
 
-The router finished with 0 violations after its second pass. Neither repair had an end to mend, so they were not seen to act on this layout. The stage runs in about a minute.
+The incremental global route reported 9 congested edges, the same count as release 1.1's repaired route and none over the full capacity, and the detailed router finished with 0 violations after its second pass. Beside the 196 nets whose pins changed, it rewired 16 neighbouring nets with unchanged pins, none of them a clock net. Neither repair had an end to mend. To see them act after the ECO route, we ran the stage once from a copy of the scripts outside the repository with the hold margin raised to 6 ps and the new cells' setup margin to 300 ps (probe Q1). The hold repair put a buffer ahead of the two ends under 6 ps (``u_row_merge.counts_q[109]`` at 5.7 ps and the first flop of chain 5 at 5.8 ps), the setup repair tried the larger sizes of the five new cells under 300 ps and kept one (``eco_delete_1_column_cover_n``, INVx1 to INVx2, 262.1 to 264.1 ps), six nets were routed again, and hold ended at 6.0 ps with setup unchanged. The stage runs in about a minute.
 
 Before and after
 ================
@@ -83,6 +83,8 @@ The worst path through the new cells runs from family 1's entry timestamp throug
 
 Sign-off on E1's layout at 1,000 MHz (P1) gives setup +44.6 ps at SS and hold +4.77 ps at FF (``u_row_merge.g_run[1].prefetch_q[0]`` to a scan input of ``counts_q``), both equal to release 1.1's ``cgm_1000`` in R10. Equivalence with the patched synthesis, the RTL check against the patched RTL, structure, size, placement, routing, electrical and clocks passed.
 
+The hand-off views of O2, written without the inputs' driving cell, read hold +21.1 ps in the SS view and +5.2 ps in the FF view. Release 1.1's FF view read +5.7 ps (R10), and the same script on both databases here gives +5.65 ps at ``u_row_merge.counts_q[109]`` before and +5.15 ps after, now at the first flop of scan chain 5 behind ``scan_in[5]``. None of that path's nets was rewired, so the change comes from the capacitance of the new wires beside it or its clock leaf. That is reasoning, not a trace. It stays above the 5 ps that the ECO keeps, and sign-off, with the driving cell, reads +4.77 ps at FF inside the block as before.
+
 Power and drop (O2): the idle ratio is 2.41% at 900 MHz and 2.34% at 1,000 MHz, with idle standard-cell power of 0.631 mW and 0.682 mW, and the static drop at 1.25 times the virus power is 1.62% on VDD and 1.50% on VSS, all as in release 1.1 (R10). The same power run on release 1.1's database gave 0.631 mW idle and 26.233 mW under the workload at 900 MHz, against 0.631 mW and 26.234 mW here, so the spares' leakage is below the report's last digit. Every own check of ``make signoff`` passed on E1's layout with its bad case rejected, the scan shift through all 16 chains (23,604 flops) included.
 
 One report was wrong at first. In O1 the power run printed ``111185 of 111185 nets read`` and ``168 names not found``, with ``not in the layout: eco_delete_0_keep_out`` among them: the activity came from the ECO's netlist, but the power, IR and hand-off scripts read ``7_eco.odb`` by name, so they measured release 1.1's layout and would have handed off its views. They now read the database that make names (``FINAL_ODB``). In O2 all 111,353 nets were read and no name was missing.
@@ -90,5 +92,4 @@ One report was wrong at first. In O1 the power run printed ``111185 of 111185 ne
 Open
 ====
 
-* The repairs after the ECO route had nothing to mend on this layout, so their action after an ECO is not shown.
-* The record of both configurations and the clean-clone sign-off follow in ``signoff.rst`` (Release 1.2).
+* The record of both configurations was written by R11 (``signoff.rst``, Release 1.2). The clean-clone ``make signoff`` that compares with it and the release checks of both configurations have not been run.

@@ -152,3 +152,12 @@ Every layout run of ``cgm`` that decided something is listed here, with a record
      - 0
      - 20,280
      - ``grade_1000.rst``
+   * - Run E1: the covered-delete ECO and 1,022 spare cells on release 1.1's routed database
+     - GDS (ECO)
+     - +35.5 at 1,000 MHz (sign-off +44.6)
+     - 0
+     - +5.7 (sign-off +4.8)
+     - 9 edges at the ECO's global route, as in release 1.1's, none over the full capacity
+     - 0
+     - 20,369 (20,280, 2.0 for the new term, 87.3 for the spares and their ties)
+     - ``eco.rst``

@@ -47,3 +47,51 @@ cgm_1000,setup_slack_ns,0.044601
 cgm_1000,synth_cells,91798
 cgm_1000,timed_endpoints,147327
 cgm_1000,wire_length_um,707657
+cgm_eco,bench_cells_per_kcycle,3991
+cgm_eco,bench_latency_cycles,8
+cgm_eco,bench_long_row_cells_per_kcycle,4000
+cgm_eco,bench_one_cell_rows_cells_per_kcycle,4000
+cgm_eco,bench_recovered_one_cell_rows_cells_per_kcycle,4000
+cgm_eco,bench_shared_rows_cells_per_kcycle,3999
+cgm_eco,bench_shared_rows_startup_cells_per_kcycle,3985
+cgm_eco,bench_short_rows_cells_per_kcycle,4000
+cgm_eco,bench_virus_cells_per_kcycle,4000
+cgm_eco,bench_virus_end_ns,7911
+cgm_eco,bench_virus_start_ns,239
+cgm_eco,cell_area_um2,17415.6
+cgm_eco,core_area_um2,34705.7
+cgm_eco,die_area_um2,35531.8
+cgm_eco,excepted_endpoints,3774
+cgm_eco,exceptions,16
+cgm_eco,hold_slack_ns,0.004774
+cgm_eco,max_delays_ns,1.111
+cgm_eco,period_ns,1.111
+cgm_eco,power_mw,67.3263
+cgm_eco,setup_slack_ns,0.117282
+cgm_eco,synth_cells,97391
+cgm_eco,timed_endpoints,147327
+cgm_eco,wire_length_um,708166
+cgm_eco_1000,bench_cells_per_kcycle,3994
+cgm_eco_1000,bench_latency_cycles,8
+cgm_eco_1000,bench_long_row_cells_per_kcycle,4000
+cgm_eco_1000,bench_one_cell_rows_cells_per_kcycle,4000
+cgm_eco_1000,bench_recovered_one_cell_rows_cells_per_kcycle,4000
+cgm_eco_1000,bench_shared_rows_cells_per_kcycle,3999
+cgm_eco_1000,bench_shared_rows_startup_cells_per_kcycle,3985
+cgm_eco_1000,bench_short_rows_cells_per_kcycle,4000
+cgm_eco_1000,bench_virus_cells_per_kcycle,4000
+cgm_eco_1000,bench_virus_end_ns,7135
+cgm_eco_1000,bench_virus_start_ns,232
+cgm_eco_1000,cell_area_um2,17415.6
+cgm_eco_1000,core_area_um2,34705.7
+cgm_eco_1000,die_area_um2,35531.8
+cgm_eco_1000,excepted_endpoints,3774
+cgm_eco_1000,exceptions,16
+cgm_eco_1000,hold_slack_ns,0.004774
+cgm_eco_1000,max_delays_ns,1
+cgm_eco_1000,period_ns,1
+cgm_eco_1000,power_mw,74.7465
+cgm_eco_1000,setup_slack_ns,0.044601
+cgm_eco_1000,synth_cells,97391
+cgm_eco_1000,timed_endpoints,147327
+cgm_eco_1000,wire_length_um,708166

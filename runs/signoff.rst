@@ -76,6 +76,35 @@ Each whole run is ``make signoff`` from a clean clone of the repository, with an
 
 The layout trials between S1 and R1 are in ``index.rst``.
 
+Release 1.2
+===========
+
+R11 is ``make signoff SIGNOFF_FLAGS=--record`` at ``7be9342``, from a clean clone with an empty HOME, 00:55 to 03:06 UTC on 2026-12-24 (131 minutes). It built release 1.1's layout, whose database, DEF and netlist matched ``eco/release_1.1.sha256``, applied the ECO, and signed the result off as ``cgm_eco`` and ``cgm_eco_1000`` one after the other. Each run wrote its 24 recorded figures to ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF PASS cgm_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cgm_eco_1000: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The frozen check applies now and passed in both: ports, pins, pin order, outline, clock tree and placement unchanged against release 1.1's DEF, with 1,044 cells added, none removed, resized or moved, and 212 nets rerouted. Equivalence was proved against the patched synthesis and the RTL check ran against the patched RTL. ``cgm_eco`` gives setup +117.3 ps, hold +4.77 ps, 67.33 mW and a static drop of 1.06%; ``cgm_eco_1000`` setup +44.6 ps, hold +4.77 ps, 74.75 mW and 1.18%. The default mutant draw caught 28 of 30 and 20 of 20 in both, mutant 107 by ``resets`` at both periods. Every own check then passed and rejected its bad case, the cover search's and the clock wiring's included, and the hand-off set held 25 files. R11's ECO DEF and netlist are byte-equal to those of E1 (``eco.rst``).
+
+A first start of R11 at the same commit was stopped at 33 minutes, when both sign-off runs were killed for memory while a second sign-off, started by mistake in the working repository, ran beside them. It gave no figures and is not counted.
+
+Time from the start of each configuration's run at which each group ended (``report.json``):
+
+===========  ==========================  ==========================
+Group        ``cgm_eco``                 ``cgm_eco_1000``
+===========  ==========================  ==========================
+function     659 s (gatesim)             521 s (gatesim)
+logic        1,010 s (crossings)         806 s (crossings)
+decks        943 s (drc)                 740 s (drc)
+layout       1,855 s (routing)           1,298 s (routing)
+timing       1,068 s (slack)             1,057 s (slack)
+audits       3,647 s (sdc)               3,834 s (sdc)
+===========  ==========================  ==========================
+
+The clean-clone ``make signoff`` that compares with this record and the ``--release`` checks of both configurations on its build are still to run.
+
 Release 1.1
 ===========
 

@@ -4,9 +4,49 @@ Chabahar-CGM (block `cgm`) is the column-group compaction merger of a database o
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the chip-level notes in `doc/integration.rst` and the review table in `doc/design_review.rst`.
 
-![Final layout of release run R10, 154 x 230 um: the macro column, placement density from blue (empty) to red (full), pins by bus](doc/layout_1000.png)
+![Layout of ECO run E1 on release 1.1's database, 154 x 230 um: placement density from blue (empty) to red (full), spare clusters as cyan dots, the covered-delete cells of each family in red, pins by bus](doc/layout_eco.png)
 
-## Targets and results
+## Release 1.2, in progress
+
+Release 1.2 drops, in a minor compaction, every delete marker that the row's state already covers (Chabahar-CGM specification, Resolver, rule 5). The change is a patch in `eco/` to the resolver, the reference model and the bench, applied to copies under `build/`, and an ECO stage (`flow/scripts/8_patch.tcl`) on release 1.1's routed database, whose database, DEF and netlist are first checked against release 1.1's checksums. The stage adds 22 cells on the three cover nets that already feed each resolver's `s2_kept` and 1,022 spare cells in 146 tied clusters at a 14 um pitch. No cell moved or was removed, every clock net keeps its wiring, and every path class, hold at FF and the worst setup of each grade are those of release 1.1 (`runs/eco.rst`). It is signed off as `cgm_eco` (900 MHz limits) and `cgm_eco_1000` (1,000 MHz limits).
+
+Runs so far:
+
+- **R11**: `make signoff SIGNOFF_FLAGS=--record` at `7be9342`, from a clean clone with an empty HOME, which wrote the `cgm_eco` and `cgm_eco_1000` rows of `runs/signoff.csv`: `SIGNOFF PASS cgm_eco` and `SIGNOFF PASS cgm_eco_1000` (28 checks passed in each, frozen among them; lock, antenna, rebuilt, levels and faults not applicable, and record not applicable because the run wrote it), then every own check passed with its bad case rejected (00:55 to 03:06 UTC, 131 minutes). Its ECO DEF and netlist are byte-equal to E1's.
+- **E1**, **F1**, **P1**, **K1**, **O2**: the ECO stage and its checks on a rebuild of release 1.1 (`runs/eco.rst`).
+- **B4**: the patched bench's design, bench, coverage and mutant checks (`runs/bench.rst`, Release 1.2 bench patch).
+- **C16**: `.ci/run` from a clean clone with an empty HOME at `502c47d`: passed in 1,618 s beside R11. The commits after it change documents and the record only.
+
+| Figure | Limit or goal | `cgm_eco` at 900 MHz | `cgm_eco_1000` at 1,000 MHz | Release 1.1 (R10) | Run |
+|---|---|---|---|---|---|
+| `clk_core` setup at SS | 0 | +117.3 ps | +44.6 ps | +115.8 ps, +44.6 ps | R11 |
+| Hold at FF | 0 | +4.77 ps | +4.77 ps | +4.77 ps | R11 |
+| Hold in the hand-off views, without the driving cell | 0 | | +21.1 ps (SS view), +5.2 ps (FF view) | +21.1 ps, +5.7 ps | R11 (`make handoff`) |
+| Frozen against release 1.1 | ports, pins, pin order, outline, clock tree, placement | 0 changes; 1,044 cells added, 0 removed, resized or moved, 212 nets rerouted | the same | | R11 |
+| Clock nets rewired | | 0 of 1,767 | the same | | E1 (`make clock-wiring`) |
+| New cells of the change | a few tens | 22 | the same | | E1 |
+| Spare cells | about 1% | 876 gates and 146 ties, 0.93% of 110,476 placed cells | the same | | E1 |
+| Worst path through the new cells | | +373.1 ps | +262.1 ps | | K1 |
+| Power at the virus workload, TT | | 67.33 mW | 74.75 mW | 67.32 mW, 74.74 mW | R11 |
+| Static IR drop at the virus power | 2.4% | 1.06% VDD, 0.99% VSS | 1.18% VDD, 1.10% VSS | 1.06%, 1.18% | R11 |
+| Static IR drop at 1.25 times, own | 3% | | 1.62% VDD, 1.50% VSS | 1.62%, 1.50% | R11 (`make ir-maps`) |
+| Idle ratio, own | 15% | 2.41% | 2.34% | 2.41%, 2.34% | R11 (`make power-ratio`) |
+| Workload, shared rows steady and start-up, virus, latency | 3,990, 3,990, 3,990, 11 | 3,991, 3,999 and 3,985, 4,000, 8 | 3,994, 3,999 and 3,985, 4,000, 8 | the same | R11 |
+| Mutants, default draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (mutant 107 caught by `resets` at 1.0 ns) | 28 and 19, 28 and 18 | R11 |
+| Coverage | 90% lines and branches | 100% lines, 95.9% branches | the same | the same | R11 |
+
+Closed in release 1.2 so far: the patch and its bench, with the masked-set check seen to fail on the row-delete term (`make eco-bench-bad`); the ECO stage with its cover search and clock-wiring checks and their bad cases; the record of both configurations (R11); the hand-off set with the spare-cell list (25 files); review findings E-01 to E-06 (`doc/design_review.rst`); the trace of mutant 107 and a better test for it in the patched bench.
+
+Open in release 1.2:
+
+- The clean-clone `make signoff` that compares with R11's record, and the `--release` checks of `cgm_eco` and `cgm_eco_1000` on its build, have not been run, so release 1.2 is not declared. Until then release 1.1 is the signed-off design.
+- The FF hand-off view's worst hold fell from +5.7 to +5.2 ps, at the first flop of scan chain 5, whose nets were not rewired. The cause was reasoned (new wire capacitance nearby) and not traced.
+- Seed 4's mutant 27 is proved equivalent only when the mutant check has the machine to itself (29 of 30 alone, 28 of 30 beside a sign-off).
+- The repairs after the ECO route had nothing to mend in E1; a probe with raised margins showed them acting (`runs/eco.rst`).
+- Everything listed open for release 1.1 below still stands.
+
+
+## Release 1.1: targets and results
 
 Release 1.1 is signed off in two configurations on one GDS: `cgm` with the 900 MHz limits and `cgm_1000` with the 1,000 MHz limits. The figures come from these runs, each from a clean clone with an empty HOME (`runs/signoff.rst`, `runs/grade_1000.rst`):
 
@@ -44,7 +84,7 @@ Release 1.1 is signed off in two configurations on one GDS: `cgm` with the 900 M
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | R10 |
 | Coverage | 90% lines and branches | 100% lines, 95.9% branches | the same | R10 |
 
-IR maps per rail at 1.25 times the virus power at 1,000 MHz (R10, made by `scripts/ir_map.py` through `make ir-maps`):
+IR maps per rail at 1.25 times the virus power at 1,000 MHz on the ECO's layout (R11, made by `scripts/ir_map.py` through `make ir-maps`; release 1.1's maps, from R10, are in these files at commit `0e889df`):
 
 ![VDD drop](doc/ir_vdd.png) ![VSS drop](doc/ir_vss.png)
 
@@ -107,7 +147,7 @@ The figures of releases 1.0 and 1.0.1 come from these runs, each from a clean cl
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (default draw); seeds 2, 3, 4: 27, 26, 29 of 30 | R5, B3 |
 | Coverage | 90% lines and branches | 100% lines, 95.9% branches | R5 |
 
-The IR maps of release 1.0 at 1.25 times the virus power (R5, byte for byte those of R3 and R4) are `doc/ir_vdd.png` and `doc/ir_vss.png` at commit `265c235`; those files now hold R10's maps.
+The IR maps of release 1.0 at 1.25 times the virus power (R5, byte for byte those of R3 and R4) are `doc/ir_vdd.png` and `doc/ir_vss.png` at commit `265c235`; those files now hold R11's maps of the ECO's layout.
 
 Signed off: every check of the sign-off command that applies to a flat ASAP7 block, in the three modes `func`, `shift` and `mbist` at the slow, typical and fast corners with extracted parasitics and 5% OCV, with the release bars, and every own check with its bad case.
 
@@ -146,6 +186,8 @@ The test command, which `.ci/run` runs in CI:
 make -k ci
 ```
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks (lock and design for `cgm_1000` too), synthesis and the flow through placement with the floorplan, frozen-outline and port checks, the equivalence proof of the placed netlist, the early sign-off of both configurations on the placed DEF, the netlist checks and the extra bench of the row merge's flush (`make extra-bench`). `make signoff` builds the block to GDS, closed at 1,000 MHz, signs it off in both configurations, `cgm` and `cgm_1000`, one after the other, and then runs every own check on the final netlist and database; `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. `make signoff FLOW_GRADE=900` closes the layout at 900 MHz, as release 1.0.1 did, and signs it off as `cgm` alone. A whole `make signoff` took 125 minutes in R10, and two sign-off runs must not run side by side on a 47 GB machine. `make handoff`, `make power-ratio`, `make ir-maps` and `make layout-picture` run alone on a built layout. `make sim` runs the bench in the simulator.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks (lock and design for `cgm_1000`, lock, design and bench for `cgm_eco` and `cgm_eco_1000`), synthesis and the flow through placement with the floorplan, frozen-outline and port checks, the equivalence proof of the placed netlist, the early sign-off of all four configurations on the placed DEF, the netlist checks, the extra bench of the row merge's flush (`make extra-bench`) and the masked-set bad case of the patched bench (`make eco-bench-bad`).
+
+`make signoff` builds release 1.1's layout, closed at 1,000 MHz, checks its database against `eco/release_1.1.sha256`, applies the ECO of release 1.2 (`make patch`), signs the result off as `cgm_eco` and `cgm_eco_1000` one after the other, and then runs every own check on the ECO's netlist and database, among them the cover search's and the clock wiring's bad cases. `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. `make signoff-1.1` signs off release 1.1's own database as `cgm` and `cgm_1000`, and `make signoff-1.1 FLOW_GRADE=900` the 900 MHz layout of release 1.0.1 as `cgm` alone. A whole `make signoff` takes about two hours, and two sign-off runs must not run side by side on a 47 GB machine. `make handoff`, `make power-ratio`, `make ir-maps`, `make path-classes` and `make layout-picture` (`LAYOUT_VIEW=eco` marks the spares and the ECO's cells) run alone on a built layout. `make sim` runs the bench in the simulator, and `make eco-bench` the patched bench on the patched RTL.
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS signs the design off. The tools of synthesis, layout, simulation and equivalence, their versions and the steps they run are listed in `tools/README.rst`; everything that names them lives in `tools/`. OpenROAD draws the pictures and KLayout merges the GDS. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` (`/opt/orfs/flow` by default). `build/` holds every result and is never committed.
