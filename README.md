@@ -15,7 +15,7 @@ Runs so far:
 - **R11**: `make signoff SIGNOFF_FLAGS=--record` at `7be9342`, from a clean clone with an empty HOME, which wrote the `cgm_eco` and `cgm_eco_1000` rows of `runs/signoff.csv`: `SIGNOFF PASS cgm_eco` and `SIGNOFF PASS cgm_eco_1000` (28 checks passed in each, frozen among them; lock, antenna, rebuilt, levels and faults not applicable, and record not applicable because the run wrote it), then every own check passed with its bad case rejected (00:55 to 03:06 UTC, 131 minutes). Its ECO DEF and netlist are byte-equal to E1's.
 - **E1**, **F1**, **P1**, **K1**, **O2**: the ECO stage and its checks on a rebuild of release 1.1 (`runs/eco.rst`).
 - **B4**: the patched bench's design, bench, coverage and mutant checks (`runs/bench.rst`, Release 1.2 bench patch).
-- **C16**: `.ci/run` from a clean clone with an empty HOME at `502c47d`: passed in 1,618 s beside R11. The commits after it change documents and the record only.
+- **C17**: `.ci/run` from a clean clone with an empty HOME at `01165bb`, alone on the machine: passed in 1,427 s, over the 20 minutes aimed at, most of the rise in the early sign-off of the two new configurations (C16 at `502c47d`: 1,618 s beside R11). The commits after it change documents only.
 
 | Figure | Limit or goal | `cgm_eco` at 900 MHz | `cgm_eco_1000` at 1,000 MHz | Release 1.1 (R10) | Run |
 |---|---|---|---|---|---|
