@@ -11,6 +11,7 @@ Runs
 * **F1** and **P1**: on E1's layout, ``signoff run signoff/cgm_eco_1000.toml --only frozen`` and ``--only equiv,rtl,structure,size,slack,clocks,electrical,placement,routing``.
 * **K1**: ``make path-classes`` on E1's build, the ``7_eco`` and ``8_patch`` databases at both grades.
 * **O1** and **O2**: the own checks of ``make signoff`` on E1's layout at 1,000 MHz, the idle ratio at both clocks, with the patched bench. O2 repeated the power, IR and hand-off checks of O1 after the fix below, at commit ``7be9342``.
+* **Q2**: a timing session of the layout tool on E1's ``7_eco`` and ``8_patch`` databases, each with its extracted wires and the hand-off view's functional constraints at FF, that reported the hold path from ``scan_in[5]`` with capacitance and slew, the mean ``clk_core`` arrival and the reference register of the port budgets. Its scripts stayed outside the repository.
 
 The cover nets
 ==============
@@ -83,7 +84,15 @@ The worst path through the new cells runs from family 1's entry timestamp throug
 
 Sign-off on E1's layout at 1,000 MHz (P1) gives setup +44.6 ps at SS and hold +4.77 ps at FF (``u_row_merge.g_run[1].prefetch_q[0]`` to a scan input of ``counts_q``), both equal to release 1.1's ``cgm_1000`` in R10. Equivalence with the patched synthesis, the RTL check against the patched RTL, structure, size, placement, routing, electrical and clocks passed.
 
-The hand-off views of O2, written without the inputs' driving cell, read hold +21.1 ps in the SS view and +5.2 ps in the FF view. Release 1.1's FF view read +5.7 ps (R10), and the same script on both databases here gives +5.65 ps at ``u_row_merge.counts_q[109]`` before and +5.15 ps after, now at the first flop of scan chain 5 behind ``scan_in[5]``. None of that path's nets was rewired, so the change comes from the capacitance of the new wires beside it or its clock leaf. That is reasoning, not a trace. It stays above the 5 ps that the ECO keeps, and sign-off, with the driving cell, reads +4.77 ps at FF inside the block as before.
+The hand-off views of O2, written without the inputs' driving cell, read hold +21.1 ps in the SS view and +5.2 ps in the FF view. Release 1.1's FF view read +5.7 ps (R10), and the same script on both databases here gives +5.65 ps at ``u_row_merge.counts_q[109]`` before and +5.15 ps after, now at the first flop of scan chain 5 behind ``scan_in[5]``. Probe Q2 traced it. In both databases the path is the same two inverters, with the same capacitance, slew and delay on every pin to 0.01 ps, and the capture clock arrives at 187.03 ps. Only the start moved: the input's budget counts from the register nearest the mean clock arrival, whose early arrival was 168.77 ps on release 1.1 and is 167.47 ps on the ECO's layout. The mean itself moved by 0.002 ps (182.101 to 182.103 ps), because 168 of the 1,583 nets whose names mark them as clock nets (``clk`` or ``cts`` in the name) gained extracted capacitance from new wires routed beside them (their own wiring is unchanged), and that was enough for another register to be the nearest. So the 0.5 ps is the port budget's reference and not the path, and a top that times the port against its own clock sees the path as before:
+
+::
+
+   release 1.1   168.77  clock network delay (propagated)   ... 208.30 data arrival   6.46 slack (MET)
+   release 1.2   167.47  clock network delay (propagated)   ... 207.00 data arrival   5.15 slack (MET)
+   mean clk_core arrival 182.1011 and 182.1029 ps; reference register changed
+
+The worst FF-view hold, +5.15 ps, stays above the 5 ps that the ECO keeps, and sign-off, with the driving cell, reads +4.77 ps at FF inside the block as before.
 
 Power and drop (O2): the idle ratio is 2.41% at 900 MHz and 2.34% at 1,000 MHz, with idle standard-cell power of 0.631 mW and 0.682 mW, and the static drop at 1.25 times the virus power is 1.62% on VDD and 1.50% on VSS, all as in release 1.1 (R10). The same power run on release 1.1's database gave 0.631 mW idle and 26.233 mW under the workload at 900 MHz, against 0.631 mW and 26.234 mW here, so the spares' leakage is below the report's last digit. Every own check of ``make signoff`` passed on E1's layout with its bad case rejected, the scan shift through all 16 chains (23,604 flops) included.
 

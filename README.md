@@ -40,7 +40,7 @@ Closed in release 1.2 so far: the patch and its bench, with the masked-set check
 Open in release 1.2:
 
 - The clean-clone `make signoff` that compares with R11's record, and the `--release` checks of `cgm_eco` and `cgm_eco_1000` on its build, have not been run, so release 1.2 is not declared. Until then release 1.1 is the signed-off design.
-- The FF hand-off view's worst hold fell from +5.7 to +5.2 ps, at the first flop of scan chain 5, whose nets were not rewired. The cause was reasoned (new wire capacitance nearby) and not traced.
+- The FF hand-off view's worst hold fell from +5.7 to +5.2 ps, at the first flop of scan chain 5 behind `scan_in[5]`. Probe Q2 traced it to the port budget's reference and not the path: the path's cells, wires and capture clock are unchanged to 0.01 ps, but the mean `clk_core` arrival moved by 0.002 ps as 168 clock nets gained capacitance from new wires beside them, another register became the nearest to it, and the input's budget now counts from an arrival 1.3 ps earlier (`runs/eco.rst`, Before and after). The figure stays above the ECO's 5 ps; the view is handed off as it is.
 - Seed 4's mutant 27 is proved equivalent only when the mutant check has the machine to itself (29 of 30 alone, 28 of 30 beside a sign-off).
 - The repairs after the ECO route had nothing to mend in E1; a probe with raised margins showed them acting (`runs/eco.rst`).
 - Everything listed open for release 1.1 below still stands.
