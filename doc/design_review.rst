@@ -293,7 +293,7 @@ The plan for release 1.2, which drops covered delete markers in minor compaction
      - ``runs/signoff.csv`` has no rows for the new configurations, so a first clean-clone run fails its record check, and four configurations one after another take about four hours.
      - low
      - A recording run of both new configurations first, with the rows committed; ``patience = 4`` in both; ``make signoff`` signs off the two ECO configurations and ``make signoff-1.1`` the released ones.
-     - R11 (recording)
+     - R11 (recording), R12 (``make signoff`` from a clean clone: the record of each configuration compared 26 of 26 with R11's rows, 137 minutes for both) and the release checks on R12's build
    * - E-06
      - A thirteenth bench run fails the design check, which allows twelve.
      - low

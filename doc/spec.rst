@@ -517,6 +517,8 @@ Release 1.0.1 is commit ``ee2899a``, the design of release 1.0 with the sign-off
 
 Release 1.1 is commit ``354f90c``, the RTL of release 1.0 laid out at 1,000 MHz on the same outline, pins, bumps and macros (The 1,000 MHz grade, below). Release run R10, ``make signoff`` from a clean clone with an empty HOME at that commit, signed off configurations ``cgm`` and ``cgm_1000`` on its one GDS with every own check passed, and ``signoff run ... --release`` of both configurations on R10's build passed (``runs/grade_1000.rst``).
 
+Release 1.2 is commit ``3a507fc``: release 1.1's routed database with the covered-delete rule of the resolver (Resolver, rule 5) added by an ECO stage, with spare cells, and no cell of release 1.1 moved, removed or resized. Release run R12, ``make signoff`` from a clean clone with an empty HOME at that commit, signed off configurations ``cgm_eco`` and ``cgm_eco_1000`` on its one GDS, with the frozen check against release 1.1's DEF and every own check passed, and ``signoff run ... --release`` of both configurations on R12's build passed (``runs/signoff.rst``, Release 1.2; ``runs/eco.rst``).
+
 The 1,000 MHz grade
 ~~~~~~~~~~~~~~~~~~~
 

@@ -101,4 +101,6 @@ One report was wrong at first. In O1 the power run printed ``111185 of 111185 ne
 Open
 ====
 
-* The record of both configurations was written by R11 (``signoff.rst``, Release 1.2). The clean-clone ``make signoff`` that compares with it and the release checks of both configurations have not been run.
+* The record of both configurations was written by R11, and R12, ``make signoff`` from a clean clone at ``3a507fc``, compared 26 of 26 figures of each with it and gave the ECO's database, DEF and netlist byte-equal to R11's; the release checks of both configurations ran on R12's build (``signoff.rst``, Release 1.2). Nothing of the ECO's sign-off is open.
+* The repairs after the ECO route had nothing to mend; only probe Q1, with raised margins, showed them acting.
+* Seed 4's mutant 27 is proved equivalent only when the mutant check has the machine to itself (``bench.rst``, Release 1.2 bench patch).

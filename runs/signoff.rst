@@ -73,6 +73,18 @@ Each whole run is ``make signoff`` from a clean clone of the repository, with an
      - ``354f90c``
      - ``cgm`` PASS, ``cgm_1000`` PASS
      - ``signoff run signoff/cgm.toml --release`` and ``signoff run signoff/cgm_1000.toml --release`` on the build of R10, one after the other, in its clean clone with an empty HOME.
+   * - R11
+     - ``7be9342``
+     - ``cgm_eco`` PASS, ``cgm_eco_1000`` PASS, own checks all pass
+     - ``make signoff SIGNOFF_FLAGS=--record``: release 1.1's layout rebuilt, the covered-delete ECO with its spare cells, and both ECO configurations. Wrote the ``cgm_eco`` and ``cgm_eco_1000`` rows of ``runs/signoff.csv`` (commit ``01165bb``).
+   * - R12
+     - ``3a507fc``
+     - ``cgm_eco`` PASS, ``cgm_eco_1000`` PASS, own checks all pass
+     - ``make signoff``: the record of both ECO configurations compared with R11's rows. Release 1.2.
+   * - R12, release bars
+     - ``3a507fc``
+     - ``cgm_eco`` PASS, ``cgm_eco_1000`` PASS
+     - ``signoff run signoff/cgm_eco.toml --release`` and ``signoff run signoff/cgm_eco_1000.toml --release`` on the build of R12, one after the other, in its clean clone with an empty HOME.
 
 The layout trials between S1 and R1 are in ``index.rst``.
 
@@ -103,7 +115,16 @@ timing       1,068 s (slack)             1,057 s (slack)
 audits       3,647 s (sdc)               3,834 s (sdc)
 ===========  ==========================  ==========================
 
-The clean-clone ``make signoff`` that compares with this record and the ``--release`` checks of both configurations on its build are still to run.
+R12 is ``make signoff`` at ``3a507fc``, from a clean clone with an empty HOME, alone on the machine but for two short timing sessions of probe Q2 in its first 25 minutes (``eco.rst``), 03:58 to 06:15 UTC on 2026-12-24 (137 minutes). Release 1.1's database, DEF and netlist matched ``eco/release_1.1.sha256`` again, and the ECO's database, DEF and netlist are byte-equal to R11's. Its GDS differs from R11's only in the time stamps of the library and of its 266 structures (a record-by-record comparison of the 19,890,181 records):
+
+::
+
+   SIGNOFF PASS cgm_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cgm_eco_1000: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record of each compared 26 of 26 figures with R11's rows and passed. Of the 148 figures in each report, only the RTL simulation time differs from R11's: setup +117.3 ps and +44.6 ps, hold +4.77 ps in both, 67.33 mW and 74.75 mW, static drop 1.06% and 1.18% at the worst rail, the frozen counts (1,044 cells added, none removed, resized or moved, 212 nets rerouted), the bench figures, and the default mutant draw (28 of 30 and 20 of 20 in both; survivors 18 and 27; mutant 107 caught by ``resets``) are R11's to the last digit. The constraint audits ended at 4,006 s and 3,591 s after each configuration's start, and routing at 1,927 s and 1,776 s. Every own check then passed and rejected its bad case: scan shift through 16 chains (23,604 flops), four-state reset, MBIST and TAP, SLVT 6.2%, idle ratio 2.41% and 2.34%, drop at 1.25 times 1.62% on VDD and 1.50% on VSS, the cover search, every clock net's wiring, and the hand-off set of 25 files, each byte-equal to R11's but for the GDS.
+
+The release checks, ``signoff run signoff/NAME.toml --release --out build/signoff-release/NAME`` on R12's build, ran one after the other once R12 had ended, from 06:15 to 08:17 UTC; CI run C18 ran beside the first for 28 minutes. Both gave SIGNOFF PASS with 29 checks passed and ``"release": true``, with the same not-applicable checks and the same default mutant draw (28 of 30 and 20 of 20): ``cgm_eco`` in 63.3 minutes, its audits ending at 3,782 s, and ``cgm_eco_1000`` in 58.5 minutes, its audits ending at 3,491 s. Release 1.2 is commit ``3a507fc`` on R12 and these two checks.
 
 Release 1.1
 ===========

@@ -6,45 +6,51 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ![Layout of ECO run E1 on release 1.1's database, 154 x 230 um: placement density from blue (empty) to red (full), spare clusters as cyan dots, the covered-delete cells of each family in red, pins by bus](doc/layout_eco.png)
 
-## Release 1.2, in progress
+## Release 1.2: targets and results
 
-Release 1.2 drops, in a minor compaction, every delete marker that the row's state already covers (Chabahar-CGM specification, Resolver, rule 5). The change is a patch in `eco/` to the resolver, the reference model and the bench, applied to copies under `build/`, and an ECO stage (`flow/scripts/8_patch.tcl`) on release 1.1's routed database, whose database, DEF and netlist are first checked against release 1.1's checksums. The stage adds 22 cells on the three cover nets that already feed each resolver's `s2_kept` and 1,022 spare cells in 146 tied clusters at a 14 um pitch. No cell moved or was removed, every clock net keeps its wiring, and every path class, hold at FF and the worst setup of each grade are those of release 1.1 (`runs/eco.rst`). It is signed off as `cgm_eco` (900 MHz limits) and `cgm_eco_1000` (1,000 MHz limits).
+Release 1.2 drops, in a minor compaction, every delete marker that the row's state already covers (Chabahar-CGM specification, Resolver, rule 5). The change is a patch in `eco/` to the resolver, the reference model and the bench, applied to copies under `build/`, and an ECO stage (`flow/scripts/8_patch.tcl`) on release 1.1's routed database, whose database, DEF and netlist are first checked against release 1.1's checksums. The stage adds 22 cells on the three cover nets that already feed each resolver's `s2_kept` and 1,022 spare cells in 146 tied clusters at a 14 um pitch. No cell moved or was removed, every clock net keeps its wiring, and every path class, hold at FF and the worst setup of each grade are those of release 1.1 (`runs/eco.rst`). It is signed off as `cgm_eco` (900 MHz limits) and `cgm_eco_1000` (1,000 MHz limits) on one GDS.
 
-Runs so far:
+The figures come from these runs (`runs/signoff.rst`, Release 1.2):
 
-- **R11**: `make signoff SIGNOFF_FLAGS=--record` at `7be9342`, from a clean clone with an empty HOME, which wrote the `cgm_eco` and `cgm_eco_1000` rows of `runs/signoff.csv`: `SIGNOFF PASS cgm_eco` and `SIGNOFF PASS cgm_eco_1000` (28 checks passed in each, frozen among them; lock, antenna, rebuilt, levels and faults not applicable, and record not applicable because the run wrote it), then every own check passed with its bad case rejected (00:55 to 03:06 UTC, 131 minutes). Its ECO DEF and netlist are byte-equal to E1's.
-- **E1**, **F1**, **P1**, **K1**, **O2**: the ECO stage and its checks on a rebuild of release 1.1 (`runs/eco.rst`).
+- **R12**: `make signoff` at commit `3a507fc`, from a clean clone with an empty HOME: `SIGNOFF PASS cgm_eco` and `SIGNOFF PASS cgm_eco_1000` (29 checks passed in each, frozen among them; the record compared 26 of 26 figures with R11's rows; lock, antenna, rebuilt, levels and faults not applicable), then every own check passed with its bad case rejected (03:58 to 06:15 UTC on 2026-12-24, 137 minutes). Its ECO database, DEF, netlist and hand-off files are byte-equal to R11's, and its GDS differs only in time stamps.
+- **R12 release**: `signoff run signoff/cgm_eco.toml --release` and `signoff run signoff/cgm_eco_1000.toml --release` on the build of R12, one after the other: `SIGNOFF PASS cgm_eco` and `SIGNOFF PASS cgm_eco_1000` with the release bars (29 checks passed in each; `"release": true` in both reports; 63.3 and 58.5 minutes, 06:15 to 08:17 UTC).
+- **R11**: `make signoff SIGNOFF_FLAGS=--record` at `7be9342`, from a clean clone with an empty HOME, which wrote the `cgm_eco` and `cgm_eco_1000` rows of `runs/signoff.csv`, with the same verdicts.
+- **E1**, **F1**, **P1**, **K1**, **O2**, **Q2**: the ECO stage and its checks on a rebuild of release 1.1 (`runs/eco.rst`).
 - **B4**: the patched bench's design, bench, coverage and mutant checks (`runs/bench.rst`, Release 1.2 bench patch).
-- **C17**: `.ci/run` from a clean clone with an empty HOME at `01165bb`, alone on the machine: passed in 1,427 s, over the 20 minutes aimed at, most of the rise in the early sign-off of the two new configurations (C16 at `502c47d`: 1,618 s beside R11). The commits after it change documents only.
+- **C17**: `.ci/run` from a clean clone with an empty HOME at `01165bb`, alone on the machine: passed in 1,427 s, over the 20 minutes aimed at, most of the rise in the early sign-off of the two new configurations.
+- **C18**: `.ci/run` from a clean clone with an empty HOME at `dc28329`, whose only change after `3a507fc` is a document, beside the release check of `cgm_eco`: passed in 1,671 s. The commits after it change documents only.
 
 | Figure | Limit or goal | `cgm_eco` at 900 MHz | `cgm_eco_1000` at 1,000 MHz | Release 1.1 (R10) | Run |
 |---|---|---|---|---|---|
-| `clk_core` setup at SS | 0 | +117.3 ps | +44.6 ps | +115.8 ps, +44.6 ps | R11 |
-| Hold at FF | 0 | +4.77 ps | +4.77 ps | +4.77 ps | R11 |
-| Hold in the hand-off views, without the driving cell | 0 | | +21.1 ps (SS view), +5.2 ps (FF view) | +21.1 ps, +5.7 ps | R11 (`make handoff`) |
-| Frozen against release 1.1 | ports, pins, pin order, outline, clock tree, placement | 0 changes; 1,044 cells added, 0 removed, resized or moved, 212 nets rerouted | the same | | R11 |
+| `clk_core` setup at SS | 0 | +117.3 ps | +44.6 ps | +115.8 ps, +44.6 ps | R12 |
+| Hold at FF | 0 | +4.77 ps | +4.77 ps | +4.77 ps | R12 |
+| Hold in the hand-off views, without the driving cell | 0 | | +21.1 ps (SS view), +5.2 ps (FF view) | +21.1 ps, +5.7 ps | R12 (`make handoff`) |
+| Frozen against release 1.1 | ports, pins, pin order, outline, clock tree, placement | 0 changes; 1,044 cells added, 0 removed, resized or moved, 212 nets rerouted | the same | | R12 |
 | Clock nets rewired | | 0 of 1,767 | the same | | E1 (`make clock-wiring`) |
 | New cells of the change | a few tens | 22 | the same | | E1 |
 | Spare cells | about 1% | 876 gates and 146 ties, 0.93% of 110,476 placed cells | the same | | E1 |
 | Worst path through the new cells | | +373.1 ps | +262.1 ps | | K1 |
-| Power at the virus workload, TT | | 67.33 mW | 74.75 mW | 67.32 mW, 74.74 mW | R11 |
-| Static IR drop at the virus power | 2.4% | 1.06% VDD, 0.99% VSS | 1.18% VDD, 1.10% VSS | 1.06%, 1.18% | R11 |
-| Static IR drop at 1.25 times, own | 3% | | 1.62% VDD, 1.50% VSS | 1.62%, 1.50% | R11 (`make ir-maps`) |
-| Idle ratio, own | 15% | 2.41% | 2.34% | 2.41%, 2.34% | R11 (`make power-ratio`) |
-| Workload, shared rows steady and start-up, virus, latency | 3,990, 3,990, 3,990, 11 | 3,991, 3,999 and 3,985, 4,000, 8 | 3,994, 3,999 and 3,985, 4,000, 8 | the same | R11 |
-| Mutants, default draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (mutant 107 caught by `resets` at 1.0 ns) | 28 and 19, 28 and 18 | R11 |
-| Coverage | 90% lines and branches | 100% lines, 95.9% branches | the same | the same | R11 |
+| Power at the virus workload, TT | | 67.33 mW | 74.75 mW | 67.32 mW, 74.74 mW | R12 |
+| Static IR drop at the virus power | 2.4% | 1.06% VDD, 0.99% VSS | 1.18% VDD, 1.10% VSS | 1.06%, 1.18% | R12 |
+| Static IR drop at 1.25 times, own | 3% | | 1.62% VDD, 1.50% VSS | 1.62%, 1.50% | R12 (`make ir-maps`) |
+| Idle ratio, own | 15% | 2.41% | 2.34% | 2.41%, 2.34% | R12 (`make power-ratio`) |
+| Workload, shared rows steady and start-up, virus, latency | 3,990, 3,990, 3,990, 11 | 3,991, 3,999 and 3,985, 4,000, 8 | 3,994, 3,999 and 3,985, 4,000, 8 | the same | R12 |
+| Mutants, default draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (mutant 107 caught by `resets` at 1.0 ns) | 28 and 19, 28 and 18 | R12 |
+| Coverage | 90% lines and branches | 100% lines, 95.9% branches | the same | the same | R12 |
 
-Closed in release 1.2 so far: the patch and its bench, with the masked-set check seen to fail on the row-delete term (`make eco-bench-bad`); the ECO stage with its cover search and clock-wiring checks and their bad cases; the record of both configurations (R11); the hand-off set with the spare-cell list (25 files); review findings E-01 to E-06 (`doc/design_review.rst`); the trace of mutant 107 and a better test for it in the patched bench.
+## Release 1.2
+
+Release 1.2 is commit `3a507fc`, signed off by R12 and by the release checks of `cgm_eco` and `cgm_eco_1000` on R12's build. The commits after it change documents only. `make signoff` at that commit rebuilds release 1.1's layout from its committed RTL, constraints and scripts, checks it against `eco/release_1.1.sha256`, and applies the ECO; `make signoff-1.1` still signs off release 1.1's own database. The hand-off set of both grades, with the spare-cell list, is in `doc/integration.rst` (Release 1.2, Hand-off views).
+
+Closed in release 1.2: the patch and its bench, with the masked-set check seen to fail on the row-delete term (`make eco-bench-bad`); the ECO stage with its cover search and clock-wiring checks and their bad cases; the record of both configurations (R11) and the clean-clone sign-off against it (R12) with the release bars; the hand-off set with the spare-cell list (25 files); review findings E-01 to E-06 (`doc/design_review.rst`); the trace of mutant 107 and a better test for it in the patched bench; the trace of the FF hand-off view's hold change (Q2).
 
 Open in release 1.2:
 
-- The clean-clone `make signoff` that compares with R11's record, and the `--release` checks of `cgm_eco` and `cgm_eco_1000` on its build, have not been run, so release 1.2 is not declared. Until then release 1.1 is the signed-off design.
 - The FF hand-off view's worst hold fell from +5.7 to +5.2 ps, at the first flop of scan chain 5 behind `scan_in[5]`. Probe Q2 traced it to the port budget's reference and not the path: the path's cells, wires and capture clock are unchanged to 0.01 ps, but the mean `clk_core` arrival moved by 0.002 ps as 168 clock nets gained capacitance from new wires beside them, another register became the nearest to it, and the input's budget now counts from an arrival 1.3 ps earlier (`runs/eco.rst`, Before and after). The figure stays above the ECO's 5 ps; the view is handed off as it is.
 - Seed 4's mutant 27 is proved equivalent only when the mutant check has the machine to itself (29 of 30 alone, 28 of 30 beside a sign-off).
 - The repairs after the ECO route had nothing to mend in E1; a probe with raised margins showed them acting (`runs/eco.rst`).
+- CI takes about 24 minutes alone on the machine (C17), over the 20 minutes aimed at; most of it is the early sign-off of the four configurations, which CI keeps for each of them.
 - Everything listed open for release 1.1 below still stands.
-
 
 ## Release 1.1: targets and results
 
