@@ -77,14 +77,17 @@ eco-covers-bad: $(BUILD)/7_eco.v
 	  echo "eco covers: a broken cell cover was not rejected (exit $$status)"; exit 1; \
 	fi
 
-clock-wiring: $(BUILD)/7_eco.def $(FINAL).def
-	python3 scripts/clock_wiring.py --before $(BUILD)/7_eco.def --after $(FINAL).def
+# Each ECO's layout against the database that it starts from
+CLOCK_WIRING_BEFORE ?= $(if $(filter %9_metal,$(FINAL)),$(BUILD)/8_patch.def,$(BUILD)/7_eco.def)
+
+clock-wiring: $(CLOCK_WIRING_BEFORE) $(FINAL).def
+	python3 scripts/clock_wiring.py --before $(CLOCK_WIRING_BEFORE) --after $(FINAL).def
 
 # The bad case moves one point of the first clock net's wiring by one grid step
 clock-wiring-bad: $(FINAL).def
 	@mkdir -p $(BUILD)/check
 	python3 tests/cases/move_clock_wire.py $< $(BUILD)/check/clock_wiring_bad.def
-	@status=0; python3 scripts/clock_wiring.py --before $(BUILD)/7_eco.def --after $(BUILD)/check/clock_wiring_bad.def \
+	@status=0; python3 scripts/clock_wiring.py --before $(CLOCK_WIRING_BEFORE) --after $(BUILD)/check/clock_wiring_bad.def \
 	  > $(BUILD)/check/clock_wiring_bad.txt 2>&1 || status=$$?; \
 	cat $(BUILD)/check/clock_wiring_bad.txt; \
 	if [ $$status -eq 1 ] && grep -q '1 rewired' $(BUILD)/check/clock_wiring_bad.txt; then \
@@ -96,7 +99,7 @@ clock-wiring-bad: $(FINAL).def
 # PATH CLASSES
 # The worst end of each class of path, mode func at SS, before and after the
 # ECO at both grades, on the layout tool's own extraction
-CLASS_STAGES ?= 7_eco 8_patch
+CLASS_STAGES ?= 7_eco 8_patch 9_metal
 CLASS_GRADES ?= 900 1000
 
 .PHONY: path-classes

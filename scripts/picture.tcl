@@ -68,9 +68,10 @@ foreach key [array names pair] {
 }
 
 # ECO CELLS
-# In the ECO view each spare cluster gets a marker at its tie cell, and each
-# family's covered-delete cells a label.
-if {$view eq "eco"} {
+# In the ECO views each spare cluster gets a marker at its tie cell, and each
+# family's covered-delete cells a label. The metal view also marks every spare
+# in use from the spare list, with a label for each group of them.
+if {$view in {eco metal}} {
   array set patch {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -86,6 +87,29 @@ if {$view eq "eco"} {
   foreach family [array names patch] {
     lassign $patch($family) x y
     gui::add_label $x $y "✚ eco $family" {left center} red 8
+  }
+}
+
+if {$view eq "metal"} {
+  array set group {}
+  set handle [open $::env(PICTURE_SPARES)]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    lassign [split $line ,] kind name master x y state function
+    if {$state ne "used"} {
+      continue
+    }
+    set box [[$block findInst $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    gui::add_label $x $y "◆" center magenta 9
+    set key [expr {[regexp {^family (\d)} $function -> family] ? "metal $family" : [lindex $function 0]}]
+    lappend group($key) $x $y
+  }
+  close $handle
+  foreach key [array names group] {
+    lassign $group($key) x y
+    gui::add_label [expr {$x + 2}] $y $key {left center} magenta 8
   }
 }
 

@@ -71,6 +71,22 @@ if {[llength $patch_outputs] > 0} {
   lappend classes patch_cells [list -through $patch_outputs]
 }
 
+# The spare cells in use, where the metal ECO has connected them: a spare
+# whose output drives a load
+set spare_outputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+    lappend spare_outputs [get_pins [$inst getName]/Y]
+  }
+}
+if {[llength $spare_outputs] > 0} {
+  lappend classes used_spares [list -through $spare_outputs]
+}
+
 # REPORT
 file mkdir $build/reports
 set report $build/reports/${stage}_classes_$label.rpt
