@@ -12,10 +12,11 @@ LOGS         := $(BUILD)/logs
 NETLIST      ?= $(SYNTH_NETLIST)
 FLOW_SDC     ?= flow/sdc/cgm.sdc
 MODES        := func shift mbist
-REPORTED     := 3_place 4_cts 5_route 6_final 7_eco 8_patch
+REPORTED     := 3_place 4_cts 5_route 6_final 7_eco 8_patch 9_metal
 # The layout that sign-off, the own checks and the hand-off take: release 1.1's
-# routed database with the ECO of release 1.2 (make signoff-1.1 takes 7_eco)
-FINAL        ?= $(BUILD)/8_patch
+# routed database with the ECO of release 1.2 and the metal ECO of release 1.3
+# (make signoff-1.2 takes 8_patch, make signoff-1.1 takes 7_eco)
+FINAL        ?= $(BUILD)/9_metal
 export FINAL_ODB = $(FINAL).odb
 
 ECO_SDC      := $(BUILD)/eco/cgm_ideal_inputs.sdc
@@ -143,10 +144,16 @@ equiv-place: $(BUILD)/3_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/3_place.v EQUIV_DIR=$(BUILD)/equiv-place
 
 # EARLY SIGN-OFF
-# Constraints and taps of every mode of both grades on the placed DEF, before the tree
+# Constraints and taps of every mode of both grades on the placed DEF, before
+# the tree, in the current release's configurations. early-released runs the
+# configurations of releases 1.1 and 1.2, which share the constraints.
 EARLY_DEF ?= $(BUILD)/3_place.def
-.PHONY: early
-early: $(EARLY_DEF) macro-views eco-src eco-synth
+.PHONY: early early-released
+early: $(EARLY_DEF) macro-views metal-src metal-synth
+	$(SIGNOFF) run signoff/cgm_metal.toml --early $(EARLY_DEF) --out build/signoff-early-metal
+	$(SIGNOFF) run signoff/cgm_metal_1000.toml --early $(EARLY_DEF) --out build/signoff-early-metal-1000
+
+early-released: $(EARLY_DEF) macro-views eco-src eco-synth
 	$(SIGNOFF) run signoff/cgm.toml --early $(EARLY_DEF) --out build/signoff-early
 	$(SIGNOFF) run signoff/cgm_1000.toml --early $(EARLY_DEF) --out build/signoff-early-1000
 	$(SIGNOFF) run signoff/cgm_eco.toml --early $(EARLY_DEF) --out build/signoff-early-eco
@@ -261,6 +268,7 @@ layout-picture: $(LAYOUT_PICTURE)
 $(LAYOUT_PICTURE): $(FINAL).def scripts/picture.tcl
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL).def PICTURE=$@ PICTURE_WIDTH=405 PICTURE_VIEW=$(LAYOUT_VIEW) \
+	  PICTURE_SPARES=$(BUILD)/metal/spare_cells.csv \
 	  $(OPENROAD) -gui -no_init -threads 4 scripts/picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
 
@@ -281,22 +289,24 @@ $(MACRO_LIB): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib scripts/macro_lib_
 # database, each with its bad case. A check with a grade runs at that clock
 # (CHECK_GRADE). Every step runs to its verdict even when an earlier one fails,
 # and the target fails if any did. SIGNOFF_FLAGS=--record writes the figures
-# to runs/signoff.csv. make signoff builds release 1.1's database and the ECO
-# of release 1.2 on it, and signs that off at both grades. make signoff-1.1
-# signs off release 1.1's own database as cgm and cgm_1000, or at 900 MHz
-# alone as cgm when the layout is closed at 900 MHz (FLOW_GRADE=900).
+# to runs/signoff.csv. make signoff builds release 1.1's database, the ECO of
+# release 1.2 and the metal ECO of release 1.3 on it, and signs that off at
+# both grades. make signoff-1.2 signs off release 1.2's database as cgm_eco and
+# cgm_eco_1000. make signoff-1.1 signs off release 1.1's own database as cgm
+# and cgm_1000, or at 900 MHz alone as cgm when the layout is closed at 900 MHz
+# (FLOW_GRADE=900).
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS ?= cgm_eco cgm_eco_1000
-SIGNOFF_LAYOUT  ?= patch eco-src eco-synth
-SIGNOFF_BENCH   ?= $(ECO_BENCH_FILES)
-SIGNOFF_ECO_CHECKS ?= eco-covers-bad clock-wiring clock-wiring-bad
+SIGNOFF_CONFIGS ?= cgm_metal cgm_metal_1000
+SIGNOFF_LAYOUT  ?= metal metal-src metal-synth
+SIGNOFF_BENCH   ?= $(METAL_BENCH_FILES)
+SIGNOFF_ECO_CHECKS ?= eco-covers-bad metal-nets-bad clock-wiring clock-wiring-bad masks masks-bad
 OWN_CHECKS = outline-bad eco-sdc-bad port-buffers port-buffers-bad netlist-checks:$(FLOW_GRADE) \
   netlist-checks-bad:$(FLOW_GRADE) power-ratio:900 $(if $(filter 1000,$(FLOW_GRADE)),power-ratio:1000) \
   power-ratio-bad:$(FLOW_GRADE) ir-maps:$(FLOW_GRADE) ir-maps-bad:$(FLOW_GRADE) handoff:$(FLOW_GRADE) handoff-bad:$(FLOW_GRADE) \
   $(SIGNOFF_ECO_CHECKS)
 SIGNOFF_SUMMARY := build/signoff-summary.txt
 
-.PHONY: signoff signoff-1.1
+.PHONY: signoff signoff-1.2 signoff-1.1
 signoff: $(SIGNOFF_LAYOUT) macro-views
 	@failed=; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -317,30 +327,38 @@ signoff: $(SIGNOFF_LAYOUT) macro-views
 	cat $(SIGNOFF_SUMMARY); \
 	[ -z "$$failed" ]
 
+signoff-1.2:
+	$(MAKE) --no-print-directory signoff FINAL=$(BUILD)/8_patch SIGNOFF_LAYOUT="patch eco-src eco-synth" \
+	  SIGNOFF_BENCH="$(ECO_BENCH_FILES)" SIGNOFF_CONFIGS="cgm_eco cgm_eco_1000" \
+	  SIGNOFF_ECO_CHECKS="eco-covers-bad eco-bench-bad clock-wiring clock-wiring-bad"
+
 signoff-1.1:
 	$(MAKE) --no-print-directory signoff FINAL=$(BUILD)/7_eco SIGNOFF_LAYOUT=eco SIGNOFF_BENCH="$(BENCH_FILES)" \
 	  SIGNOFF_CONFIGS="cgm $(if $(filter 1000,$(FLOW_GRADE)),cgm_1000)" SIGNOFF_ECO_CHECKS=
 
 # CI
-# The flow through placement stops on a constraint that matches nothing, an
-# illegal macro, an unconnected supply or an unconstrained endpoint.
+# The current release's configurations only. The flow through placement stops
+# on a constraint that matches nothing, an illegal macro, an unconnected supply
+# or an unconstrained endpoint. Releases 1.1 and 1.2 are checked by their own
+# sign-off targets, and their early sign-off by early-released.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-bench ci-flow ci
-ci-bench: macro-views eco-src
-	$(SIGNOFF) run signoff/cgm.toml --only $(CI_CHECKS) --out build/signoff-ci
-	$(SIGNOFF) run signoff/cgm_1000.toml --only lock,design --out build/signoff-ci-1000
-	$(SIGNOFF) run signoff/cgm_eco.toml --only lock,design,bench --out build/signoff-ci-eco
-	$(SIGNOFF) run signoff/cgm_eco_1000.toml --only lock,design,bench --out build/signoff-ci-eco-1000
+ci-bench: macro-views metal-src
+	$(SIGNOFF) run signoff/cgm_metal.toml --only $(CI_CHECKS) --out build/signoff-ci
+	$(SIGNOFF) run signoff/cgm_metal_1000.toml --only lock,design,bench --out build/signoff-ci-1000
 
 ci-flow: place check-floorplan check-floorplan-bad outline-bad eco-sdc-bad port-buffers port-buffers-bad
 
-ci: ci-bench ci-flow equiv-place early netlist-checks extra-bench eco-bench-bad
+ci: ci-bench ci-flow equiv-place early netlist-checks extra-bench metal-bench-bad
 
 include scripts/checks.mk
 include scripts/extra_bench.mk
 include scripts/eco.mk
 include scripts/eco_bench.mk
+include scripts/metal.mk
+include scripts/metal_bench.mk
+include scripts/masks.mk
 include tools/power.mk
 include scripts/power.mk
 include scripts/handoff.mk
