@@ -302,8 +302,8 @@ SIGNOFF_BENCH   ?= $(METAL_BENCH_FILES)
 SIGNOFF_ECO_CHECKS ?= eco-covers-bad metal-nets-bad clock-wiring clock-wiring-bad masks masks-bad
 OWN_CHECKS = outline-bad eco-sdc-bad port-buffers port-buffers-bad netlist-checks:$(FLOW_GRADE) \
   netlist-checks-bad:$(FLOW_GRADE) power-ratio:900 $(if $(filter 1000,$(FLOW_GRADE)),power-ratio:1000) \
-  power-ratio-bad:$(FLOW_GRADE) ir-maps:$(FLOW_GRADE) ir-maps-bad:$(FLOW_GRADE) handoff:$(FLOW_GRADE) handoff-bad:$(FLOW_GRADE) \
-  $(SIGNOFF_ECO_CHECKS)
+  power-ratio-bad:$(FLOW_GRADE) ir-maps:$(FLOW_GRADE) ir-maps-bad:$(FLOW_GRADE) $(SIGNOFF_ECO_CHECKS) \
+  handoff:$(FLOW_GRADE) handoff-bad:$(FLOW_GRADE)
 SIGNOFF_SUMMARY := build/signoff-summary.txt
 
 .PHONY: signoff signoff-1.2 signoff-1.1
