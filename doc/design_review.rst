@@ -299,3 +299,18 @@ The plan for release 1.2, which drops covered delete markers in minor compaction
      - low
      - The new cases go inside the existing ``+test=resolve`` run.
      - The design and bench checks of ``cgm_eco`` and ``cgm_eco_1000`` (B4, CI)
+   * - M-01
+     - Freezing M1 under ``layers`` fails the frozen check. Release 1.2's spares have no wire on their outputs, and each used spare's output and each cut tie input is reached through a VIA12, which the check files under M1, V1 and M2 as a new or removed shape, although the M1 mask may not change at all.
+     - high
+     - ``layers`` names V7, M8, V8 and M9, which no signal reaches. The first ECO run changed the wiring of M1 to M7, so no other layer is named. Whether M1 is a changed mask is decided by the layer comparison of the GDS with release 1.2's, which the hand-off carries.
+     - F2 (frozen passes with V7 to M9 held and no excepted name), G1 (12 masks differ, M2 to M7 and V1 to V6; M1 does not), ``cgm_masks.csv`` in the hand-off
+   * - M-02
+     - The expiry result is not ``!expired`` in every family. In release 1.1's netlist families 0 to 2 carry ``!expired`` into the put-live gate and family 3 carries ``expired``. An AND of that net with the keep-delete input would keep only expired markers.
+     - low
+     - The net search accepts either polarity, and family 3's term is a NOR2 of ``expired`` with the inverted old input.
+     - E2's net search (``!expired`` in families 0 to 2, ``expired`` in family 3), P2 (equivalence with the patched RTL and its synthesis), the bench's masked-set check with a non-zero threshold in every family in ``+test=resolve``, ``jobs`` and ``random`` (B5), ``make metal-nets-bad``
+   * - M-03
+     - The stated condition missed TTL 0. A job at compaction time 1,000 and TTL 100 drops a delete column at 850; when the TTL is then set to 0, the next job's threshold is 0, and an older put at 850 comes back.
+     - low
+     - The condition is that a family's threshold never falls while older files remain, with its three causes named: the compaction time going back, a raised TTL and a TTL set to 0.
+     - Chabahar-CGM specification, Resolver, rule 5, and the integration notes, Release 1.3

@@ -110,6 +110,20 @@ The hand-off views read hold +21.1 ps in the SS view and +5.2 ps in the FF view,
 Release 1.2 is commit ``3a507fc``, signed off as ``cgm_eco`` and ``cgm_eco_1000`` by release run R12 and the release checks on its build (``runs/signoff.rst``, Release 1.2).
 
 
+Release 1.3
+===========
+
+Release 1.3 changes one more rule of the resolver, again in minor compactions only, and maps one register. A delete marker of any type, the row-delete marker included, is dropped when its family's threshold is not zero and its timestamp is below it (Chabahar-CGM specification, Resolver, rule 5). A marker at the threshold is kept. Every put that such a marker masks has expired, so the output of a minor compaction masks the same (column, timestamp) pairs at or above each family's threshold as in release 1.2. As before, a dropped marker that ends a row leaves an end-of-row beat without a cell, and CELLS_OUT_f reads lower by the number of dropped markers. Major compactions, the covered-marker rule, throughput, latency and the ports are those of release 1.2.
+
+The rule relies on the software never lowering a family's threshold while files written under a higher one remain. Three things lower it: a compaction time that goes back, a TTL that is raised, and a TTL that is set to 0, which sets the threshold to 0. After any of them, a put in an older file that only a dropped marker masked comes back, in the same way as an expired put that was not yet compacted comes back (design review M-03).
+
+``REVISION`` at ring address 0x07 reads 0x0103, the major revision in [15:8] and the minor in [7:0] (Chabahar-CGM interface, Register map). It is read-only, and a write to it changes nothing. Address 0x07 is unmapped in releases 1.0 to 1.2 and reads 0 there, so software that reads 0 has a block without the expired-marker rule, and software that reads 0x0103 has release 1.3.
+
+The change is a metal-only ECO on release 1.2's layout. Every cell, its place and the fill are those of release 1.2, and the logic comes from 18 of its spare gates: a NAND2 and an inverter in families 0 to 2, an inverter and a NOR2 in family 3, and three NOR2, three NAND2, an inverter and three AO22 for the register. The wiring of 47 nets changed and no clock net's. The GDS differs from release 1.2's in 12 layers, M2 to M7 and V1 to V6, which are the masks that the fix needs. No base layer differs, and M1 does not differ. ``cgm_masks.csv`` in the hand-off gives the comparison for every layer. ``cgm_spare_cells.csv`` now marks each spare as used, with its function, or free, and ``cgm_spare_units.csv`` counts the free spares of each kind near each unit. 858 spare gates remain free, and every unit keeps at least three of each kind within 14 um of its cells (``runs/metal.rst``, Spare cells).
+
+Every path class but the resolver's, hold at FF and the worst setup of each grade are those of release 1.2. The resolver's worst path now ends at a keep-delete register through the new term, with +93.4 ps at 1,000 MHz against +106.3 ps before. The ring's new paths run at 100 MHz. The hot spots of the grid are those of release 1.2 (``runs/ir_hotspots.rst``, Release 1.3 layout). The ECO record is ``runs/metal.rst``.
+
+
 Hand-off views
 ==============
 
@@ -124,21 +138,29 @@ Hand-off views
      - Target
      - Script
    * - ``cgm.odb``, ``cgm.def``
-     - Routed database and its DEF, as the final stage wrote them (the ECO's in release 1.2, ``7_eco`` in release 1.1)
-     - ``patch``
-     - ``8_patch.tcl``
+     - Routed database and its DEF, as the final stage wrote them (the metal ECO's in release 1.3, the ECO's in release 1.2, ``7_eco`` in release 1.1)
+     - ``metal``
+     - ``9_metal.tcl``
    * - ``cgm.v``
      - Routed netlist without taps and fill
-     - ``patch``
-     - ``8_patch.tcl``
+     - ``metal``
+     - ``9_metal.tcl``
    * - ``cgm.gds``
      - Merged GDS, with the register file as an empty cell
-     - ``patch``
+     - ``metal``
      - ``merge_gds.py``
    * - ``cgm_spare_cells.csv``
-     - Every spare cell with its kind, name, cell and place in um (release 1.2)
-     - ``patch``
-     - ``8_patch.tcl``
+     - Every spare gate with its kind, name, cell and place in um, and in release 1.3 its state (used or free) and function (release 1.2 on)
+     - ``metal``
+     - ``9_metal.tcl``
+   * - ``cgm_spare_units.csv``
+     - Free spare gates of each kind within 14 um of each unit's cells (release 1.3)
+     - ``metal``
+     - ``9_metal.tcl``
+   * - ``cgm_masks.csv``
+     - Every GDS layer compared with release 1.2's GDS: shapes before and after, XOR area and whether it changed, which lists the masks of the fix (release 1.3)
+     - ``masks``
+     - ``gds_layers.py``
    * - ``cgm.lef``
      - Abstract
      - ``handoff``

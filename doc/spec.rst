@@ -228,8 +228,10 @@ The resolver applies these rules to one family's entries in merge order. Its sta
    * a delete column with its timestamp at or below ``df_ts`` or ``dc_ts``,
    * a delete cell with its timestamp at or below ``df_ts`` or ``dc_ts``, or equal to ``dcell_ts``.
 
-   A covered marker still updates ``df_ts``, ``dc_ts`` and ``dcell_ts`` by rule 2, so later entries see the same state as in release 1.1. Every put in an older file that it would mask is masked by the marker that set the covering value, which is kept or is covered in turn by a kept one. The kept markers of a row and family therefore mask the same (column, timestamp) pairs as when every marker was kept. There is no row-delete term, because ``df_ts`` is at or above the row delete after the first entry, and such a term would also drop a delete family equal to the row delete, which made the marker redundant and is then all that masks the row. A delete column is not dropped for equalling ``dcell_ts``, because it masks more than the delete cell did. The row-delete marker is decided by rule 6 alone. This rule is new in release 1.2. Release 1.1 kept every delete marker that was not a duplicate.
-#. In a minor compaction, a row with a row delete gets a row-delete marker first in every family, families with no cell in the row included. A marker flagged redundant is dropped and changes no state, not even the previous entry that rule 1 compares with, so the delete family that made it redundant is still kept. A marker that is kept also sets ``df_ts`` to the row delete.
+   A covered marker still updates ``df_ts``, ``dc_ts`` and ``dcell_ts`` by rule 2, so later entries see the same state as in release 1.1. Every put in an older file that it would mask is masked by the marker that set the covering value, which is kept or is covered in turn by a kept one. The kept markers of a row and family therefore mask the same (column, timestamp) pairs as when every marker was kept. There is no row-delete term, because ``df_ts`` is at or above the row delete after the first entry, and such a term would also drop a delete family equal to the row delete, which made the marker redundant and is then all that masks the row. A delete column is not dropped for equalling ``dcell_ts``, because it masks more than the delete cell did. The row-delete marker is decided by rule 6 and by the threshold below. The covered-marker rule is new in release 1.2. Release 1.1 kept every delete marker that was not a duplicate.
+
+   A minor compaction also drops a delete marker of any type, the row-delete marker included, when the family's threshold is not zero and the marker's timestamp is below it. This is the compare that expires a put in rule 3, so a marker at the threshold is kept. The dropped marker still updates ``df_ts``, ``dc_ts`` and ``dcell_ts`` by rule 2. Every put that such a marker masks is at or below its timestamp and has therefore expired. A marker at or above the threshold is never covered by one below it, so the kept markers of a row and family mask the same (column, timestamp) pairs at or above the threshold as in release 1.1. This holds only while a family's threshold never falls while older files remain. The compaction time going back, a raised TTL and a TTL set to 0 (which sets the threshold to 0) each make it fall, and a put in an older file that only a dropped marker masked then comes back, as an expired put that was not yet compacted does. This rule is new in release 1.3.
+#. In a minor compaction, a row with a row delete gets a row-delete marker first in every family, families with no cell in the row included. A marker flagged redundant is dropped and changes no state, not even the previous entry that rule 1 compares with, so the delete family that made it redundant is still kept. A marker that is not redundant sets ``df_ts`` to the row delete, and is kept unless it is below the family's threshold (rule 5).
 
 A kept cell is sent at once, so the end-of-row flag cannot wait for later cells. ``famN_tlast`` is set on a kept cell only when it is the row's last entry in that family. When the last entry is dropped after some beat of the row was sent, the family sends an end-of-row beat without a cell in its place. A family with no surviving beat in a row sends nothing for that row.
 

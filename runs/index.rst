@@ -161,3 +161,12 @@ Every layout run of ``cgm`` that decided something is listed here, with a record
      - 0
      - 20,369 (20,280, 2.0 for the new term, 87.3 for the spares and their ties)
      - ``eco.rst``
+   * - Run E2: the metal ECO of release 1.3, 18 spare gates connected on release 1.2's routed database
+     - GDS (metal ECO)
+     - +35.5 at 1,000 MHz
+     - 0
+     - +5.7
+     - as release 1.2's; the 45 changed nets only were routed
+     - 0
+     - 20,369, as release 1.2's
+     - ``metal.rst``

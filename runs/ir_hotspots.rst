@@ -180,3 +180,99 @@ The points below were open after the runs on the RTL of R2. Release run R3 then 
 - The hand-off LEF was not written again. With the top row its VDD and VSS pins grow from 12 to 15 landings, and the chip must agree to the bump rule before the next hand-off.
 - The hold buffers on the input paths of the ingest slots still draw the most current in each hot square (0.33 and 0.35 mW of 0.74 and 0.83 mW at the two worst points). We did not change them. Leaving those of one box out lowered R2's worst points by 1.3 mV (VDD) and 1.9 mV (VSS), so fewer or weaker hold cells there are the next lever.
 - ``make handoff``, the netlist checks and the power ratio were not run on the new layout.
+
+Release 1.3 layout
+==================
+
+Release 1.3's layout is a metal-only ECO on release 1.2's, and the hot spots above were analysed on the layout of release 1.0 only. We mapped them again on release 1.3's final database at 1.25 times the virus power at 1,000 MHz, and compare them with release 1.0's worst points. Every figure of this section comes from run H2 unless it names another.
+
+Run H2
+------
+
+H2 is ``make ir-maps`` on ``build/cgm/9_metal``, the layout of ECO run E2 (``runs/metal.rst``), run on 2026-12-24 with four threads from a working tree whose scripts were committed unchanged as ``92a6dd2`` and ``fcde34f``. It wrote into folders of its own, so ``doc/`` and the other results in ``build/`` were left as they were::
+
+   make ir-maps FINAL=build/cgm/9_metal CHECK_NETLIST=build/cgm/9_metal.v PORT_ODB=build/cgm/9_metal.odb \
+     CHECK_GRADE=1000 BENCH_FILES="build/cgm_metal/src/cgm_ref_model.sv build/cgm_metal/src/cgm_tb.sv" \
+     IR_DIR=build/cgm/ir/hotspots_metal POWER_SIM_DIR=build/nsim-power/hotspots_metal \
+     IR_MAP_DIR=build/cgm/ir/hotspots_metal/maps
+
+The inputs were ``9_metal.odb`` (SHA-256 ``7c613b42f12a``), ``9_metal.v`` (``7aff29811597``), ``9_metal.def`` (``3b8e0d139ea0``) and ``bumps.txt`` (``5b546a20d3b5``), and the simulator ran the patched bench of release 1.3. The target took 61 s. From its output::
+
+   power: virus activity over 4000.0 ns, 111371 of 111371 nets read (100.00%), 13665 nets unknown all through, 0 names not found
+   power: virus standard cells 52.415 mW at tt, macros 58.184 mW by their Liberty (left out)
+   ir: cells 65.52 mW, 10 macros at 2.50 mW, total 90.52 mW (1.25 times the virus power)
+   PASS VDD worst static drop 11.34 mV (1.62%) at clkbuf_leaf_12__024308_, limit 21.00 mV (3%), 584081 instances
+   PASS VSS worst static drop 10.49 mV (1.50%) at clkbuf_leaf_5__024376_, limit 21.00 mV (3%), 584081 instances
+
+The target writes only the 25 largest instances of its power report. For the groups we sourced ``scripts/power.tcl`` once more in a session of the layout tool, with H2's activity file and environment, and wrote the power of every instance that it hands to the grid to ``build/cgm/ir/hotspots_metal/instances/instances.tsv``. Its standard cells add up to H2's 52.415 mW. We then ran ``scripts/power_regions.py`` unchanged on that file, the DEF and the netlist of ``9_metal``, with the same groups and 10 um squares as above and each macro at the grade's 2.0 mW. These figures are at 1.0 times the virus power, as in the tables above.
+
+Worst points
+------------
+
+=================================  ===============================================  ===============================================
+Figure, 1.25 times the virus       Release 1.0 (R5, whose maps are R3's)            Release 1.3 (H2)
+=================================  ===============================================  ===============================================
+Grade and macro power on the grid  900 MHz, 2.25 mW each                            1,000 MHz, 2.50 mW each
+VDD                                10.13 mV (1.45%), ``clkbuf_leaf_19__024308_``    11.34 mV (1.62%), ``clkbuf_leaf_12__024308_``
+                                   (36.7, 175.2)                                    (36.7, 175.8)
+VSS                                9.11 mV (1.30%), ``clkbuf_leaf_1__024376_``      10.49 mV (1.50%), ``clkbuf_leaf_5__024376_``
+                                   (3.1, 23.2)                                      (6.9, 18.9)
+=================================  ===============================================  ===============================================
+
+Both worst points stay where release 1.0 had them. The VDD point is at the same row start east of the family 1 macros, 0.5 um higher, and the VSS point is in the same south-west corner of the ingest channel beside slot 3, 5.7 um from R3's point and 0.9 um from the centre of the final run's VSS box above. Each rail is 1.2 to 1.4 mV worse than in release 1.0. The grade adds 11% to the clock rate and 0.25 mW to each macro, and release 1.1 laid the block out again, and we did not separate the two shares.
+
+The metal ECO itself moves nothing. ``build/cgm/ir/virus_1000`` holds the output of an earlier ``make ir-maps`` on release 1.2's database (``8_patch.odb``) at the same grade, from a run that these notes do not record. Its worst points are H2's to the last digit, and its voltages differ from H2's by at most 0.007 mV on either rail over all 584,081 instances.
+
+Where the current is drawn
+--------------------------
+
+==================  ===========  ========  ===========  ========
+Group               R2, above    Share     H2           Share
+==================  ===========  ========  ===========  ========
+Clock               7.00 mW      10.6%     8.02 mW      11.1%
+Port buffers        0.43 mW      0.7%      0.40 mW      0.6%
+Hold buffers        3.33 mW      5.0%      3.96 mW      5.5%
+Compare logic       15.28 mW     23.0%     17.79 mW     24.6%
+Ingest registers    1.62 mW      2.4%      1.81 mW      2.5%
+Macros              20.63 mW     31.1%     20.00 mW     27.6%
+Other               18.01 mW     27.2%     20.43 mW     28.2%
+Total               66.30 mW               72.42 mW
+==================  ===========  ========  ===========  ========
+
+R2's figures are the sign-off power at 900 MHz with each macro at 1.8 mW on top of its pin switching, and H2's are at 1,000 MHz with each macro at 2.0 mW alone. The standard cells draw 0.146 mW in a mean 10 um square (R2: 0.127 mW).
+
+==================  =================  =================  =====================  ==========================
+Group               H2, VDD box        H2, VSS box        H2, box at R3's VSS    Final run above, VSS box
+                    (36.7, 175.8) um   (6.9, 18.9) um     point (3.1, 23.2) um   (7.6, 18.4) um
+==================  =================  =================  =====================  ==========================
+Clock               0.058 mW           0.098 mW           0.091 mW               0.048 mW
+Port buffers        0                  0.036 mW           0.076 mW               0.021 mW
+Hold buffers        0                  0.382 mW           0.279 mW               0.354 mW
+Compare logic       0.071 mW           0.011 mW           0.003 mW               0.020 mW
+Ingest registers    0                  0.275 mW           0.207 mW               0.201 mW
+Other               0.002 mW           0.050 mW           0.018 mW               0.189 mW
+Total               0.132 mW           0.853 mW           0.674 mW               0.832 mW
+==================  =================  =================  =====================  ==========================
+
+The two hot spots have different causes, as in release 1.0, but the rails have traded them.
+
+- VSS is regional. Its box draws 0.853 mW, 5.8 times the mean square, and the drop stays between 7.8 and 10.5 mV across the whole box. The nearest VSS M5 strap stands 1.1 um from the worst point, so no stub of rail feeds it, and the nearest VSS bumps, (25, 75) and (75, 25) um, are 59 and 68 um away. The hold buffers on the input paths of slot 3 draw the most (0.382 mW), then the slot's registers (0.275 mW) and the slot's own tree (the BUFx24 root ``clkbuf_0__024376_`` at 20 uW and five BUFx12f leaves at 12 uW each). This is the load that the final run above found beside slots 2 and 3.
+- VDD is local. The worst point lies on the shared VDD rail of two rows where they start east of the family 1 macros' halo (x = 35.9 um), near the macros' top corner. Two BUFx12f leaves of lane 1's gated clock, ``clkbuf_leaf_12__024308_`` and ``clkbuf_leaf_13__024308_`` (18.2 uW each), stand there one above the other. The first VDD M5 strap with vias down to the rails is at x = 39.6 um, 3.7 um into the rows, while VSS has one at 36.9 um, 1.0 um in. Along that rail the drop falls from 11.34 mV at the leaves to 5.56 mV at the strap, and the rails around it in the box read 3.8 to 5.8 mV. The box draws 0.132 mW, less than the mean square, so the stub and not the region makes this hot spot.
+
+The same row start at the other four macro pairs reads 6.5 to 9.6 mV on VDD, each time at a leaf buffer of a lane tree or the row merge's tree at x = 36.7 um, near the pair's top corner. It is the VSS stub that step 3 closed on the ingest channel's side of the macros, here on VDD and on the east side, where step 3 added no strap. The record above named R3's VDD point at this place but did not trace its cause.
+
+The five densest squares of the die are again those of the ingest channel's first 10 um beside the four slots (the squares from y = 20, 60, 150 and 200 um) and the square east of slot 0's, at 0.60 to 0.79 mW. In each of them the hold buffers draw the most (0.26 to 0.33 mW).
+
+Spare cells of the metal ECO
+----------------------------
+
+The metal ECO uses 18 spare cells. They stand between x = 92 and 120 um and y = 50 and 163 um, 70 um or more from the VDD point and 103 um or more from the VSS point, so none lies in a hot square. None of their outputs toggles in H2's virus window, and together they draw 1.6 nW of leakage. Their own drops are 2.0 to 5.0 mV on VDD and 2.2 to 5.9 mV on VSS. ``scripts/power_regions.py`` counts every spare cell under Other.
+
+Not run and not compared
+------------------------
+
+- The sign-off command's ``ir`` check at 1.0 times the virus power was not run by us on release 1.3's layout, so the sign-off columns of the tables above have no release 1.3 figure.
+- We solved no trial grids, so the VDD stub is found from the map and the strap positions, not from a run with a strap added beside the halo.
+- The record above splits the current by group for R2 and its final run only, not for R3 or R5. Release 1.0's own worst points were therefore compared by place and drop, and their groups only through H2's boxes at the same places.
+- The rise in drop from release 1.0 to release 1.3 was not split between the grade and release 1.1's new layout.
+- As before, every figure is static, at TT, without bump or package resistance, and with the specification's macro power.
