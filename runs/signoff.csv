@@ -95,3 +95,27 @@ cgm_eco_1000,setup_slack_ns,0.044601
 cgm_eco_1000,synth_cells,97391
 cgm_eco_1000,timed_endpoints,147327
 cgm_eco_1000,wire_length_um,708166
+cgm_metal_1000,bench_cells_per_kcycle,3994
+cgm_metal_1000,bench_latency_cycles,8
+cgm_metal_1000,bench_long_row_cells_per_kcycle,4000
+cgm_metal_1000,bench_one_cell_rows_cells_per_kcycle,4000
+cgm_metal_1000,bench_recovered_one_cell_rows_cells_per_kcycle,4000
+cgm_metal_1000,bench_shared_rows_cells_per_kcycle,3999
+cgm_metal_1000,bench_shared_rows_startup_cells_per_kcycle,3985
+cgm_metal_1000,bench_short_rows_cells_per_kcycle,4000
+cgm_metal_1000,bench_virus_cells_per_kcycle,4000
+cgm_metal_1000,bench_virus_end_ns,7135
+cgm_metal_1000,bench_virus_start_ns,232
+cgm_metal_1000,cell_area_um2,17415.6
+cgm_metal_1000,core_area_um2,34705.7
+cgm_metal_1000,die_area_um2,35531.8
+cgm_metal_1000,excepted_endpoints,3774
+cgm_metal_1000,exceptions,16
+cgm_metal_1000,hold_slack_ns,0.004774
+cgm_metal_1000,max_delays_ns,1
+cgm_metal_1000,period_ns,1
+cgm_metal_1000,power_mw,74.7469
+cgm_metal_1000,setup_slack_ns,0.044543
+cgm_metal_1000,synth_cells,92133
+cgm_metal_1000,timed_endpoints,147327
+cgm_metal_1000,wire_length_um,708496

@@ -88,6 +88,23 @@ Each whole run is ``make signoff`` from a clean clone of the repository, with an
 
 The layout trials between S1 and R1 are in ``index.rst``.
 
+Release 1.3
+===========
+
+R13 is ``make signoff SIGNOFF_FLAGS=--record`` at ``bfd730f``, from a clean clone with an empty HOME, started at 16:27 UTC on 2026-12-24. It built release 1.1's layout and release 1.2's ECO, whose database, DEF and netlist matched ``eco/release_1.1.sha256`` and ``eco/release_1.2.sha256``, applied the metal ECO, and signed the result off as ``cgm_metal`` and ``cgm_metal_1000`` one after the other. Its ``9_metal`` database, DEF, netlist and spare list are byte-equal to those of E2 (``metal.rst``).
+
+The ``cgm_metal`` run was killed by the kernel for want of memory 12 minutes after it started, while CI run C20 and the partial sign-off P2 ran beside R13, and it wrote no report. ``cgm_metal_1000`` then ran and wrote its 24 recorded figures to ``runs/signoff.csv``, and every own check ran, so that make failed with ``failed: signoff:cgm_metal`` alone (18:09 UTC):
+
+::
+
+   SIGNOFF PASS cgm_metal_1000: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The frozen check passed against release 1.2's DEF, with ``base_layers``, ports, pins, pin order, outline and clock tree unchanged, V7 to M9 unchanged, 0 cells added, removed, resized or moved, and 47 nets rerouted. Equivalence was proved against the synthesis of release 1.3's RTL, and the RTL check ran against that RTL. ``cgm_metal_1000`` gives setup +44.5 ps (release 1.2: +44.6 ps), hold +4.77 ps, 74.75 mW and a static drop of 1.18%. The default mutant draw caught 28 of 30 and 20 of 20, with survivors 18 and 27 as in release 1.2. Its constraint audits ended 4,541 s after its start, later than R12's 3,591 s, because CI and P2 ran beside its first 20 minutes.
+
+Every own check passed and rejected its bad case: scan shift through 16 chains on the final netlist, four-state reset on the synthesized and final netlists, MBIST and TAP, SLVT 6.2%, idle ratio 2.41% at 900 MHz and 2.34% at 1,000 MHz, drop at 1.25 times 1.62% on VDD and 1.50% on VSS, the cover search and the expiry search, every clock net's wiring against release 1.2's DEF (0 of 1,767 rewired), the mask comparison (12 layers differ, M2 to M7 and V1 to V6) with its moved cell, and the hand-off set of 27 files, with the spare list, the free spares near each unit and the mask comparison, whose views read hold +21.1 ps (SS) and +5.7 ps (FF) without the inputs' driving cell. The FF view's +5.7 ps is release 1.1's figure, against +5.2 ps in release 1.2, which probe Q2 traced to the reference register of the port budgets (``eco.rst``). We did not trace the change back.
+
+R13b is ``signoff run signoff/cgm_metal.toml --record`` on R13's build, from the same clone with the same empty HOME, alone on the machine, from 18:10 UTC.
+
 Release 1.2
 ===========
 

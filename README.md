@@ -4,7 +4,54 @@ Chabahar-CGM (block `cgm`) is the column-group compaction merger of a database o
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the chip-level notes in `doc/integration.rst` and the review table in `doc/design_review.rst`.
 
-![Layout of ECO run E1 on release 1.1's database, 154 x 230 um: placement density from blue (empty) to red (full), spare clusters as cyan dots, the covered-delete cells of each family in red, pins by bus](doc/layout_eco.png)
+![Layout of metal ECO run E2 on release 1.2's database, 154 x 230 um: placement density from blue (empty) to red (full), spare clusters as cyan dots, release 1.2's covered-delete cells in red, the 18 spares used by release 1.3 as magenta diamonds, pins by bus](doc/layout_metal.png)
+
+## Release 1.3, in progress
+
+Release 1.3 drops, in a minor compaction, every delete marker whose timestamp is below its family's non-zero TTL threshold, and maps `REVISION` (0x0103) at ring address 0x07, so that software can tell it from release 1.2, where 0x07 reads 0 (Chabahar-CGM specification, Resolver, rule 5; Chabahar-CGM interface, Register map). Release 1.2 was taped out, so the change is a metal-only ECO on its layout. The RTL, model and bench changes are a second set of patches in `eco/`, applied after release 1.2's to copies under `build/`. The stage `flow/scripts/9_metal.tcl` runs on release 1.2's routed database, which make first checks against `eco/release_1.2.sha256`, and connects 18 of release 1.2's spare gates. No cell is added, removed, resized or moved, the fill stays, and every clock net keeps its wiring (`runs/metal.rst`). It is signed off as `cgm_metal` (900 MHz limits) and `cgm_metal_1000` (1,000 MHz limits) on one GDS.
+
+Release 1.3 is not declared yet. Recording run R13 signed off `cgm_metal_1000` and ran every own check; its `cgm_metal` run was killed for memory while other runs shared the machine, and was run again on R13's build as R13b. The clean-clone `make signoff` against the record and the two `--release` checks are still to run.
+
+The figures come from these runs:
+
+- **R13**: `make signoff SIGNOFF_FLAGS=--record` at `bfd730f`, from a clean clone with an empty HOME (`runs/signoff.rst`, Release 1.3): `SIGNOFF PASS cgm_metal_1000` (28 checks passed, frozen among them; lock, antenna, rebuilt, levels, faults and record not applicable), and every own check passed with its bad case rejected. The `cgm_metal` run was killed for memory and gave no verdict, so make failed on it alone. Its release 1.2 database matched `eco/release_1.2.sha256`, and its `9_metal` database, DEF, netlist and spare list are byte-equal to E2's.
+- **R13b**: `signoff run signoff/cgm_metal.toml --record` on R13's build, alone on the machine.
+- **E2**, **F2**, **P2**, **K2**, **G1**, **Q3**, **L1**, **L2**: the net search, the metal stage, its frozen check, a partial sign-off, the path classes, the mask comparison and probes (`runs/metal.rst`).
+- **B5**: the release 1.3 bench's runs, bad cases, coverage and mutants with the default draw and seeds 2 to 4 (`runs/bench.rst`, Release 1.3 bench patch).
+- **H2**: the IR hot spots on release 1.3's layout at 1.25 times the virus power at 1,000 MHz (`runs/ir_hotspots.rst`, Release 1.3 layout).
+- **C20**: `.ci/run` from a clean clone with an empty HOME at `bfd730f`, beside R13: passed in 1,297 s.
+
+| Figure | Limit or goal | `cgm_metal_1000` at 1,000 MHz, `cgm_metal` at 900 MHz | Release 1.2 | Run |
+|---|---|---|---|---|
+| Frozen against release 1.2 | base layers, ports, pins, pin order, outline, clock tree; V7, M8, V8, M9 | 0 changes; 0 cells added, removed, resized or moved; 47 nets rerouted | | F2 |
+| Spare gates used | | 18 of 876 (858 free, at least 3 of each kind near every unit) | | E2 |
+| Masks that differ from release 1.2's GDS | | 12: M2 to M7 and V1 to V6; no base layer, not M1 | | G1 |
+| Clock nets rewired | | 0 of 1,767 | 0 | E2 |
+| `clk_core` setup at SS, sign-off | 0 | +44.5 ps (1,000 MHz) | +44.6 ps | R13 |
+| Hold at FF, sign-off | 0 | +4.77 ps | +4.77 ps | R13 |
+| Hold in the hand-off views, without the driving cell | 0 | +21.1 ps (SS view), +5.7 ps (FF view) | +21.1 ps, +5.2 ps | R13 |
+| Power at the virus workload, TT | | 74.75 mW (1,000 MHz) | 74.75 mW | R13 |
+| Static IR drop at the virus power, sign-off | 2.4% | 1.18% (1,000 MHz) | 1.18% | R13 |
+| Idle ratio, own | 15% | 2.34% (1,000 MHz), 2.41% (900 MHz) | the same | R13 |
+| Worst setup, layout tool, SS | 0 | +35.5 ps (1,000 MHz), +116.4 ps (900 MHz) | the same | K2 |
+| Resolver class | | +93.4 ps (1,000 MHz), +204.4 ps (900 MHz), through the new term | +106.3 ps, +217.3 ps | K2 |
+| Worst path through the used spares | | +93.4 ps (1,000 MHz), +204.4 ps (900 MHz) | | K2 |
+| Hold at FF, layout tool, hand-off constraints | 5 ps kept | +5.7 ps | +5.7 ps | E2 |
+| Workload, shared rows steady and start-up, virus, latency | 3,990, 3,990, 3,990, 11 | 3,994 and 3,991, 3,999 and 3,985, 4,000, 8 | the same | B5 |
+| Mutants, default draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 in both | the same | R13, B5, C20 |
+| Mutants, seeds 2, 3 and 4 | 26 of 30, 14 of 20 | 27 and 18, 26 and 18, 28 and 19 (28 and 18 at 1,000 MHz) | | B5 |
+| Coverage | 90% lines and branches | 100% lines, 95.9% branches | the same | B5 |
+| Own static drop at 1.25 times the virus power, 1,000 MHz | 3% | 1.62% VDD, 1.50% VSS, at the hot spots of release 1.0 | the same | R13, H2 |
+| CI, alone on the machine | 20 minutes | not measured alone yet; 1,297 s beside R13 | 1,459 s alone (C19) | C20 |
+
+Open in release 1.3:
+
+- The clean-clone `make signoff` against R13's record and the `--release` checks of both configurations have not run, so release 1.3 is not signed off.
+- The detailed router leaves the changed nets' guides (M1 to M3) and reaches up to M7, so the fix changes 12 masks. A lower top layer stopped the router or made it route the block again (`runs/metal.rst`, Layers).
+- Seed 3 of the mutant draw sits at the bar (26 of 30) in both grades, with two mutants whose proofs hit the command's time limit under load and count as survivors (`runs/bench.rst`).
+- The state update of a dropped expired marker cannot be seen at the ports, and the threshold condition (design review M-03) spans jobs, which the bench does not model.
+- The repair after the metal route had nothing to mend; only probe Q3 showed it acting.
+- The open items of release 1.2 and 1.1 below still stand, among them the chip's flat timing, which has not been run.
 
 ## Release 1.2: targets and results
 
@@ -90,7 +137,7 @@ Release 1.1 is signed off in two configurations on one GDS: `cgm` with the 900 M
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | R10 |
 | Coverage | 90% lines and branches | 100% lines, 95.9% branches | the same | R10 |
 
-IR maps per rail at 1.25 times the virus power at 1,000 MHz on the ECO's layout (R11, made by `scripts/ir_map.py` through `make ir-maps`; release 1.1's maps, from R10, are in these files at commit `0e889df`):
+IR maps per rail at 1.25 times the virus power at 1,000 MHz on release 1.3's metal ECO layout (R13, made by `scripts/ir_map.py` through `make ir-maps`; release 1.2's maps, from R11, are in these files at commit `3a507fc`, and release 1.1's, from R10, at commit `0e889df`):
 
 ![VDD drop](doc/ir_vdd.png) ![VSS drop](doc/ir_vss.png)
 
@@ -192,8 +239,8 @@ The test command, which `.ci/run` runs in CI:
 make -k ci
 ```
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks (lock and design for `cgm_1000`, lock, design and bench for `cgm_eco` and `cgm_eco_1000`), synthesis and the flow through placement with the floorplan, frozen-outline and port checks, the equivalence proof of the placed netlist, the early sign-off of all four configurations on the placed DEF, the netlist checks, the extra bench of the row merge's flush (`make extra-bench`) and the masked-set bad case of the patched bench (`make eco-bench-bad`).
+It runs, on the current release only, the sign-off command's lock, design, bench, coverage and mutants checks of `cgm_metal` and lock, design and bench of `cgm_metal_1000`, synthesis and the flow through placement with the floorplan, frozen-outline and port checks, the equivalence proof of the placed netlist, the early sign-off of `cgm_metal` and `cgm_metal_1000` (one configuration of each grade) on the placed DEF, the netlist checks, the extra bench of the row merge's flush (`make extra-bench`) and the masked-set bad cases of release 1.3's bench (`make metal-bench-bad`). Release 1.3 moved out of CI the checks of the released configurations: lock, design and bench of `cgm`, `cgm_1000`, `cgm_eco` and `cgm_eco_1000` run in their sign-off targets (`make signoff-1.1`, `make signoff-1.2`), their early sign-off in `make early-released`, and release 1.2's bad case `make eco-bench-bad` in `make signoff-1.2`.
 
-`make signoff` builds release 1.1's layout, closed at 1,000 MHz, checks its database against `eco/release_1.1.sha256`, applies the ECO of release 1.2 (`make patch`), signs the result off as `cgm_eco` and `cgm_eco_1000` one after the other, and then runs every own check on the ECO's netlist and database, among them the cover search's and the clock wiring's bad cases. `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. `make signoff-1.1` signs off release 1.1's own database as `cgm` and `cgm_1000`, and `make signoff-1.1 FLOW_GRADE=900` the 900 MHz layout of release 1.0.1 as `cgm` alone. A whole `make signoff` takes about two hours, and two sign-off runs must not run side by side on a 47 GB machine. `make handoff`, `make power-ratio`, `make ir-maps`, `make path-classes` and `make layout-picture` (`LAYOUT_VIEW=eco` marks the spares and the ECO's cells) run alone on a built layout. `make sim` runs the bench in the simulator, and `make eco-bench` the patched bench on the patched RTL.
+`make signoff` builds release 1.1's layout, closed at 1,000 MHz, checks its database against `eco/release_1.1.sha256`, applies the ECO of release 1.2 (`make patch`), checks that database against `eco/release_1.2.sha256`, applies the metal ECO of release 1.3 (`make metal`), signs the result off as `cgm_metal` and `cgm_metal_1000` one after the other, and then runs every own check on the final netlist and database, among them the net searches', the clock wiring's and the mask comparison's bad cases. `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. `make signoff-1.2` signs off release 1.2's database as `cgm_eco` and `cgm_eco_1000`, `make signoff-1.1` release 1.1's own database as `cgm` and `cgm_1000`, and `make signoff-1.1 FLOW_GRADE=900` the 900 MHz layout of release 1.0.1 as `cgm` alone. A whole `make signoff` takes about two hours and a half, and two sign-off runs must not run side by side on a 47 GB machine. `make handoff`, `make power-ratio`, `make ir-maps`, `make path-classes`, `make masks` and `make layout-picture` (`LAYOUT_VIEW=metal` marks the used spares) run alone on a built layout. `make sim` runs the bench in the simulator, `make eco-bench` release 1.2's bench and `make metal-bench` release 1.3's.
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS signs the design off. The tools of synthesis, layout, simulation and equivalence, their versions and the steps they run are listed in `tools/README.rst`; everything that names them lives in `tools/`. OpenROAD draws the pictures and KLayout merges the GDS. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` (`/opt/orfs/flow` by default). `build/` holds every result and is never committed.
