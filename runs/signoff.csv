@@ -95,6 +95,30 @@ cgm_eco_1000,setup_slack_ns,0.044601
 cgm_eco_1000,synth_cells,97391
 cgm_eco_1000,timed_endpoints,147327
 cgm_eco_1000,wire_length_um,708166
+cgm_metal,bench_cells_per_kcycle,3991
+cgm_metal,bench_latency_cycles,8
+cgm_metal,bench_long_row_cells_per_kcycle,4000
+cgm_metal,bench_one_cell_rows_cells_per_kcycle,4000
+cgm_metal,bench_recovered_one_cell_rows_cells_per_kcycle,4000
+cgm_metal,bench_shared_rows_cells_per_kcycle,3999
+cgm_metal,bench_shared_rows_startup_cells_per_kcycle,3985
+cgm_metal,bench_short_rows_cells_per_kcycle,4000
+cgm_metal,bench_virus_cells_per_kcycle,4000
+cgm_metal,bench_virus_end_ns,7911
+cgm_metal,bench_virus_start_ns,239
+cgm_metal,cell_area_um2,17415.6
+cgm_metal,core_area_um2,34705.7
+cgm_metal,die_area_um2,35531.8
+cgm_metal,excepted_endpoints,3774
+cgm_metal,exceptions,16
+cgm_metal,hold_slack_ns,0.004774
+cgm_metal,max_delays_ns,1.111
+cgm_metal,period_ns,1.111
+cgm_metal,power_mw,67.3266
+cgm_metal,setup_slack_ns,0.11856
+cgm_metal,synth_cells,92133
+cgm_metal,timed_endpoints,147327
+cgm_metal,wire_length_um,708496
 cgm_metal_1000,bench_cells_per_kcycle,3994
 cgm_metal_1000,bench_latency_cycles,8
 cgm_metal_1000,bench_long_row_cells_per_kcycle,4000

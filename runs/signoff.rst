@@ -103,7 +103,13 @@ The frozen check passed against release 1.2's DEF, with ``base_layers``, ports, 
 
 Every own check passed and rejected its bad case: scan shift through 16 chains on the final netlist, four-state reset on the synthesized and final netlists, MBIST and TAP, SLVT 6.2%, idle ratio 2.41% at 900 MHz and 2.34% at 1,000 MHz, drop at 1.25 times 1.62% on VDD and 1.50% on VSS, the cover search and the expiry search, every clock net's wiring against release 1.2's DEF (0 of 1,767 rewired), the mask comparison (12 layers differ, M2 to M7 and V1 to V6) with its moved cell, and the hand-off set of 27 files, with the spare list, the free spares near each unit and the mask comparison, whose views read hold +21.1 ps (SS) and +5.7 ps (FF) without the inputs' driving cell. The FF view's +5.7 ps is release 1.1's figure, against +5.2 ps in release 1.2, which probe Q2 traced to the reference register of the port budgets (``eco.rst``). We did not trace the change back.
 
-R13b is ``signoff run signoff/cgm_metal.toml --record`` on R13's build, from the same clone with the same empty HOME, alone on the machine, from 18:10 UTC.
+R13b is ``signoff run signoff/cgm_metal.toml --record`` on R13's build, from the same clone with the same empty HOME, alone on the machine, 18:10 to 19:18 UTC (68 minutes). It wrote the 24 recorded figures of ``cgm_metal`` to ``runs/signoff.csv``:
+
+::
+
+   SIGNOFF PASS cgm_metal: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The frozen check gives the counts of ``cgm_metal_1000``. ``cgm_metal`` gives setup +118.6 ps (release 1.2: +117.3 ps), hold +4.77 ps, 67.33 mW and a static drop of 1.06%, with the default mutant draw at 28 of 30 and 20 of 20 (survivors 18 and 27). Its constraint audits ended 4,085 s after its start. R13 and R13b together are the record of release 1.3. A whole clean-clone ``make signoff`` of both configurations against it, and the ``--release`` checks, have not run yet.
 
 Release 1.2
 ===========
