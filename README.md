@@ -20,6 +20,7 @@ The figures come from these runs:
 - **B5**: the release 1.3 bench's runs, bad cases, coverage and mutants with the default draw and seeds 2 to 4 (`runs/bench.rst`, Release 1.3 bench patch).
 - **H2**: the IR hot spots on release 1.3's layout at 1.25 times the virus power at 1,000 MHz (`runs/ir_hotspots.rst`, Release 1.3 layout).
 - **C20**: `.ci/run` from a clean clone with an empty HOME at `bfd730f`, beside R13: passed in 1,297 s.
+- **C21**: `.ci/run` from a clean clone with an empty HOME at `a14c49e`, alone on the machine: passed in 1,050 s. The commits after it change documents only.
 
 | Figure | Limit or goal | `cgm_metal_1000` at 1,000 MHz, `cgm_metal` at 900 MHz | Release 1.2 | Run |
 |---|---|---|---|---|
@@ -42,7 +43,7 @@ The figures come from these runs:
 | Mutants, seeds 2, 3 and 4 | 26 of 30, 14 of 20 | 27 and 18, 26 and 18, 28 and 19 (28 and 18 at 1,000 MHz) | | B5 |
 | Coverage | 90% lines and branches | 100% lines, 95.9% branches | the same | B5 |
 | Own static drop at 1.25 times the virus power, 1,000 MHz | 3% | 1.62% VDD, 1.50% VSS, at the hot spots of release 1.0 | the same | R13, H2 |
-| CI, alone on the machine | 20 minutes | not measured alone yet; 1,297 s beside R13 | 1,459 s alone (C19) | C20 |
+| CI, alone on the machine | 20 minutes | 1,050 s (17.5 minutes) | 1,459 s (C19) | C21 |
 
 Open in release 1.3:
 
@@ -96,7 +97,7 @@ Open in release 1.2:
 - The FF hand-off view's worst hold fell from +5.7 to +5.2 ps, at the first flop of scan chain 5 behind `scan_in[5]`. Probe Q2 traced it to the port budget's reference and not the path: the path's cells, wires and capture clock are unchanged to 0.01 ps, but the mean `clk_core` arrival moved by 0.002 ps as 168 clock nets gained capacitance from new wires beside them, another register became the nearest to it, and the input's budget now counts from an arrival 1.3 ps earlier (`runs/eco.rst`, Before and after). The figure stays above the ECO's 5 ps; the view is handed off as it is.
 - Seed 4's mutant 27 is proved equivalent only when the mutant check has the machine to itself (29 of 30 alone, 28 of 30 beside a sign-off).
 - The repairs after the ECO route had nothing to mend in E1; a probe with raised margins showed them acting (`runs/eco.rst`).
-- CI takes about 24 minutes alone on the machine (C17), over the 20 minutes aimed at; most of it is the early sign-off of the four configurations, which CI keeps for each of them.
+- CI took about 24 minutes alone on the machine (C17), over the 20 minutes aimed at; release 1.3 brought it to 17.5 minutes (C21) by keeping only the current release's configurations.
 - Everything listed open for release 1.1 below still stands.
 
 ## Release 1.1: targets and results
