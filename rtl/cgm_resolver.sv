@@ -139,7 +139,9 @@ module cgm_resolver
     s1_family_load        <= live && sel_type == TYPE_DEL_FAM;
     s1_column_load        <= live && sel_type == TYPE_DEL_COL;
     s1_cell_load          <= live && sel_type == TYPE_DEL_CELL;
-    s1_keep_delete        <= live && !is_put && !major;
+    // A delete marker below its family's TTL threshold masks only expired puts, so a minor compaction drops it
+    // (release 1.3); a marker at the threshold is kept.
+    s1_keep_delete        <= live && !is_put && !major && !expired;
     s1_ts_nonzero         <= sel_ts != '0;
   end
 
@@ -165,6 +167,14 @@ module cgm_resolver
   assign version_full = !s1_new_column && (max_versions != '0) && (versions == max_versions);
 
   assign put_kept = s1_put_live && !family_cover && !column_cover && !cell_cover && !version_full;
+
+  // A delete marker that the row's state already covers is dropped in a minor compaction, as a put that it
+  // covers would be. The state loads below still take it, so later entries see the same state.
+  logic delete_covered;
+
+  assign delete_covered = (s1_family_load && family_cover)
+                       || (s1_column_load && (family_cover || column_cover))
+                       || (s1_cell_load && (family_cover || column_cover || cell_cover));
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -275,7 +285,7 @@ module cgm_resolver
     s2_key   <= s1_key;
     s2_first <= s1_first;
     s2_last  <= s1_last;
-    s2_kept  <= put_kept || s1_keep_delete;
+    s2_kept  <= put_kept || (s1_keep_delete && !delete_covered);
   end
 
   // STAGE 3: BEAT DECISION
