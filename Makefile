@@ -245,6 +245,26 @@ port-buffers-bad: $(BUILD)/2_power.odb
 	  echo "port buffers: the unbuffered database was not rejected (exit $$status)"; exit 1; fi; \
 	echo "port buffers: unbuffered database rejected as expected"
 
+# UNCONSTRAINED ENDPOINTS
+# The placement stage's check must stop on a single unconstrained endpoint as
+# on several: the bad case drops the output delays of scan_out[15] alone
+UNCONSTRAINED_BAD := $(BUILD)/check/unconstrained_bad
+
+.PHONY: unconstrained-bad
+unconstrained-bad: $(BUILD)/3_place.odb
+	@mkdir -p $(UNCONSTRAINED_BAD)
+	@grep -v 'set_output_delay .*scan_out\[15\]' $(FLOW_SDC) > $(UNCONSTRAINED_BAD)/one_unconstrained.sdc
+	@dropped=$$(( $$(wc -l < $(FLOW_SDC)) - $$(wc -l < $(UNCONSTRAINED_BAD)/one_unconstrained.sdc) )); \
+	if [ $$dropped -ne 2 ]; then echo "FAIL  the edit dropped $$dropped lines of $(FLOW_SDC), not the two of scan_out[15]"; exit 1; fi
+	@status=0; CHECK_ODB=$< CHECK_SDC=$(UNCONSTRAINED_BAD)/one_unconstrained.sdc BUILD_DIR=$(UNCONSTRAINED_BAD) \
+	  $(PNR_RUN) flow/scripts/check_unconstrained.tcl > $(UNCONSTRAINED_BAD)/check.log 2>&1 || status=$$?; \
+	grep -m 2 'unconstrained endpoint' $(UNCONSTRAINED_BAD)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '1 unconstrained endpoint after placement' $(UNCONSTRAINED_BAD)/check.log; then \
+	  echo "unconstrained: one endpoint without constraints was stopped as expected"; \
+	else \
+	  echo "FAIL  unconstrained: one endpoint without constraints was not stopped (exit $$status)"; exit 1; \
+	fi
+
 # PICTURE
 # The layout tool draws no pictures, so the placed DEF is drawn by openroad
 .PHONY: picture
@@ -348,7 +368,8 @@ ci-bench: macro-views metal-src
 	$(SIGNOFF) run signoff/cgm_metal.toml --only $(CI_CHECKS) --out build/signoff-ci
 	$(SIGNOFF) run signoff/cgm_metal_1000.toml --only lock,design,bench --out build/signoff-ci-1000
 
-ci-flow: place check-floorplan check-floorplan-bad outline-bad eco-sdc-bad port-buffers port-buffers-bad
+ci-flow: place check-floorplan check-floorplan-bad outline-bad eco-sdc-bad port-buffers port-buffers-bad \
+  unconstrained-bad
 
 ci: ci-bench ci-flow equiv-place early netlist-checks extra-bench metal-bench-bad
 

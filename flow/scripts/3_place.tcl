@@ -171,14 +171,7 @@ foreach net {VDD VSS} {
 
 estimate_parasitics -placement
 file mkdir $build/reports
-check_setup -verbose -unconstrained_endpoints > $build/reports/3_place_unconstrained.rpt
-set file [open $build/reports/3_place_unconstrained.rpt]
-set unconstrained [read $file]
-close $file
-if {[regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count]} {
-  puts $unconstrained
-  error "$count unconstrained endpoints after placement"
-}
+check_unconstrained_endpoints $build/reports/3_place_unconstrained.rpt
 
 report_design_area
 report_worst_slack -max

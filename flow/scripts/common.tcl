@@ -32,6 +32,25 @@ proc read_flow_sdc {file} {
   }
 }
 
+# The timer words a single endpoint differently from several ("There is 1
+# unconstrained endpoint."), so both forms are read, and a report that names
+# unconstrained endpoints in any other words stops the stage as well.
+proc check_unconstrained_endpoints {report} {
+  check_setup -verbose -unconstrained_endpoints > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> count]} {
+    puts $text
+    error "$count unconstrained endpoint[expr {$count == 1 ? {} : {s}}] after placement"
+  }
+  if {[regexp -nocase {unconstrained} $text]} {
+    puts $text
+    error "unconstrained endpoint report not understood: $report"
+  }
+  puts "constraints: no unconstrained endpoint"
+}
+
 proc write_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
