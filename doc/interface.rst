@@ -270,6 +270,8 @@ A beat transfers when ``rin_tvalid`` and ``rin_tready`` are both high. ``rin_tda
    * - All counts and the row delete zero, ``rin_tlast`` low
      - Ignored, takes no credit
 
+The key of an end marker or an ignored entry is free.
+
 Each run's row-index queue holds 16 entries, and the sender starts with 16 credits per run. The row merge returns a credit when it reads an entry from its macros, by raising ``rin_credit_valid`` for one cycle with the run on ``rin_credit_run``, at most once per cycle. Writing to a full row-index queue is a job error, and so is a row-index beat for a run that has already had ``rin_tlast`` in the running job.
 
 
@@ -279,12 +281,14 @@ Sender rules
 The decompressors must keep these rules:
 
 #. A beat is sent only with a credit for each entry it stores. A run that waits for credit must not hold back the beats of other runs.
-#. A beat may carry a cell of row k of a run only after every cell of that run's earlier rows, in every family, has been sent.
+#. A beat may carry a cell of row k of a run only after every cell of that run's earlier rows, in every family, has been sent, in an earlier beat or in the same one.
 #. Within a family, the cells of a row come in merge order, and their number equals the row's count for that family.
 #. A run's row keys are strictly ascending.
 #. Row-index beats never wait for cell credits, because a row's cells are consumed only after the row has been released from its entry.
 #. A job's cells and row-index entries may be sent before the job starts, once the previous job is done. After ``rin_tlast`` for a run, nothing more is sent for that run until the job is done.
 #. Nothing is sent for a run outside ``RUN_ENABLE``. Such beats would be stored and taken by a later job.
+
+The throughput figures assume whole beats: a run's beat waits until it has a credit in every family that it carries. The input carries at most one cell per family and cycle, which is the rate at which the lanes take them, so a beat sent with a slot left empty for want of credit costs an input cycle that is never made up.
 
 Credit overruns, a second ``rin_tlast`` and the format faults are job errors. The other rules are not checked, and breaking them corrupts the job's output.
 
@@ -435,7 +439,7 @@ Registers are 16 bits wide. f is the family, 0 to 3.
      - 0x0000
      - Cell beats produced for family f [15:0], [31:16]
 
-The ring ignores writes to CTIME, TTL_f and MAX_VERSIONS_f while START is 1. A write to CONTROL while START is 1 changes only START. A write to CONTROL while START is 0 changes every field, so one write can set MAJOR, RUN_ENABLE and START together. RUN_ENABLE bits at and above ``FANIN`` are ignored.
+The ring ignores writes to CTIME, TTL_f and MAX_VERSIONS_f while START is 1. A write to CONTROL while START is 1 changes only START. A write to CONTROL while START is 0 changes every field, so one write can set MAJOR, RUN_ENABLE and START together. RUN_ENABLE bits at and above ``FANIN`` are stored and read back as written, and no job uses them.
 
 STATUS bits are core levels that reach the ring through two-flop synchronizers, so they follow the core two to three ``ring_clk`` cycles late. Each bit has its own synchronizer, so a read in the cycles in which an error is raised may show ERROR without its cause bit or the reverse. Both are sticky, and the next read agrees.
 
@@ -481,9 +485,11 @@ Errors
    * - [1]
      - A cell slot with mixed TKEEP bits (the whole beat is dropped)
    * - [2]
-     - TDEST at or above ``FANIN`` on either input (the beat is dropped)
+     - TDEST at or above ``FANIN`` on either input, on any beat, an empty cell beat and an ignored row-index entry included (the beat is dropped)
    * - [3]
      - A row-index entry written to a full queue, or a row-index beat for a run after its last row
+
+A dropped beat writes no entry, so a filled slot for a full queue in a beat that is dropped for mixed TKEEP or for its TDEST sets no CAUSE[0].
 
 An error sets ERROR and its cause bit, and the block halts. It releases no further row, empties its queues and discards every later input beat while ``cin_tready`` and ``rin_tready`` stay high. It returns no credit and takes no job start. Beats already past the lanes still leave on the family ports, but the job's output is void. DONE does not rise for the halted job, and BUSY falls once the entries already past the lanes have drained. An error while no job runs leaves DONE as the last job left it. Several cause bits are set when causes meet in one beat, and beats accepted in the few cycles before the halt takes effect may add theirs. Later beats are discarded unchecked.
 
@@ -514,7 +520,7 @@ The TAP follows the IEEE 1149.1 state machine on ``tck``. ``tms`` and ``tdi`` ar
    * - 4'b1001
      - MBIST_STATUS
      - 12
-     - Capture loads [0] DONE, [1] FAIL (any macro), [11:2] fail bit of each macro. With DONE 0 the fail bits read 0
+     - Capture loads [0] DONE, [1] FAIL (any macro), [11:2] fail bit of each macro. With DONE 0, FAIL and the fail bits read 0
    * - 4'b1111
      - BYPASS
      - 1
@@ -557,7 +563,7 @@ MBIST needs mbist mode (``test_mode`` 1, ``scan_en`` 0), ``clk_core`` at 900 MHz
      - 11
      - Row index, entry bits [127:64]
 
-Lowering ``test_mode`` during the march stops it and voids the result. A core reset during the march aborts it, and the engine starts again from the first element if START and ``test_mode`` are still 1 when the reset ends.
+Lowering ``test_mode`` during the march stops it and voids the result. If START is still 1 when ``test_mode`` is raised again, a new march starts from the first element and runs to DONE. A core reset during the march aborts it, and the engine starts again from the first element if START and ``test_mode`` are still 1 when the reset ends.
 
 
 Scan
@@ -590,7 +596,7 @@ Where requests meet
    * - Two frames for one register
      - Handled in arrival order, one ``ring_clk`` cycle apart at each node.
    * - Snapshot request during a core reset
-     - The core's acknowledge stays 0 and the request is taken once the reset ends.
+     - The core's acknowledge stays 0, so SNAP_ACK reads 0 during the reset, and the request is taken once the reset ends. A request that was taken before the reset and still stands is taken again after it, but the ring reloads its shadows only once it has seen the acknowledge fall. A reset shorter than about one ``ring_clk`` cycle therefore leaves the shadows of the snapshot from before the reset, and a longer one loads a snapshot taken after it. Software may see either.
    * - Ring reset during a job
      - Configuration returns to its defaults and START to 0. The job runs to its end on its own copies.
    * - Core reset during a job

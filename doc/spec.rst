@@ -180,13 +180,15 @@ A run's demand is its reserved count plus its cells in the next row to be report
 #. The winner w is read when ``pf_v[w] + arriving[w] < min(2, demand[w] - 1)`` and ``qcount[w] > 0``. This condition is computed per run from registered state, and the select only picks it up through the onehot.
 #. Otherwise the lowest-index run r with ``head_v + pf_v + arriving - pop < 2`` and ``qcount > 0`` is read, in three classes of priority. Runs whose demand exceeds ``head_v + pf_v + arriving`` come first. Then come runs with cells in any unreported row of the row FIFO, and last all others.
 
-The next row's cells are counted early because a report is followed by its grant after two cycles, and a read started only after the report would fill an empty head one cycle late. Two of them count because the new row may pop the same run in its first two cycles, and that needs its head and its prefetch at the grant. When only one was counted, a run that ended one row and had two cells in the next was refilled to one cell, its second read went to a run with a later row, and the lane stalled in the new row's second cycle. In the first 4,000 cycles of the barrier run's rows shared by two or three runs with two cells each, the lanes took 3,977 cells per 1,000 cycles then and take 3,985 now (the bench check of the sign-off command). With the runs ordered by index alone, the sustained workload lost 25 of 4,000 cycles in lane 0 to empty heads, and with these classes it loses 7.
+The next row's cells are counted early because a report is followed by its grant after two cycles, and a read started only after the report would fill an empty head one cycle late. Two of them count because the new row may pop the same run in its first two cycles, and that needs its head and its prefetch at the grant. When only one was counted, a run that ended one row and had two cells in the next was refilled to one cell, its second read went to a run with a later row, and the lane stalled in the new row's second cycle. In the start-up window of the barrier run's rows shared by two or three runs with two cells each (below), the lanes took 3,977 cells per 1,000 cycles then and take 3,985 now (the bench check of the sign-off command). With the runs ordered by index alone, the sustained workload lost 25 of 4,000 cycles in lane 0 to empty heads, and with these classes it loses 7.
 
 For every run whose cells are in its queue, this keeps ``head_v + pf_v + arriving >= min(2, reserved)``, and a reserved count of one or more implies a valid head. A run can thus be popped in consecutive cycles without a stall.
 
 A read never addresses an entry in the cycle it is written, because ``qcount`` counts an entry only from its write edge.
 
-The rest of the loss in the shared rows is set by the input and not by the read choice. The input port carries one cell per family and cycle, which is the rate at which a lane pops, and the testbench's sender streams cells in global row order. The sender's lead over a lane (the cells held or queued there) therefore grows by one in each cycle without a pop, and in these rows it never shrinks. A run whose next row lies beyond that lead has an empty queue. When such a run is popped while every run with queued cells holds two cells, nothing can be read, and the lane's storage stays one cell short in total until a cycle without a pop lets a read catch up. The read choice decides only which run is short. The lane holds at most 12 cells (two for each of six runs), so over a long job it loses about one cycle for each of these pops, whatever it reads. In the barrier run's 4,000-cycle window there were 59 of them over the four lanes, matched by 29 stalls and 30 cycles of waiting at the row barrier behind another lane's stall. Every lane lost 15 cycles and its lead grew from 38 to 53 cells. These counts come from a traced copy of the RTL and testbench, not from the sign-off command. In the same copy, a job of the same kind with 6,000 rows lost 20 cycles in the first 6,000 cycles of a 20,000-cycle window and 4 in the last 10,000, while the lead grew from 39 to 67 cells. Doing better while the lead builds would take a third cell of storage per run, which was not built. Once the lead has built, the lanes keep full rate: in a steady window from 14,000 to 18,000 cycles after the first beat of a 4,000-row job of these rows, the bench measures 3,999 cells per 1,000 cycles (``shared_rows_cells_per_kcycle``), and its first 4,000 cycles give 3,985 (``shared_rows_startup_cells_per_kcycle``).
+The rest of the loss in the shared rows is set by the input and not by the read choice. The input port carries one cell per family and cycle, which is the rate at which a lane pops, and the testbench's sender streams cells in global row order. The sender's lead over a lane (the cells held or queued there) therefore grows by one in each cycle without a pop, and in these rows it never shrinks. A run whose next row lies beyond that lead has an empty queue. When such a run is popped while every run with queued cells holds two cells, nothing can be read, and the lane's storage stays one cell short in total until a cycle without a pop lets a read catch up. The read choice decides only which run is short. The lane holds at most 12 cells (two for each of six runs), so over a long job it loses about one cycle for each of these pops, whatever it reads. In the barrier run's 4,000-cycle window there were 59 of them over the four lanes, matched by 29 stalls and 30 cycles of waiting at the row barrier behind another lane's stall. Every lane lost 15 cycles and its lead grew from 38 to 53 cells. These counts come from a traced copy of the RTL and testbench, not from the sign-off command. In the same copy, a job of the same kind with 6,000 rows lost 20 cycles in the first 6,000 cycles of a 20,000-cycle window and 4 in the last 10,000, while the lead grew from 39 to 67 cells. Doing better while the lead builds would take a third cell of storage per run, which was not built. Once the lead has built, the lanes keep full rate: in a steady window from 14,000 to 18,000 cycles after the first beat of a 4,000-row job of these rows, the bench measures 3,999 cells per 1,000 cycles (``shared_rows_cells_per_kcycle``).
+
+The start-up figure depends on how full the queues are when the job starts. The bench's job has 4,000 rows, each in two or three runs with two puts per family from each, and its sender sends as far ahead of START as its credits allow. Over the window from 200 to 4,200 cycles after the first output beat it measures 3,985 (``shared_rows_startup_cells_per_kcycle``), and over the first 4,000 cycles from that beat 3,981. When the sender starts only after ACK, so that every queue is empty at the start, the same job gives 3,978 and 3,949 over the same windows, and 3,998 in the steady window (``runs/bench.rst``, Start-up with empty queues). Both start-up figures stay under the goal of 3,990.
 
 Loop timing
 -----------
@@ -221,6 +223,8 @@ The resolver applies these rules to one family's entries in merge order. Its sta
    * ``MAX_VERSIONS`` is not zero and ``versions`` has reached it.
 
    Otherwise the put is kept and ``versions`` counts it. The version count therefore advances only for puts that survive duplicate removal, every delete and TTL.
+
+   The limit applies in minor compactions too, and such a compaction counts versions among the puts that it sees. A newer put that a delete marker in an older file, outside this compaction, will mask later still counts, so an older put beyond the limit is dropped. A later major compaction of the output with the older files can then keep fewer versions than one major compaction of all the files would. For example, with a limit of 1, newer runs holding puts (column 1, timestamp 10) and (1, 3) and older runs holding delete cells (1, 10) and (1, 15): one major compaction of all of them keeps put (1, 3), while a minor compaction of the newer runs followed by a major compaction of its output and the older runs keeps nothing. Version pruning in LSM stores behaves this way. Software that needs the two to agree sets ``MAX_VERSIONS`` to 0 in minor compactions.
 #. The family's threshold is the compaction time less the family's TTL when the TTL is not zero and not above the compaction time. Otherwise it is 0 and nothing expires.
 #. A major compaction drops every delete marker after applying it. A minor compaction drops a delete marker that the row's state already covers and keeps every other delete marker that is not a duplicate. A marker is covered when it is:
 

@@ -118,7 +118,7 @@ Release 1.1 is signed off in two configurations on one GDS: `cgm` with the 900 M
 | Hold in the hand-off views, without the driving cell (this project's) | 0 | one set of views for both grades, written with the 1,000 MHz constraints | +21.1 ps (SS view), +5.7 ps (FF view) | R10 (`make handoff`) |
 | Clock skew, port skew, clock slew | port skew 55.6 ps (900), 50.0 ps (1,000); slew 60 ps | 28.7 ps, 14.9 ps, 28.0 ps | the same | R10 |
 | Sustained workload, `cells_per_kcycle` | goal 3,990 | 3,991 | 3,994 | R10 |
-| Rows shared by two or three runs, steady window | goal 3,990 (this project's) | 3,999; first 4,000 cycles of the job 3,985 | the same | R10 |
+| Rows shared by two or three runs, steady window | goal 3,990 (this project's) | 3,999; start-up window 3,985 (sender ahead of START) | the same | R10 |
 | Power virus, `virus_cells_per_kcycle` | goal 3,990 | 4,000 | 4,000 | R10 |
 | Latency, `latency_cycles` | at most 11 | 8 | 8 | R10 |
 | Die area | 35,531 to 35,532 um2 | 35,531.8 um2 | the same | R10 |
@@ -152,7 +152,7 @@ Open in release 1.1:
 - Mutant 107 of the default draw (the reset and flush term of the row merge's `out_valid` held at 0) survives the bench at the 1.0 ns clock of `cgm_1000` and is caught at 1.111 ns. An extra bench, `tests/row_merge_flush_tb.sv` run by `make extra-bench` in CI, catches it at 1.0 ns and fails on that mutant (`runs/bench.rst`, Mutant 107 at 1.0 ns); the sign-off command does not run it.
 - The IR hot spots were analysed by kind of cell on the layout of release 1.0 (`runs/ir_hotspots.rst`) and not again on this one.
 - The own IR maps at 1.25 times ran at 1,000 MHz only, the grade with the higher power.
-- Still open from release 1.0 (listed there): `lock` is N/A in a clean clone; the shared-row job's first 4,000 cycles run at 3,985; seed 3 of the mutant draw sits at the bar; the chip must place the top bump row; sign-off's DRC samples 77 of 384 windows; the GDS carries time stamps. The macro timing, power and IR figures are estimates, as there.
+- Still open from release 1.0 (listed there): `lock` is N/A in a clean clone; the shared-row job's start-up window runs at 3,985 with the sender ahead of START and 3,978 from empty queues; seed 3 of the mutant draw sits at the bar; the chip must place the top bump row; sign-off's DRC samples 77 of 384 windows; the GDS carries time stamps. The macro timing, power and IR figures are estimates, as there.
 
 ## Release 1.0.1
 
@@ -181,7 +181,7 @@ The figures of releases 1.0 and 1.0.1 come from these runs, each from a clean cl
 | Hold in the hand-off views, without the driving cell (this project's) | 0 | +21.5 ps (SS view), +7.0 ps (FF view) (R4: -10.6 ps, -4.0 ps) | R5 (`make handoff`) |
 | Clock skew, port skew, clock slew | port skew 55.6 ps, slew 60 ps | 29.1 ps, 10.9 ps, 28.4 ps | R5 |
 | Sustained workload, `cells_per_kcycle` | goal 3,990 | 3,991 | R5 |
-| Rows shared by two or three runs, steady window | goal 3,990 (this project's) | 3,999; first 4,000 cycles of the job 3,985 | R5 |
+| Rows shared by two or three runs, steady window | goal 3,990 (this project's) | 3,999; start-up window 3,985 (sender ahead of START) | R5 |
 | Power virus, `virus_cells_per_kcycle` | goal 3,990 | 4,000 | R5 |
 | Latency, `latency_cycles` | at most 11 | 8 | R5 |
 | Die area | 35,531 to 35,532 um2 | 35,531.8 um2 | R5 |
@@ -214,7 +214,7 @@ Estimates, not signed-off figures:
 Open, with figures:
 
 - `lock` is N/A in a clean clone, which has no lock folder beside it. In the working repository beside the lock folder, `signoff run signoff/cgm.toml --only lock` passed (2 of 2 items) at commit `14c63a0`, and for both configurations (3 of 3 items each) at `133e12a`.
-- The first 4,000 cycles of the shared-row job run at 3,985 cells per 1,000 cycles while the sender's lead over the lanes builds (steady window 3,999). A third cell per run would hold it higher and does not fit the frozen outline (`runs/lane_throughput.rst`). The workload is at 3,991, one cell in 1,000 cycles above its goal, and its window also starts early in its job.
+- The shared-row job's start-up window (200 to 4,200 cycles after the first output beat) runs at 3,985 cells per 1,000 cycles while the sender's lead over the lanes builds, with the bench's sender sending ahead of START as far as credits allow (steady window 3,999). From empty queues, with the sender starting after ACK, it runs at 3,978, and the first 4,000 cycles from the first beat at 3,949 (`runs/bench.rst`, Start-up with empty queues). The start-up goal of 3,990 is missed either way. A third cell per run would hold it higher and does not fit the frozen outline (`runs/lane_throughput.rst`). The workload is at 3,991, one cell in 1,000 cycles above its goal, and its window also starts early in its job.
 - The mutant draw with seed 3 sits exactly at the bar (26 of 30); survivors and their reasons are listed in `runs/bench.rst`.
 - Hold at FF is +6.6 ps at sign-off and +7.0 ps in the FF view, on scan paths inside the block. The ECO keeps 5 ps at every end because flat timing of a chip can read hold inside a block a few picoseconds worse than the block alone; the chip's flat timing has not been run here (`runs/eco_hold.rst`).
 - The bump row at y = 225 um feeds the block through landings cut at the core's edge. The chip must place those three bumps and keep the other rail's metal from under their landings (`doc/integration.rst`, IR budget share).
