@@ -12,11 +12,10 @@ LOGS         := $(BUILD)/logs
 NETLIST      ?= $(SYNTH_NETLIST)
 FLOW_SDC     ?= flow/sdc/cgm.sdc
 MODES        := func shift mbist
-REPORTED     := 3_place 4_cts 5_route 6_final 7_eco 8_patch 9_metal
-# The layout that sign-off, the own checks and the hand-off take: release 1.1's
-# routed database with the ECO of release 1.2 and the metal ECO of release 1.3
-# (make signoff-1.2 takes 8_patch, make signoff-1.1 takes 7_eco)
-FINAL        ?= $(BUILD)/9_metal
+REPORTED     := 3_place 4_cts 5_route 6_final 7_eco 8_spares
+# The layout that sign-off, the own checks and the hand-off take: the routed
+# database after the hold ECO, with the spare cells
+FINAL        ?= $(BUILD)/8_spares
 export FINAL_ODB = $(FINAL).odb
 
 ECO_SDC      := $(BUILD)/eco/cgm_ideal_inputs.sdc
@@ -33,7 +32,7 @@ export FLOW_GRADE
 # Every layout run takes eight threads, so that results repeat, and runs alone
 PNR_RUN = $(PNR) -exit -no_init -threads 8
 .NOTPARALLEL:
-SUMMARY = grep -hE '^(outline|floorplan|power|scan|timing|ir|cts|route|finish|eco|patch):'
+SUMMARY = grep -hE '^(outline|floorplan|power|scan|timing|ir|cts|route|finish|eco|spares):'
 
 # STAGE INPUTS
 # A stage reruns only when the content of its inputs changes. Its .inputs file
@@ -67,6 +66,10 @@ $(BUILD)/6_final.inputs: $(BUILD)/5_route.odb $(FLOW_SDC) $(COMMON) flow/scripts
 $(BUILD)/7_eco.inputs: $(BUILD)/6_final.odb $(ECO_SDC) $(COMMON) flow/scripts/place_settings.tcl flow/scripts/route_settings.tcl \
   flow/scripts/finish_settings.tcl flow/scripts/eco_settings.tcl flow/scripts/7_eco.tcl FORCE
 	$(inputs)
+$(BUILD)/8_spares.inputs: $(BUILD)/7_eco.odb $(ECO_SDC) $(COMMON) flow/scripts/place_settings.tcl flow/scripts/route_settings.tcl \
+  flow/scripts/finish_settings.tcl flow/scripts/eco_settings.tcl flow/scripts/spare_settings.tcl flow/scripts/patch_repair.tcl \
+  flow/scripts/8_spares.tcl FORCE
+	$(inputs)
 
 # The ECO repairs against the constraints of the hand-off views: the flow's
 # constraints without the inputs' driving cell, so that an input meets hold
@@ -96,6 +99,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.inputs
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 $(BUILD)/7_eco.def $(BUILD)/7_eco.v: $(BUILD)/7_eco.odb
+$(BUILD)/8_spares.def $(BUILD)/8_spares.v $(BUILD)/spares/spare_cells.csv: $(BUILD)/8_spares.odb
 
 # GDS
 # KLayout streams a routed DEF and puts each library cell's own layout in. The
@@ -130,11 +134,12 @@ stage_timing = $(foreach mode,$(MODES),$(BUILD)/reports/$(1)_$(mode).rpt)
 floorplan: $(BUILD)/2_power.odb
 place: $(BUILD)/3_place.odb $(call stage_timing,3_place)
 
-.PHONY: cts route finish eco
+.PHONY: cts route finish eco spares
 cts: $(BUILD)/4_cts.odb $(call stage_timing,4_cts)
 route: $(BUILD)/5_route.odb $(call stage_timing,5_route)
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.def
-eco: $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(BUILD)/7_eco.gds $(call stage_timing,7_eco)
+eco: $(BUILD)/7_eco.odb $(BUILD)/7_eco.def $(call stage_timing,7_eco)
+spares: $(BUILD)/8_spares.odb $(BUILD)/8_spares.def $(BUILD)/8_spares.gds $(call stage_timing,8_spares)
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # The placed netlist has its scan chains, so scan_en is held at 0 and scan_out
@@ -144,20 +149,12 @@ equiv-place: $(BUILD)/3_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/3_place.v EQUIV_DIR=$(BUILD)/equiv-place
 
 # EARLY SIGN-OFF
-# Constraints and taps of every mode of both grades on the placed DEF, before
-# the tree, in the current release's configurations. early-released runs the
-# configurations of releases 1.1 and 1.2, which share the constraints.
+# Constraints and taps of every mode of both grades on the placed DEF, before the tree
 EARLY_DEF ?= $(BUILD)/3_place.def
-.PHONY: early early-released
-early: $(EARLY_DEF) macro-views metal-src metal-synth
-	$(SIGNOFF) run signoff/cgm_metal.toml --early $(EARLY_DEF) --out build/signoff-early-metal
-	$(SIGNOFF) run signoff/cgm_metal_1000.toml --early $(EARLY_DEF) --out build/signoff-early-metal-1000
-
-early-released: $(EARLY_DEF) macro-views eco-src eco-synth
+.PHONY: early
+early: $(EARLY_DEF) macro-views synth
 	$(SIGNOFF) run signoff/cgm.toml --early $(EARLY_DEF) --out build/signoff-early
 	$(SIGNOFF) run signoff/cgm_1000.toml --early $(EARLY_DEF) --out build/signoff-early-1000
-	$(SIGNOFF) run signoff/cgm_eco.toml --early $(EARLY_DEF) --out build/signoff-early-eco
-	$(SIGNOFF) run signoff/cgm_eco_1000.toml --early $(EARLY_DEF) --out build/signoff-early-eco-1000
 
 # IR ESTIMATE
 .PHONY: ir-estimate
@@ -288,7 +285,7 @@ layout-picture: $(LAYOUT_PICTURE)
 $(LAYOUT_PICTURE): $(FINAL).def scripts/picture.tcl
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL).def PICTURE=$@ PICTURE_WIDTH=405 PICTURE_VIEW=$(LAYOUT_VIEW) \
-	  PICTURE_SPARES=$(BUILD)/metal/spare_cells.csv \
+	  PICTURE_SPARES=$(BUILD)/spares/spare_cells.csv \
 	  $(OPENROAD) -gui -no_init -threads 4 scripts/picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
 
@@ -309,24 +306,18 @@ $(MACRO_LIB): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib scripts/macro_lib_
 # database, each with its bad case. A check with a grade runs at that clock
 # (CHECK_GRADE). Every step runs to its verdict even when an earlier one fails,
 # and the target fails if any did. SIGNOFF_FLAGS=--record writes the figures
-# to runs/signoff.csv. make signoff builds release 1.1's database, the ECO of
-# release 1.2 and the metal ECO of release 1.3 on it, and signs that off at
-# both grades. make signoff-1.2 signs off release 1.2's database as cgm_eco and
-# cgm_eco_1000. make signoff-1.1 signs off release 1.1's own database as cgm
-# and cgm_1000, or at 900 MHz alone as cgm when the layout is closed at 900 MHz
-# (FLOW_GRADE=900).
+# to runs/signoff.csv. A layout closed at 900 MHz (FLOW_GRADE=900) is signed
+# off as cgm alone.
 SIGNOFF_FLAGS   ?=
-SIGNOFF_CONFIGS ?= cgm_metal cgm_metal_1000
-SIGNOFF_LAYOUT  ?= metal metal-src metal-synth
-SIGNOFF_BENCH   ?= $(METAL_BENCH_FILES)
-SIGNOFF_ECO_CHECKS ?= eco-covers-bad metal-nets-bad clock-wiring clock-wiring-bad masks masks-bad
-OWN_CHECKS = outline-bad eco-sdc-bad port-buffers port-buffers-bad netlist-checks:$(FLOW_GRADE) \
+SIGNOFF_CONFIGS ?= cgm $(if $(filter 1000,$(FLOW_GRADE)),cgm_1000)
+SIGNOFF_LAYOUT  ?= spares
+OWN_CHECKS = outline-bad eco-sdc-bad unconstrained-bad port-buffers port-buffers-bad netlist-checks:$(FLOW_GRADE) \
   netlist-checks-bad:$(FLOW_GRADE) power-ratio:900 $(if $(filter 1000,$(FLOW_GRADE)),power-ratio:1000) \
-  power-ratio-bad:$(FLOW_GRADE) ir-maps:$(FLOW_GRADE) ir-maps-bad:$(FLOW_GRADE) $(SIGNOFF_ECO_CHECKS) \
+  power-ratio-bad:$(FLOW_GRADE) ir-maps:$(FLOW_GRADE) ir-maps-bad:$(FLOW_GRADE) \
   handoff:$(FLOW_GRADE) handoff-bad:$(FLOW_GRADE)
 SIGNOFF_SUMMARY := build/signoff-summary.txt
 
-.PHONY: signoff signoff-1.2 signoff-1.1
+.PHONY: signoff
 signoff: $(SIGNOFF_LAYOUT) macro-views
 	@failed=; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -335,7 +326,7 @@ signoff: $(SIGNOFF_LAYOUT) macro-views
 	for check in $(OWN_CHECKS); do \
 	  target=$${check%%:*}; grade=$${check#$$target}; grade=$${grade#:}; \
 	  $(MAKE) --no-print-directory $$target FINAL=$(FINAL) CHECK_NETLIST=$(FINAL).v PORT_ODB=$(FINAL).odb \
-	    BENCH_FILES="$(SIGNOFF_BENCH)" $${grade:+CHECK_GRADE=$$grade} || failed="$$failed $$check"; \
+	    $${grade:+CHECK_GRADE=$$grade} || failed="$$failed $$check"; \
 	done; \
 	{ echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
 	  echo "layout $(FINAL)"; \
@@ -347,39 +338,23 @@ signoff: $(SIGNOFF_LAYOUT) macro-views
 	cat $(SIGNOFF_SUMMARY); \
 	[ -z "$$failed" ]
 
-signoff-1.2:
-	$(MAKE) --no-print-directory signoff FINAL=$(BUILD)/8_patch SIGNOFF_LAYOUT="patch eco-src eco-synth" \
-	  SIGNOFF_BENCH="$(ECO_BENCH_FILES)" SIGNOFF_CONFIGS="cgm_eco cgm_eco_1000" \
-	  SIGNOFF_ECO_CHECKS="eco-covers-bad eco-bench-bad clock-wiring clock-wiring-bad"
-
-signoff-1.1:
-	$(MAKE) --no-print-directory signoff FINAL=$(BUILD)/7_eco SIGNOFF_LAYOUT=eco SIGNOFF_BENCH="$(BENCH_FILES)" \
-	  SIGNOFF_CONFIGS="cgm $(if $(filter 1000,$(FLOW_GRADE)),cgm_1000)" SIGNOFF_ECO_CHECKS=
-
 # CI
-# The current release's configurations only. The flow through placement stops
-# on a constraint that matches nothing, an illegal macro, an unconnected supply
-# or an unconstrained endpoint. Releases 1.1 and 1.2 are checked by their own
-# sign-off targets, and their early sign-off by early-released.
+# The flow through placement stops on a constraint that matches nothing, an
+# illegal macro, an unconnected supply or an unconstrained endpoint.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-bench ci-flow ci
-ci-bench: macro-views metal-src
-	$(SIGNOFF) run signoff/cgm_metal.toml --only $(CI_CHECKS) --out build/signoff-ci
-	$(SIGNOFF) run signoff/cgm_metal_1000.toml --only lock,design,bench --out build/signoff-ci-1000
+ci-bench: macro-views
+	$(SIGNOFF) run signoff/cgm.toml --only $(CI_CHECKS) --out build/signoff-ci
+	$(SIGNOFF) run signoff/cgm_1000.toml --only lock,design,bench --out build/signoff-ci-1000
 
 ci-flow: place check-floorplan check-floorplan-bad outline-bad eco-sdc-bad port-buffers port-buffers-bad \
   unconstrained-bad
 
-ci: ci-bench ci-flow equiv-place early netlist-checks extra-bench metal-bench-bad
+ci: ci-bench ci-flow equiv-place early netlist-checks extra-bench
 
 include scripts/checks.mk
 include scripts/extra_bench.mk
-include scripts/eco.mk
-include scripts/eco_bench.mk
-include scripts/metal.mk
-include scripts/metal_bench.mk
-include scripts/masks.mk
 include tools/power.mk
 include scripts/power.mk
 include scripts/handoff.mk

@@ -10,15 +10,11 @@ HANDOFF_MODES    = $(MODES) $(addprefix 1000_,$(MODES))
 HANDOFF_FILES    = cgm.gds cgm.v cgm.lef cgm_ss.lib cgm_ff.lib cgm_ss.spef cgm_ff.spef cgm_pin_order.csv \
                    $(foreach mode,$(HANDOFF_MODES),cgm_$(mode).sdc) cgm.odb cgm.def \
                    cgm_idle_power.rpt cgm_workload_power.rpt cgm_virus_power.rpt \
-                   cgm_ir_vdd.png cgm_ir_vss.png cgm_ir_vdd.csv cgm_ir_vss.csv cgm_ir_result.txt $(HANDOFF_SPARES) \
-                   $(HANDOFF_METAL)
-# The ECO's layouts carry their spare cells, with kind, name, cell and place; the metal ECO's list marks
-# each spare used or free, and comes with the free spares near each unit and the masks that changed
-HANDOFF_SPARES   = $(if $(filter %8_patch %9_metal,$(FINAL)),cgm_spare_cells.csv)
-HANDOFF_SPARE_LIST = $(if $(filter %9_metal,$(FINAL)),$(BUILD)/metal/spare_cells.csv,$(BUILD)/eco/spare_cells.csv)
-HANDOFF_METAL    = $(if $(filter %9_metal,$(FINAL)),cgm_spare_units.csv cgm_masks.csv)
-HANDOFF_METAL_INPUTS = $(if $(HANDOFF_METAL),$(BUILD)/metal/spare_units.csv $(BUILD)/masks/layers.csv)
-HANDOFF_STAGE    = $(if $(filter %9_metal,$(FINAL)),metal flow/scripts/9_metal.tcl,$(if $(filter %8_patch,$(FINAL)),patch flow/scripts/8_patch.tcl,eco flow/scripts/7_eco.tcl))
+                   cgm_ir_vdd.png cgm_ir_vss.png cgm_ir_vdd.csv cgm_ir_vss.csv cgm_ir_result.txt $(HANDOFF_SPARES)
+# The layout with spare cells lists them with kind, name, cell and place
+HANDOFF_SPARES   = $(if $(filter %8_spares,$(FINAL)),cgm_spare_cells.csv)
+HANDOFF_SPARE_LIST = $(BUILD)/spares/spare_cells.csv
+HANDOFF_STAGE    = $(if $(filter %8_spares,$(FINAL)),spares flow/scripts/8_spares.tcl,eco flow/scripts/7_eco.tcl)
 HANDOFF_RESULTS  = $(POWER_DIR)/idle.power.rpt $(POWER_DIR)/workload.power.rpt $(IR_DIR)/virus.power.rpt \
                    $(IR_DIR)/ir_vdd.png $(IR_DIR)/ir_vss.png $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv \
                    $(IR_DIR)/ir_result.txt
@@ -69,8 +65,7 @@ handoff_manifest = commit=$$(git rev-parse HEAD 2>/dev/null) || commit=unknown; 
     for file in $(HANDOFF_FILES); do \
       case $$file in \
         cgm.gds) made="$(firstword $(HANDOFF_STAGE)) scripts/merge_gds.py";; \
-        cgm.odb | cgm.def | cgm.v | cgm_spare_cells.csv | cgm_spare_units.csv) made="$(HANDOFF_STAGE)";; \
-        cgm_masks.csv) made="masks scripts/gds_layers.py";; \
+        cgm.odb | cgm.def | cgm.v | cgm_spare_cells.csv) made="$(HANDOFF_STAGE)";; \
         cgm.lef | *.lib | *.spef) made="handoff scripts/handoff.tcl";; \
         *.sdc) made="handoff scripts/handoff_sdc.tcl";; \
         cgm_pin_order.csv) made="pin-order scripts/pin_order.py";; \
@@ -86,7 +81,7 @@ handoff_manifest = commit=$$(git rev-parse HEAD 2>/dev/null) || commit=unknown; 
 
 .PHONY: handoff handoff-bad
 handoff:
-	$(call need,$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(HANDOFF_RESULTS) $(if $(HANDOFF_SPARES),$(HANDOFF_SPARE_LIST)) $(HANDOFF_METAL_INPUTS))
+	$(call need,$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(HANDOFF_RESULTS) $(if $(HANDOFF_SPARES),$(HANDOFF_SPARE_LIST)))
 	@test $(FINAL).gds -nt $(FINAL).def || { echo "FAIL  $(FINAL).gds is older than $(FINAL).def"; exit 1; }
 	@for file in $(HANDOFF_RESULTS); do \
 	  test $$file -nt $(FINAL).odb || { echo "FAIL  $$file is older than $(FINAL).odb"; exit 1; }; \
@@ -98,8 +93,6 @@ handoff:
 	cp $(FINAL).odb $(HANDOFF)/cgm.odb
 	cp $(FINAL).def $(HANDOFF)/cgm.def
 	$(if $(HANDOFF_SPARES),cp $(HANDOFF_SPARE_LIST) $(HANDOFF)/cgm_spare_cells.csv)
-	$(if $(HANDOFF_METAL),cp $(BUILD)/metal/spare_units.csv $(HANDOFF)/cgm_spare_units.csv)
-	$(if $(HANDOFF_METAL),cp $(BUILD)/masks/layers.csv $(HANDOFF)/cgm_masks.csv)
 
 	@# Power at TT, the virus at 1.0 times from the grid's own run, and the maps at 1.25 times
 	cp $(POWER_DIR)/idle.power.rpt $(HANDOFF)/cgm_idle_power.rpt

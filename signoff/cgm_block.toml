@@ -1,6 +1,5 @@
-# A placed DEF stands in for the final one while the crossings are drafted: -D final=build/cgm/3_place
 [vars]
-final = "build/cgm/7_eco"
+final = "build/cgm/8_spares"
 macro_lib = "build/cgm/views/fakeregfile_128x64.lib"
 
 [files]
