@@ -197,6 +197,7 @@ module cgm #(
   logic                  core_error;
   logic [3:0]            core_error_cause;
   logic                  core_snapshot_ack;
+  logic                  ring_done_seen;
   logic [31:0]           snap_rows;
   logic [31:0]           snap_cells_in [FAMILIES];
   logic [31:0]           snap_cells_out [FAMILIES];
@@ -368,6 +369,7 @@ module cgm #(
     .cfg_ttl           (cfg_ttl),
     .cfg_max_versions  (cfg_max_versions),
     .cfg_snapshot      (cfg_snapshot),
+    .ring_done_seen    (ring_done_seen),
     .start_ack         (core_start_ack),
     .status_busy       (core_busy),
     .status_done       (core_done),
@@ -597,6 +599,7 @@ module cgm #(
     .core_error         (core_error),
     .core_error_cause   (core_error_cause),
     .core_snapshot_ack  (core_snapshot_ack),
+    .done_seen          (ring_done_seen),
     .snap_rows          (snap_rows),
     .snap_cells_in      (snap_cells_in),
     .snap_cells_out     (snap_cells_out)

@@ -87,7 +87,6 @@ module cgm_mbist
       step        <= '0;
       drain_count <= '0;
       active      <= 1'b0;
-      done        <= 1'b0;
     end else begin
       unique case (state)
         IDLE: begin
@@ -116,7 +115,6 @@ module cgm_mbist
           drain_count <= drain_count + 2'd1;
           if (drain_count == DRAIN_LAST) begin
             state <= FINISHED;
-            done  <= 1'b1;
           end
         end
 
@@ -131,13 +129,14 @@ module cgm_mbist
     end
   end
 
-  // FAIL CAPTURE
+  // RESULT
+  // DONE and the fail bits outlast START and test_mode, so the TAP can read them after the engine has stopped
   always_ff @(posedge clk) begin
-    if (!rst_local_n) begin
-      fail <= '0;
-    end else if (state == CLEAR) begin
+    if (!rst_local_n || state == CLEAR) begin
+      done <= 1'b0;
       fail <= '0;
     end else if (state == DRAIN && drain_count == DRAIN_LAST) begin
+      done <= 1'b1;
       fail <= macro_fail;
     end
   end

@@ -28,6 +28,7 @@ module cgm_ring
   input  logic              core_error,
   input  logic [3:0]        core_error_cause,
   input  logic              core_snapshot_ack,
+  output logic              done_seen,         // DONE as STATUS shows it, back to the core
   input  logic [31:0]       snap_rows,
   input  logic [31:0]       snap_cells_in [FAMILIES],
   input  logic [31:0]       snap_cells_out [FAMILIES]
@@ -49,6 +50,9 @@ module cgm_ring
   localparam int ADDR_CELLS    = 'h22;
 
   // LOCAL RESET
+  // START and SNAP_REQ reset on rst_n itself and the ring outputs are gated with it, so no write or word gets
+  // through at the first edge in reset. The rest keeps the local copy, so the configuration returns to its
+  // defaults only after START has fallen and the gate enables stay synchronous.
   logic rst_local_n;
 
   always_ff @(posedge clk) begin
@@ -56,6 +60,8 @@ module cgm_ring
   end
 
   // STATUS SYNCHRONIZERS
+  // The status levels have no reset, as the ring reset does not touch them, so STATUS is right from the first
+  // cycle after a ring reset. The snapshot acknowledge keeps its reset, so no shadow loads after one.
   logic       status_ack;
   logic       status_busy;
   logic       status_done;
@@ -65,28 +71,28 @@ module cgm_ring
 
   cgm_sync u_ack_sync (
     .clk      (clk),
-    .rst_n    (rst_local_n),
+    .rst_n    (1'b1),
     .async_in (core_start_ack),
     .sync_out (status_ack)
   );
 
   cgm_sync u_busy_sync (
     .clk      (clk),
-    .rst_n    (rst_local_n),
+    .rst_n    (1'b1),
     .async_in (core_busy),
     .sync_out (status_busy)
   );
 
   cgm_sync u_done_sync (
     .clk      (clk),
-    .rst_n    (rst_local_n),
+    .rst_n    (1'b1),
     .async_in (core_done),
     .sync_out (status_done)
   );
 
   cgm_sync u_error_sync (
     .clk      (clk),
-    .rst_n    (rst_local_n),
+    .rst_n    (1'b1),
     .async_in (core_error),
     .sync_out (status_error)
   );
@@ -94,11 +100,13 @@ module cgm_ring
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_cause_sync
     cgm_sync u_sync (
       .clk      (clk),
-      .rst_n    (rst_local_n),
+      .rst_n    (1'b1),
       .async_in (core_error_cause[bit_index]),
       .sync_out (status_cause[bit_index])
     );
   end
+
+  assign done_seen = status_done;
 
   cgm_sync u_snapshot_sync (
     .clk      (clk),
@@ -161,7 +169,7 @@ module cgm_ring
 
   // CONTROL AND SNAPSHOT REQUEST
   always_ff @(posedge clk) begin
-    if (!rst_local_n) begin
+    if (!rst_n) begin
       cfg_start    <= 1'b0;
       cfg_snapshot <= 1'b0;
     end else begin
@@ -293,24 +301,31 @@ module cgm_ring
   assign read_data = (frame_address < 8'(MAP_WORDS)) ? map_word[frame_address[5:0]] : 16'd0;
 
   // RING OUTPUT
+  logic        ring_out_valid_q;
+  logic [15:0] ring_out_data_q;
+
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
-      ring_out_valid <= 1'b0;
-      ring_out_data  <= '0;
+      ring_out_valid_q <= 1'b0;
+      ring_out_data_q  <= '0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid_q <= ring_in_valid;
       if (!ring_in_valid) begin
-        ring_out_data <= '0;
+        ring_out_data_q <= '0;
       end else if (header_take) begin
-        ring_out_data <= {1'b1, ring_in_data[14:0]};
+        ring_out_data_q <= {1'b1, ring_in_data[14:0]};
       end else if (header_valid && !header_done) begin
-        ring_out_data <= {1'b0, header_hop - 4'd1, ring_in_data[10:0]};
+        ring_out_data_q <= {1'b0, header_hop - 4'd1, ring_in_data[10:0]};
       end else if (access_read) begin
-        ring_out_data <= read_data;
+        ring_out_data_q <= read_data;
       end else begin
-        ring_out_data <= ring_in_data;
+        ring_out_data_q <= ring_in_data;
       end
     end
   end
+
+  // Valid and data fall with the reset pin, ahead of the local reset
+  assign ring_out_valid = ring_out_valid_q & rst_n;
+  assign ring_out_data  = ring_out_data_q & {16{rst_n}};
 
 endmodule

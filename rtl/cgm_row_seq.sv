@@ -16,6 +16,7 @@ module cgm_row_seq
   input  logic [TS_W-1:0]                   cfg_ttl [FAMILIES],
   input  logic [15:0]                       cfg_max_versions [FAMILIES],
   input  logic                              cfg_snapshot,
+  input  logic                              ring_done_seen,
 
   // STATUS TO THE RING
   output logic                              start_ack,
@@ -85,6 +86,7 @@ module cgm_row_seq
   // REQUEST SYNCHRONIZERS
   logic start_request;
   logic snapshot_request;
+  logic done_echo;
 
   cgm_sync u_start_sync (
     .clk      (clk),
@@ -100,8 +102,17 @@ module cgm_row_seq
     .sync_out (snapshot_request)
   );
 
+  cgm_sync u_done_sync (
+    .clk      (clk),
+    .rst_n    (rst_local_n),
+    .async_in (ring_done_seen),
+    .sync_out (done_echo)
+  );
+
   // JOB STATE
   logic take;
+  logic commit;
+  logic [3:0] check_q;
   logic load_q;
   logic start_q;
   logic running_q;
@@ -117,7 +128,8 @@ module cgm_row_seq
   logic drained;
   logic rows_in_flight;
 
-  assign take = start_request && !ack_q && !busy_q && !error_q;
+  // A queued START waits until the ring has seen DONE, so that STATUS shows the end of every job.
+  assign take = start_request && !ack_q && !busy_q && !error_q && !(|check_q) && (!done_q || done_echo);
 
   // ERRORS
   logic [3:0] cause_event;
@@ -211,8 +223,21 @@ module cgm_row_seq
   assign job_threshold    = threshold_q;
   assign job_max_versions = copy_max_versions;
 
+  // START CHECK
+  // A ring reset can drop START and reset the configuration at one ring_clk edge, which the synchronized START shows
+  // only cycles later. The copy is therefore kept only if START is still high four cycles after it, when the
+  // synchronizer shows a sample taken two cycles after the copy, more than the one-period crossing bound.
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      check_q <= '0;
+    end else begin
+      check_q <= {check_q[2:0], take} & {4{start_request && !error_q}};
+    end
+  end
+
+  assign commit = check_q[3] && start_request && !error_q;
+
   // START, END AND ACKNOWLEDGE
-  // The job starts one cycle after the copies load, when the thresholds are ready.
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       load_q       <= 1'b0;
@@ -224,16 +249,16 @@ module cgm_row_seq
       done_pulse_q <= 1'b0;
     end else begin
       load_q       <= take;
-      start_q      <= load_q && !error_q;
+      start_q      <= commit;
       done_pulse_q <= finish;
 
       if (!start_request) begin
         ack_q <= 1'b0;
-      end else if (take) begin
+      end else if (commit) begin
         ack_q <= 1'b1;
       end
 
-      if (take) begin
+      if (commit) begin
         busy_q <= 1'b1;
         done_q <= 1'b0;
       end else if (finish) begin
@@ -464,13 +489,13 @@ module cgm_row_seq
 
     cgm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (count_event[c] || take || !rst_local_n),
+      .enable      (count_event[c] || commit || !rst_local_n),
       .test_enable (scan_en),
       .gated_clk   (counter_clock)
     );
 
     always_ff @(posedge counter_clock) begin
-      if (!rst_local_n || take) begin
+      if (!rst_local_n || commit) begin
         counter_q <= '0;
       end else if (count_event[c]) begin
         counter_q <= counter_q + 1'b1;
