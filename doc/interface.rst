@@ -323,7 +323,8 @@ A reset of any one domain does not disturb the ports of the others. The core and
 
 * While ``rst_core_n`` is low, ``cin_tready``, ``rin_tready``, every credit valid and every ``famN_tvalid`` are low, and ``famN_tready`` and every input beat are ignored. They fall asynchronously when ``rst_core_n`` falls.
 * After ``rst_core_n`` rises, ``cin_tready`` and ``rin_tready`` rise at the third or fourth ``clk_core`` edge, depending on the synchronizer. The first beat offered while they are high is accepted, and the sender holds 16 credits per queue.
-* While ``ring_rst_n`` is low, the ring node takes no frame and passes none, and ``ring_out_valid`` is low from the first ``ring_clk`` edge in reset. Every frame whose header arrives at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, or later, is handled.
+* While ``ring_rst_n`` is low, the ring node takes no frame and passes none. ``ring_out_valid`` and ``ring_out_data`` fall asynchronously when ``ring_rst_n`` falls and stay 0 until the node handles frames again. START and SNAP_REQ fall at the first ``ring_clk`` edge in reset, and the rest of the configuration returns to its defaults at the second. Every frame whose header arrives at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, or later, is handled.
+* A ring reset does not clear STATUS. The first handled read after it shows the core's levels.
 * The ring stays usable during a core reset. It reads the core's status bits as 0 once they have passed the synchronizers.
 * While ``trst_n`` is low, the TAP is held in Test-Logic-Reset and ``tdo`` is 0. ``tms`` must stay high for the first three ``tck`` edges after ``trst_n`` rises.
 
@@ -450,11 +451,11 @@ A job runs with this handshake:
 
 #. With START at 0, write CTIME, TTL_f and MAX_VERSIONS_f.
 #. Write CONTROL with START 1, MAJOR and RUN_ENABLE.
-#. Wait for ACK. The core has then loaded its copies of the configuration, cleared the counters and DONE, and set BUSY.
+#. Wait for ACK. The core has then loaded its copies of the configuration, cleared the counters and DONE, and set BUSY. The core raises ACK four ``clk_core`` cycles after it copies the configuration, and only if the synchronized START is still high then. A START that falls in those cycles, for example in a ring reset, starts no job and must be written again.
 #. Write START 0. ACK falls, and the next job's configuration may now be written.
 #. Wait for DONE or ERROR. DONE rises and BUSY falls when every enabled run has ended and every beat of the job has left the family ports.
 
-START must stay high until ACK has been read as 1. If it is lowered earlier, the job may or may not start. ACK stays high while START is high, even after the job ends, so each job needs START to fall and rise again. The core takes START only when no job is running. A START raised during a job starts the next job as soon as the running one is done, with the configuration present then. A job with no enabled run ends at once.
+START must stay high until ACK has been read as 1. If it is lowered earlier, the job may or may not start. ACK stays high while START is high, even after the job ends, so each job needs START to fall and rise again. The core takes START only when no job is running. A START raised during a job starts the next job once the ring has seen the running job's DONE, with the configuration present then. DONE therefore shows in STATUS for at least two ``ring_clk`` cycles before the next job clears it, and a driver that reads STATUS at least every second ``ring_clk`` cycle sees it. A driver that reads less often must take the next job's ACK as the end of the job before. The next job clears the counters as it starts, so a job's final counts can be read only through a snapshot taken before the next START is written. A job with no enabled run ends at once.
 
 Counters
 --------
@@ -540,7 +541,7 @@ MBIST needs mbist mode (``test_mode`` 1, ``scan_en`` 0), ``clk_core`` at 900 MHz
 #. Load MBIST_CTRL, shift in 1 and pass Update-DR. START is now 1.
 #. The engine runs March C- on all ten macros in parallel once it sees START through its synchronizer.
 #. Load MBIST_STATUS and capture it until DONE is 1. FAIL and the per-macro bits then hold the result.
-#. Shift START to 0, which returns the engine to idle. DONE and the fail bits clear at the next start.
+#. Shift START to 0, which returns the engine to idle. DONE and the fail bits hold until the next start or a core reset, also after ``test_mode`` falls.
 #. Set ``test_mode`` to 0 and reset the core before functional use.
 
 .. list-table:: Macro order
@@ -563,7 +564,7 @@ MBIST needs mbist mode (``test_mode`` 1, ``scan_en`` 0), ``clk_core`` at 900 MHz
      - 11
      - Row index, entry bits [127:64]
 
-Lowering ``test_mode`` during the march stops it and voids the result. If START is still 1 when ``test_mode`` is raised again, a new march starts from the first element and runs to DONE. A core reset during the march aborts it, and the engine starts again from the first element if START and ``test_mode`` are still 1 when the reset ends.
+Lowering ``test_mode`` during the march stops it and voids the result, and MBIST_STATUS then reads DONE 0. If START is still 1 when ``test_mode`` is raised again, a new march starts from the first element and runs to DONE. A core reset during the march aborts it, and the engine starts again from the first element if START and ``test_mode`` are still 1 when the reset ends.
 
 
 Scan
@@ -590,7 +591,7 @@ Where requests meet
    * - Ring read of a counter while it counts
      - The read returns the shadow loaded by the last snapshot, which is the counter's value at the core cycle that took the request. Counting goes on meanwhile. A snapshot in the cycle a job starts holds the counts from before the clear.
    * - Job start during a job
-     - Taken only when no job is running, with the four-phase START and ACK handshake. A START raised during a job starts the next job once DONE rises.
+     - Taken only when no job is running, with the four-phase START and ACK handshake. A START raised during a job starts the next job once the ring has seen DONE.
    * - Configuration writes while START is 1
      - Ignored. A write to CONTROL changes only START.
    * - Two frames for one register
@@ -598,7 +599,7 @@ Where requests meet
    * - Snapshot request during a core reset
      - The core's acknowledge stays 0, so SNAP_ACK reads 0 during the reset, and the request is taken once the reset ends. A request that was taken before the reset and still stands is taken again after it, but the ring reloads its shadows only once it has seen the acknowledge fall. A reset shorter than about one ``ring_clk`` cycle therefore leaves the shadows of the snapshot from before the reset, and a longer one loads a snapshot taken after it. Software may see either.
    * - Ring reset during a job
-     - Configuration returns to its defaults and START to 0. The job runs to its end on its own copies.
+     - Configuration returns to its defaults and START to 0. The job runs to its end on its own copies. A START that waits behind the job, or that the core has not yet taken, starts no job, or starts the job with the configuration written for it, never with the defaults.
    * - Core reset during a job
      - The job is aborted and the ring keeps its configuration. A START still at 1 starts a new job as soon as the reset ends.
    * - MBIST against functional traffic

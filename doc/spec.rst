@@ -245,7 +245,9 @@ The three stages are the compares that need no state (duplicate, row delete, thr
 Job control and errors
 ======================
 
-A job is started by a level request (``CONTROL.START``) from the ring domain, which the core acknowledges. The core takes it only when no job is running and its acknowledge is low. At that point it loads its own copies of ``MAJOR``, ``RUN_ENABLE``, the four thresholds and the four version limits, and clears the counters. The configuration cannot change during that load, because the ring ignores configuration writes while ``START`` is 1. A ring reset or a start written during a job therefore never changes a running job.
+A job is started by a level request (``CONTROL.START``) from the ring domain, which the core acknowledges. The core takes it only when no job is running and its acknowledge is low, and after a job has ended only once the ring has seen that job's DONE. The DONE that the ring shows comes back to the core through its own synchronizer, so DONE reaches the ring's STATUS at any ratio of the clocks before the next job clears it. On the take the core loads its own copies of ``MAJOR``, ``RUN_ENABLE``, the four thresholds and the four version limits. It commits the job four cycles later, and only if the synchronized ``START`` is still high: it then raises the acknowledge, sets BUSY, clears DONE and the counters and starts the sequencer. Otherwise it drops the copies and stays idle.
+
+The configuration cannot change while ``START`` is 1, because the ring ignores configuration writes then, and a ring reset returns the configuration to its defaults one ``ring_clk`` edge after ``START`` has fallen. A synchronized ``START`` that is still high four cycles after the copy was sampled by the synchronizer two cycles after it, so ``START`` was still high at the ring a cycle after the copy, less the crossing's bound of one core period. A copy made as ``START`` falls in a ring reset is therefore never committed. A ring reset or a start written during a job never changes a running job.
 
 The job ends when every enabled run has ended and every released row has left the lanes, resolvers and output ports. The handshake as seen at the registers is given in Chabahar-CGM interface, Job control.
 
@@ -285,8 +287,9 @@ Clocks and crossings
 
 The three clocks are asynchronous to each other. Uncertainty is 33 ps for setup and 8 ps for hold, with 5% OCV on cells and nets. Every crossing goes through ``cgm_sync`` (two flops) and is one of these kinds:
 
-* Configuration from the ring to the core. It is quasi-static, and the core loads it only after taking the synchronized ``START``. We constrain these paths to a maximum delay of one core period, so they settle before the synchronizer passes ``START``.
-* Status from the core to the ring (acknowledge, busy, done, error and each cause bit), each a level through its own synchronizer.
+* Configuration from the ring to the core. It is quasi-static, and the core loads it only after taking the synchronized ``START``. We constrain these paths to a maximum delay of one core period, so they settle before the synchronizer passes ``START``. A copy made while ``START`` falls is dropped by the commit check above.
+* Status from the core to the ring (acknowledge, busy, done, error and each cause bit), each a level through its own synchronizer. These synchronizers have no reset, so STATUS follows the core through a ring reset.
+* The ring's synchronized done back to the core, a level through its own synchronizer, which holds a queued job until the ring has seen DONE.
 * Counter snapshots, as a level request with a level acknowledge. The core's snapshot registers hold still while the acknowledge is high, and the ring loads its shadows when the synchronized acknowledge rises.
 * MBIST start from ``tck`` to ``clk_core``, and MBIST done back to ``tck``. The fail bits are stable once done is high and are captured only when the synchronized done is 1.
 
@@ -294,9 +297,9 @@ The three clocks are asynchronous to each other. Uncertainty is 33 ps for setup 
 Resets
 ======
 
-``rst_core_n``, ``ring_rst_n`` and ``trst_n`` are asserted asynchronously and released through ``cgm_reset_sync`` in their own domain, on the second clock edge. ASAP7 has no scan flop with a reset pin, so every functional flop uses a synchronous reset. The reset synchronizers (DFFASRHQNx1) and the TAP flops are the only asynchronously reset flops, and neither is on a scan chain. Each unit re-times its reset through one local flop before fanning it out. The ingest's ready and write-valid registers are the exception and use the synchronized reset directly.
+``rst_core_n``, ``ring_rst_n`` and ``trst_n`` are asserted asynchronously and released through ``cgm_reset_sync`` in their own domain, on the second clock edge. ASAP7 has no scan flop with a reset pin, so every functional flop uses a synchronous reset. The reset synchronizers (DFFASRHQNx1) and the TAP flops are the only asynchronously reset flops, and neither is on a scan chain. Each unit re-times its reset through one local flop before fanning it out. The exceptions use the synchronized reset directly: the ingest's ready and write-valid registers, and the ring's ``START`` and ``SNAP_REQ`` registers, so that no write raises them at the first ``ring_clk`` edge in reset.
 
-Every clock gate's enable is forced open during its domain's reset, so gated registers see the edges they need to reset. ``cin_tready``, ``rin_tready``, the credit valids and every ``famN_tvalid`` are ANDed with the asynchronously asserted core reset. They fall with ``rst_core_n``, no port takes a transfer while its logic is in reset, and no credit is returned during reset.
+Every clock gate's enable is forced open during its domain's reset, so gated registers see the edges they need to reset. ``cin_tready``, ``rin_tready``, the credit valids and every ``famN_tvalid`` are ANDed with the asynchronously asserted core reset, and ``ring_out_valid`` and ``ring_out_data`` with the ring reset. They fall with their reset, no port takes a transfer while its logic is in reset, and no credit is returned during reset.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +310,7 @@ Every clock gate's enable is forced open during its domain's reset, so gated reg
    * - ``rst_core_n``
      - Empties every queue, head and row FIFO, aborts the job and any MBIST run, clears the core's status bits, counters and error. The ring keeps its configuration, so a ``START`` still at 1 starts a new job as soon as the reset ends. Software clears ``START`` before resetting the core. The decompressors and encoders share this reset.
    * - ``ring_rst_n``
-     - Returns the configuration to its defaults, drops ``START`` and ``SNAP_REQ`` to 0 and clears the counter shadows. A running job keeps its copies and runs to its end.
+     - Drops ``START`` and ``SNAP_REQ`` to 0 at the first ``ring_clk`` edge, returns the configuration to its defaults at the second and clears the counter shadows. STATUS is not cleared. A running job keeps its copies and runs to its end. A queued ``START`` starts no job, or starts it with the configuration written for it if the core committed it before the reset reached it.
    * - ``trst_n``
      - Resets every TAP flop at once, even with ``tck`` stopped. The TAP enters Test-Logic-Reset with IDCODE selected and MBIST start at 0, so the engine returns to idle.
 
@@ -338,7 +341,7 @@ Modes and test
 
 Every functional flop on ``clk_core`` and ``ring_clk`` is a scan flop. The 16 chains are stitched by location after global placement, and each chain holds flops of one clock domain only. The TAP flops and the reset synchronizers stay off the chains, and the TAP is tested by its own simulation.
 
-The MBIST engine runs March C- on all ten macros in parallel, with solid data over 128 addresses: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). It runs only while the synchronized TAP start is 1 and ``test_mode`` is 1. Each macro's wrapper compares its own read data and holds a sticky fail bit. While MBIST runs, the wrappers ignore their functional ports and the lane and row-merge clock gates are held open. Queue state is meaningless afterwards, so the core must be reset before functional use.
+The MBIST engine runs March C- on all ten macros in parallel, with solid data over 128 addresses: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). It runs only while the synchronized TAP start is 1 and ``test_mode`` is 1. Each macro's wrapper compares its own read data and holds a sticky fail bit. DONE and the fail bits hold from the end of the march until the next start or a core reset, whatever START and ``test_mode`` do meanwhile. While MBIST runs, the wrappers ignore their functional ports and the lane and row-merge clock gates are held open. Queue state is meaningless afterwards, so the core must be reset before functional use.
 
 
 Clock gating

@@ -42,13 +42,18 @@ reason = "status levels of the core; each bit crosses to ring_clk through its ow
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ring.u_done_sync.stage2"]
+reason = "DONE as the ring's STATUS shows it, a level held until the next job commits, crosses back to clk_core through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_tap.mbist_start", "u_mbist.done"]
 reason = "MBIST start is a TAP data register bit held for the whole test; DONE is a level held until the next start; each crosses through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.cfg_ctime", "u_ring.cfg_ttl", "u_ring.cfg_max_versions", "u_ring.cfg_run_enable", "u_ring.cfg_major"]
-reason = "the ring ignores configuration writes while START is 1, and the core copies the configuration only after its synchronized START"
+reason = "the ring writes the configuration only while START is 0 and resets it one ring_clk edge after START falls; the core copies it behind its synchronized START and commits the job only if that START is still high four clk_core cycles after the copy"
 
 [[crossing]]
 scheme = "qualified"

@@ -160,7 +160,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # CROSSINGS
-# Configuration stands still while the synchronized start loads the core copies, and the request bits pass two-flop synchronizers
+# The configuration changes only while START is 0, and a ring reset returns it to its defaults one edge after START falls.
+# With these paths bounded to one core period, the copies settle before the synchronized START is taken, and a copy made
+# as START falls is dropped, because the core commits a job only if START is still high four cycles later. The request
+# bits and the ring's done pass two-flop synchronizers.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
 # Unrelated clocks, no hold relation
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
