@@ -35,8 +35,8 @@ module cgm_ring
 );
 
   localparam logic [15:0] ID_VALUE = 16'h4347;
-  // Major revision in [15:8], minor in [7:0]: release 1.3
-  localparam logic [15:0] REVISION_VALUE = 16'h0103;
+  // Major revision in [15:8], minor in [7:0]: release 1.4
+  localparam logic [15:0] REVISION_VALUE = 16'h0104;
   localparam int          MAP_WORDS = 64;
 
   localparam int ADDR_ID       = 'h00;
