@@ -351,10 +351,11 @@ ci-bench: macro-views
 ci-flow: place check-floorplan check-floorplan-bad outline-bad eco-sdc-bad port-buffers port-buffers-bad \
   unconstrained-bad
 
-ci: ci-bench ci-flow equiv-place early netlist-checks extra-bench
+ci: ci-bench ci-flow equiv-place early netlist-checks extra-bench fault-bench-bad
 
 include scripts/checks.mk
 include scripts/extra_bench.mk
+include scripts/fault_bench.mk
 include tools/power.mk
 include scripts/power.mk
 include scripts/handoff.mk
