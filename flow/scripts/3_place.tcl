@@ -58,12 +58,13 @@ foreach {clock chains} $scan_chains {
     set last [expr {($part + 1) * $total / $chains - 1}]
     set chain [lrange $ordered $first $last]
 
-    # A synchronizer's first stage may be metastable, so it never ends a chain
+    # A synchronizer's first stage may be metastable, so it never ends a chain: the
+    # last flop that is not one moves to the end, past any first stages beside it
     set end [expr {[llength $chain] - 1}]
-    while {$end > 0 && [regexp $sync_first_stage [[lindex $chain end] getName]]} {
-      set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+    while {$end > 0 && [regexp $sync_first_stage [[lindex $chain $end] getName]]} {
       incr end -1
     }
+    set chain [concat [lrange $chain 0 [expr {$end - 1}]] [lrange $chain [expr {$end + 1}] end] [list [lindex $chain $end]]]
 
     # SCAN IN
     set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
