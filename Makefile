@@ -318,7 +318,7 @@ OWN_CHECKS = outline-bad eco-sdc-bad unconstrained-bad port-buffers port-buffers
 SIGNOFF_SUMMARY := build/signoff-summary.txt
 
 .PHONY: signoff
-signoff: $(SIGNOFF_LAYOUT) macro-views
+signoff: $(SIGNOFF_LAYOUT) macro-views bench-src
 	@failed=; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff:$$config"; \
@@ -344,7 +344,7 @@ signoff: $(SIGNOFF_LAYOUT) macro-views
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-bench ci-flow ci
-ci-bench: macro-views
+ci-bench: macro-views bench-src
 	$(SIGNOFF) run signoff/cgm.toml --only $(CI_CHECKS) --out build/signoff-ci
 	$(SIGNOFF) run signoff/cgm_1000.toml --only lock,design,bench --out build/signoff-ci-1000
 
@@ -356,6 +356,7 @@ ci: ci-bench ci-flow equiv-place early netlist-checks extra-bench fault-bench-ba
 include scripts/checks.mk
 include scripts/extra_bench.mk
 include scripts/fault_bench.mk
+include scripts/bench_src.mk
 include tools/power.mk
 include scripts/power.mk
 include scripts/handoff.mk

@@ -30,7 +30,7 @@
   ],
   "bench": {
     "top": "cgm_tb",
-    "files": ["tb/cgm_ref_model.sv", "tb/cgm_tb.sv"],
+    "files": ["build/bench/src/cgm_ref_model.sv", "build/bench/src/cgm_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -51,7 +51,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "tb/cgm_ref_model.sv",
+  "model": "build/bench/src/cgm_ref_model.sv",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["flow/sdc/cgm.sdc"]},

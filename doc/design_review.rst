@@ -314,3 +314,49 @@ The plan for release 1.2, which drops covered delete markers in minor compaction
      - low
      - The condition is that a family's threshold never falls while older files remain, with its three causes named: the compaction time going back, a raised TTL and a TTL set to 0.
      - Chabahar-CGM specification, Resolver, rule 5, and the integration notes, Release 1.3
+
+
+Ring resets, status crossings and the queued start
+==================================================
+
+These faults were found at the ports of release 1.3 and are mended in release 1.4, a new layout run. The bench cases are listed in ``runs/bench.rst`` (Release 1.4 bench) and the layout run in ``runs/release_1_4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-01
+     - ``ring_rst_n`` falls between two ``ring_clk`` edges while a read header (0x0007) is on ``ring_in``. At the first edge in reset the node takes the frame and sends 0x8007 with valid high. A CONTROL data word (0x0201) at that edge starts a job after the release, while CONTROL reads 0xFF00.
+     - medium
+     - ``START`` and ``SNAP_REQ`` reset from the synchronizer's asynchronously asserted output, and ``ring_out_valid`` and ``ring_out_data`` are ANDed with it. The configuration keeps the re-timed reset and returns to its defaults one edge after ``START``.
+     - ``+test=ring`` (16 reset placements), ``make fault-bench-bad``
+   * - R-02
+     - A STATUS read whose header arrives at the fourth ``ring_clk`` edge after a ring reset, the first handled one, returns 0x0000 while the core holds 0x002C. Software that checks ERROR or DONE once after a ring reset is told that the core is idle.
+     - medium
+     - The status synchronizers have no reset. The snapshot acknowledge keeps its reset, so no shadow loads after a ring reset.
+     - ``+test=resets`` (1 to 4 edges of reset, reads at the fourth and fifth edge), ``make fault-bench-bad``
+   * - R-03
+     - After a march to DONE, MBIST_CTRL is shifted to 0, and a capture 50 cycles later reads 0x000 instead of 0x001.
+     - low
+     - DONE and the fail bits clear only at the next start and on the core reset.
+     - ``+test=mbist``, ``make fault-bench-bad``
+   * - R-04
+     - With a START queued behind a running job, the take clears DONE one ``clk_core`` cycle after it rose, and in 6 to 8 of 8 jobs no STATUS read shows it. A driver that waits for DONE before sending the next job's data hangs.
+     - high
+     - The ring's synchronized DONE returns to the core through its own synchronizer, and a queued START is taken only once it is high, so DONE shows for at least two ``ring_clk`` cycles.
+     - ``+test=jobs`` (nine chained jobs, STATUS read every second cycle), ``make fault-bench-bad``, the crossings check (R15)
+   * - R-05
+     - A ring reset pulsed while a START waits behind a job starts, at 9 of 120 offsets, a job with CTIME 0, RUN_ENABLE 0x3F and MAJOR 0, the reset values, because the core copies a configuration that is being reset in the cycles before it sees ``START`` fall.
+     - high
+     - The configuration is reset one edge after ``START``, and the core commits a job only if its synchronized ``START`` is still high four cycles after the copy.
+     - ``+test=jobs`` (queued, and held in a core reset), ``make fault-bench-bad``, which needs both guards removed
+   * - R-06
+     - The placement stage matched only the plural message of the timer, so a design with one unconstrained endpoint ("There is 1 unconstrained endpoint.") passed.
+     - medium
+     - The check reads both forms and stops on any other wording of the report.
+     - ``make unconstrained-bad`` in CI (one output left without delays)

@@ -170,3 +170,21 @@ Every layout run of ``cgm`` that decided something is listed here, with a record
      - 0
      - 20,369, as release 1.2's
      - ``metal.rst``
+   * - Run N1: release 1.4, a new run from the mended RTL with the spare stage
+     - GDS (spares)
+     - +31.0 at 1,000 MHz
+     - 0
+     - +6.3
+     - not kept
+     - 0
+     - 
+     - ``release_1_4.rst``
+   * - Run N3: release 1.4 with REVISION 0x0104 and the stitch mended (N2 ended a chain on a synchronizer)
+     - GDS (spares)
+     - +29.6 at 1,000 MHz
+     - 0
+     - +7.0
+     - 7 edges, none over the full capacity
+     - 0
+     - 20,378 before the spares
+     - ``release_1_4.rst``

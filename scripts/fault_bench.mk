@@ -10,7 +10,7 @@ FAULT_BENCH_CASES := \
   fault_reset_queued:jobs:ring.reset.with.START
 
 .PHONY: fault-bench-bad
-fault-bench-bad:
+fault-bench-bad: bench-src
 	@failed=0; \
 	for entry in $(FAULT_BENCH_CASES); do \
 	  IFS=: read -r bad run line <<< "$$entry"; \

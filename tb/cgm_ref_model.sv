@@ -219,18 +219,13 @@ package cgm_ref_model;
       for (int i = 0; i < items.size(); i++) begin
         bit    keep;
         bit    last;
-        bit    covered;
-        bit    expired;
         desc_t current;
         current = items[i];
         last = (i == items.size() - 1);
         keep = 0;
 
-        // A delete marker below a non-zero threshold masks only expired puts, so a minor compaction drops it and
-        // still updates the state (release 1.3). The row-delete marker counts too; one at the threshold is kept.
-        expired = limit != 0 && ts_of(current) < limit;
         if (is_marker[i]) begin
-          keep = !expired;
+          keep = 1;
           df_ts = rowdel;
         end
         else if (previous_valid && column_of(current) == column_of(previous) && ts_of(current) == ts_of(previous) &&
@@ -247,25 +242,18 @@ package cgm_ref_model;
             dcell_ts = '0;
             versions = 0;
           end
-          // A delete marker that the state before it already covers is dropped in a minor compaction, as a put
-          // that it covers would be, and still updates the state (release 1.2). The row delete counts only
-          // through the marker that set df_ts, so a delete family equal to a redundant marker is kept.
-          covered = df_ts != 0 && ts_of(current) <= df_ts;
           case (type_of(current))
             TYPE_DEL_FAM: begin
               if (ts_of(current) > df_ts) df_ts = ts_of(current);
-              keep = !major && !covered && !expired;
+              keep = !major;
             end
             TYPE_DEL_COL: begin
-              if (dc_ts != 0 && ts_of(current) <= dc_ts) covered = 1;
               if (ts_of(current) > dc_ts) dc_ts = ts_of(current);
-              keep = !major && !covered && !expired;
+              keep = !major;
             end
             TYPE_DEL_CELL: begin
-              if (dc_ts != 0 && ts_of(current) <= dc_ts) covered = 1;
-              if (dcell_ts != 0 && ts_of(current) == dcell_ts) covered = 1;
               dcell_ts = ts_of(current);
-              keep = !major && !covered && !expired;
+              keep = !major;
             end
             default: begin
               keep = 1;

@@ -12,7 +12,6 @@ module cgm_tb;
   localparam logic [7:0] REG_STATUS    = 8'h02;
   localparam logic [7:0] REG_SNAPSHOT  = 8'h03;
   localparam logic [7:0] REG_CTIME     = 8'h04;
-  localparam logic [7:0] REG_REVISION  = 8'h07;
   localparam logic [7:0] REG_TTL       = 8'h08;
   localparam logic [7:0] REG_ROWS      = 8'h20;
   localparam logic [7:0] REG_CELLS_IN  = 8'h22;
@@ -30,7 +29,6 @@ module cgm_tb;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS       = 4'b1111;
   localparam logic [31:0] IDCODE         = 32'h1C6A_0001;
-  localparam logic [15:0] REVISION       = 16'h0104;
 
   // CLOCKS AND RESETS
   real  core_period_ns;
@@ -140,10 +138,6 @@ module cgm_tb;
   string test_name;
   int    errors;
   int    fanin;
-  int    mask_checks;      // masked-set comparisons, rows and families compared, and those that differ
-  int    mask_rows;
-  int    mask_failures;
-  int    mask_limited;     // rows and families compared at and above a non-zero threshold
 
   function automatic void fail(string text);
     errors++;
@@ -153,9 +147,6 @@ module cgm_tb;
   endfunction
 
   task automatic finish_run();
-    mask_check();
-    $display("masked sets: %0d rows and families with delete markers compared in %0d checks, %0d with a threshold,",
-             mask_rows, mask_checks, mask_limited, " %0d differ", mask_failures);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
@@ -364,178 +355,6 @@ module cgm_tb;
     end
   end
 
-  // MASKED SETS
-  // A kept delete marker masks (column, timestamp) pairs: a delete family every column at or below its timestamp,
-  // a delete column its own column at or below, a delete cell its column at its timestamp alone. Release 1.2 drops
-  // the markers that a row's state already covers, so the kept markers of each row and family must still mask the
-  // pairs that release 1.1's would: those of the row delete and of every delete marker of the job's input, since
-  // duplicates and redundant row-delete markers mask nothing more. The sets are taken from the port beats alone,
-  // not from the reference model, and compared as sets of pairs. Timestamps start at 1, because 0 means none.
-  // Release 1.3 also drops a marker below its family's non-zero TTL threshold, which masks only expired puts, so
-  // the sets are compared at and above the threshold, and no kept marker may lie below it.
-  class cgm_mask;
-    logic [47:0] family_ts;
-    logic [47:0] column_ts [logic [31:0]];
-    bit          cell_at [logic [79:0]];    // {column, timestamp}
-    logic [47:0] limit;                     // the family's threshold in the job, 0 for none
-    logic [47:0] lowest;                    // lowest timestamp of any marker added
-    bit          any;
-
-    function new(logic [47:0] limit = '0);
-      family_ts = '0;
-      this.limit = limit;
-      lowest = '0;
-      any = 0;
-    endfunction
-
-    function void add(desc_t desc);
-      logic [31:0] column;
-      logic [47:0] ts;
-      column = column_of(desc);
-      ts = ts_of(desc);
-      if (type_of(desc) != TYPE_PUT && (!any || ts < lowest)) lowest = ts;
-      if (type_of(desc) != TYPE_PUT) any = 1;
-      case (type_of(desc))
-        TYPE_DEL_FAM:  if (ts > family_ts) family_ts = ts;
-        TYPE_DEL_COL:  if (!column_ts.exists(column) || ts > column_ts[column]) column_ts[column] = ts;
-        TYPE_DEL_CELL: cell_at[{column, ts}] = 1'b1;
-        default:       ;
-      endcase
-    endfunction
-
-    // One text for each set at and above a threshold: the family's bound, then each column that masks more than
-    // it, as the end of its unbroken run of timestamps from the threshold (1 without one) and each masked timestamp
-    // past a gap. A bound of the threshold less one masks nothing.
-    function string text(logic [47:0] from);
-      bit          columns [logic [31:0]];
-      logic [31:0] column;
-      logic [79:0] key;
-      logic [47:0] floor;
-      logic [47:0] family_bound;
-      string       result;
-      floor = from == 0 ? 48'd0 : from - 48'd1;
-      family_bound = family_ts > floor ? family_ts : floor;
-      foreach (column_ts[c]) columns[c] = 1'b1;
-      foreach (cell_at[k]) columns[k[79:48]] = 1'b1;
-      result = from == 0 ? "" : $sformatf("from %0d, ", from);
-      if (family_bound == floor && from != 0) result = {result, "no column"};
-      else result = {result, $sformatf("all columns to %0d", family_bound)};
-      if (columns.first(column)) begin
-        do begin
-          logic [47:0] bound;
-          string       above;
-          bound = family_bound;
-          if (column_ts.exists(column) && column_ts[column] > bound) bound = column_ts[column];
-          above = "";
-          if (cell_at.first(key)) begin
-            do begin
-              if (key[79:48] == column && key[47:0] > bound) begin
-                if (above == "" && key[47:0] == bound + 48'd1) bound = key[47:0];
-                else above = {above, $sformatf(" %0d", key[47:0])};
-              end
-            end while (cell_at.next(key));
-          end
-          if (bound != family_bound || above != "") begin
-            result = {result, $sformatf(", column %0h", column)};
-            if (bound != floor) result = {result, $sformatf(" to %0d", bound)};
-            if (above != "") result = {result, bound != floor ? " and at" : " at", above};
-          end
-        end while (columns.next(column));
-      end
-      return result;
-    endfunction
-  endclass
-
-  cgm_mask mask_want [logic [49:0]];     // {family, row key}: release 1.1's masked set from the job's input, with
-                                         // the family's threshold in a minor compaction
-  cgm_mask mask_seen [logic [49:0]];     // from the kept delete markers at the ports
-  bit      mask_ready;                   // the job's beats were waited for, so the sets are compared once it ends
-  string   mask_what;
-
-  function automatic void mask_discard();
-    mask_want.delete();
-    mask_seen.delete();
-    mask_ready = 0;
-  endfunction
-
-  function automatic void mask_note_beat(int family, out_beat_t beat);
-    logic [49:0] at;
-    if (!beat.keep || type_of(beat.data) == TYPE_PUT) return;
-    at = {2'(family), beat.key};
-    if (!mask_seen.exists(at)) mask_seen[at] = new();
-    mask_seen[at].add(beat.data);
-  endfunction
-
-  // Every run's rows as the row merge takes them: rows of one key merge, and their row deletes give the marker.
-  // A major compaction keeps no marker, so its rows are compared with no threshold and must show none.
-  function automatic void mask_expect_job(cgm_job job);
-    if (job.major) return;
-    for (int r = 0; r < 8; r++) begin
-      if (!job.run_enable[r] || r >= job.runs_present) continue;
-      for (int i = 0; i < job.rows[r].size(); i++) begin
-        cgm_row row;
-        row = job.rows[r][i];
-        if (row.is_empty_entry()) continue;
-        for (int f = 0; f < FAMILIES; f++) begin
-          logic [49:0] at;
-          at = {2'(f), row.key};
-          if (row.rowdel != 0) begin
-            if (!mask_want.exists(at)) mask_want[at] = new(job.threshold(f));
-            mask_want[at].add(marker_desc(row.rowdel));
-          end
-          for (int k = 0; k < row.count(f); k++) begin
-            if (type_of(row.cells[f][k]) == TYPE_PUT) continue;
-            if (!mask_want.exists(at)) mask_want[at] = new(job.threshold(f));
-            mask_want[at].add(row.cells[f][k]);
-          end
-        end
-      end
-    end
-  endfunction
-
-  // Compares every row and family with a masked pair on either side, then starts afresh for the next job. It runs
-  // when the job is known to have ended (DONE, the next job's expectation, a core reset or the end of the run) and
-  // not when the expected beats are in, because a wrong design may still be sending. A row that only the ports
-  // show is compared with no threshold.
-  function automatic void mask_check();
-    logic [49:0] at;
-    if (!mask_ready) return;
-    foreach (mask_seen[a]) begin
-      if (!mask_want.exists(a)) mask_want[a] = new();
-    end
-    mask_checks++;
-    if (mask_want.first(at)) begin
-      do begin
-        string       want_text;
-        string       seen_text;
-        logic [47:0] limit;
-        if (!mask_seen.exists(at)) mask_seen[at] = new();
-        limit = mask_want[at].limit;
-        want_text = mask_want[at].text(limit);
-        seen_text = mask_seen[at].text(limit);
-        mask_rows++;
-        if (limit != 0) mask_limited++;
-        if (seen_text != want_text) begin
-          errors++;
-          mask_failures++;
-          if (mask_failures <= 20) begin
-            $display("MASKED SET %0.3f ns: %s: fam%0d row %h: the kept delete markers mask %s; release 1.1's mask %s",
-                     $realtime, mask_what, at[49:48], at[47:0], seen_text, want_text);
-          end
-        end
-        if (limit != 0 && mask_seen[at].any && mask_seen[at].lowest < limit) begin
-          errors++;
-          mask_failures++;
-          if (mask_failures <= 20) begin
-            $display("MASKED SET %0.3f ns: %s: fam%0d row %h: a kept delete marker at %0d is below the threshold %0d",
-                     $realtime, mask_what, at[49:48], at[47:0], mask_seen[at].lowest, limit);
-          end
-        end
-      end while (mask_want.next(at));
-    end
-    mask_discard();
-  endfunction
-
   // FAMILY RECEIVERS
   out_beat_t expected_q [4][$];
   int        ready_percent [4];
@@ -561,8 +380,6 @@ module cgm_tb;
       expected_q[f].delete();
       row_open[f] = 0;
     end
-    mask_check();
-    mask_discard();
   endfunction
 
   always @(posedge clk_core) begin : receivers
@@ -618,7 +435,6 @@ module cgm_tb;
                              beat_text(seen)));
             end
           end
-          mask_note_beat(f, seen);
           beats_seen[f]++;
           if (seen.keep) begin
             cell_beats_seen[f]++;
@@ -897,8 +713,6 @@ module cgm_tb;
 
     function automatic void expect_job(cgm_job job);
       job.compute();
-      mask_check();
-      mask_expect_job(job);
       for (int f = 0; f < FAMILIES; f++) begin
         for (int i = 0; i < job.expected[f].size(); i++) expected_q[f].push_back(job.expected[f][i]);
       end
@@ -992,8 +806,6 @@ module cgm_tb;
         @(posedge clk_core);
         waited++;
       end
-      mask_ready = 1;
-      mask_what = what;
       if (expected_left() != 0) begin
         for (int f = 0; f < FAMILIES; f++) begin
           if (expected_q[f].size() != 0) begin
@@ -1025,7 +837,6 @@ module cgm_tb;
       wait_outputs(limit_cycles, what);
       wait_status(STATUS_DONE | STATUS_BUSY | STATUS_ACK, STATUS_DONE | STATUS_ACK, 30, {what, " done"});
       repeat (20) @(posedge clk_core);
-      mask_check();
       if (expected_left() != 0 || !senders_idle()) fail($sformatf("%s: traffic left after done", what));
       if (counters) check_counters(job, what);
       write_changed(REG_CONTROL, ring_shadow[REG_CONTROL] & ~16'h1);
@@ -2511,404 +2322,6 @@ module cgm_tb;
       return job;
     endfunction
 
-    // COVERED DELETE MARKERS
-    // In a minor compaction a delete marker at or below df_ts is dropped, a delete column also at or below its
-    // column's dc_ts, and a delete cell also at dc_ts or below or at dcell_ts; the row delete counts only through
-    // its marker. The same rows run in a major compaction, where every marker goes.
-    function automatic cgm_job covered_job(bit major, logic [47:0] key_base);
-      cgm_job job;
-      cgm_row row;
-      cgm_row row_other;
-      cgm_row row_third;
-      job = new();
-      job.major = major;
-
-      // a second delete family, and a delete column and delete cells under the newer one; the last entry of
-      // family 1 is a covered delete column after a sent beat
-      row = directed_row(key_base + 1, 0);
-      put(row, 0, 0, 500, TYPE_DEL_FAM, 'h100);
-      put(row, 0, 0, 400, TYPE_DEL_FAM, 'h101);
-      put(row, 0, 1, 450, TYPE_DEL_COL, 'h102);
-      put(row, 0, 1, 300, TYPE_DEL_CELL, 'h103);
-      put(row, 0, 2, 500, TYPE_DEL_COL, 'h104);
-      put(row, 0, 3, 600, TYPE_DEL_COL, 'h105);
-      put(row, 0, 4, 500, TYPE_DEL_CELL, 'h106);
-      put(row, 0, 5, 501, TYPE_DEL_CELL, 'h107);
-      put(row, 0, 5, 502, TYPE_PUT, 'h108);
-      put(row, 0, 5, 501, TYPE_PUT, 'h109);
-      put(row, 0, 6, 501, TYPE_PUT, 'h10a);
-      put(row, 0, 6, 500, TYPE_PUT, 'h10b);
-      put(row, 1, 0, 200, TYPE_DEL_FAM, 'h110);
-      put(row, 1, 0, 100, TYPE_DEL_FAM, 'h111);
-      put(row, 1, 1, 150, TYPE_DEL_COL, 'h112);
-      put(row, 1, 1, 250, TYPE_DEL_COL, 'h113);
-      put(row, 1, 1, 260, TYPE_DEL_CELL, 'h114);
-      put(row, 1, 1, 270, TYPE_PUT, 'h115);
-      put(row, 3, 0, 50, TYPE_DEL_FAM, 'h116);
-      job.add_row(0, row);
-
-      // delete cells under their own column's delete column and not under another column's, duplicates across
-      // runs, and a second and third delete family from other runs
-      row = directed_row(key_base + 2, 0);
-      row_other = directed_row(key_base + 2, 0);
-      row_third = directed_row(key_base + 2, 0);
-      put(row, 0, 1, 300, TYPE_DEL_COL, 'h120);
-      put(row, 0, 1, 250, TYPE_DEL_CELL, 'h121);
-      put(row, 0, 1, 300, TYPE_DEL_CELL, 'h122);
-      put(row, 0, 2, 250, TYPE_DEL_CELL, 'h123);
-      put(row, 0, 2, 200, TYPE_DEL_COL, 'h124);
-      put(row, 0, 2, 150, TYPE_DEL_CELL, 'h125);
-      put(row, 0, 3, 400, TYPE_DEL_CELL, 'h126);
-      put(row, 0, 3, 400, TYPE_PUT, 'h127);
-      put(row, 0, 3, 399, TYPE_PUT, 'h128);
-      put(row_other, 0, 2, 250, TYPE_DEL_CELL, 'h129);
-      put(row_other, 0, 1, 250, TYPE_DEL_COL, 'h12a);
-      put(row, 1, 0, 300, TYPE_DEL_FAM, 'h130);
-      put(row_other, 1, 0, 350, TYPE_DEL_FAM, 'h131);
-      put(row_other, 1, 0, 300, TYPE_DEL_FAM, 'h132);
-      put(row_third, 1, 0, 320, TYPE_DEL_FAM, 'h133);
-      put(row_third, 1, 1, 351, TYPE_PUT, 'h134);
-      put(row_other, 1, 1, 349, TYPE_PUT, 'h135);
-      put(row_third, 2, 1, 90, TYPE_DEL_COL, 'h136);
-      put(row_third, 2, 1, 95, TYPE_DEL_CELL, 'h137);
-      put(row_third, 2, 2, 90, TYPE_DEL_CELL, 'h138);
-      put(row_other, 2, 2, 80, TYPE_DEL_COL, 'h139);
-      put(row, 2, 2, 80, TYPE_DEL_CELL, 'h13a);
-      job.add_row(0, row);
-      job.add_row(1, row_other);
-      job.add_row(2, row_third);
-
-      // review finding E-01: a row delete of 100 (run 0; 80 in run 1) over a delete family above it (family 0),
-      // equal to it (family 1, whose marker is redundant and whose delete family must stay) and below it (family 2,
-      // covered by the marker); family 3 holds the marker alone
-      row = directed_row(key_base + 3, 100);
-      row_other = directed_row(key_base + 3, 80);
-      put(row_other, 0, 0, 150, TYPE_DEL_FAM, 'h140);
-      put(row_other, 0, 1, 120, TYPE_DEL_COL, 'h141);
-      put(row_other, 0, 1, 151, TYPE_PUT, 'h142);
-      put(row_other, 0, 2, 140, TYPE_PUT, 'h143);
-      put(row_other, 0, 3, 150, TYPE_DEL_CELL, 'h144);
-      put(row_other, 1, 0, 100, TYPE_DEL_FAM, 'h150);
-      put(row_other, 1, 1, 100, TYPE_DEL_COL, 'h151);
-      put(row_other, 1, 2, 100, TYPE_DEL_CELL, 'h152);
-      put(row_other, 1, 1, 101, TYPE_PUT, 'h153);
-      put(row_other, 1, 1, 100, TYPE_PUT, 'h154);
-      put(row, 1, 3, 101, TYPE_DEL_CELL, 'h155);
-      put(row_other, 2, 0, 50, TYPE_DEL_FAM, 'h160);
-      put(row_other, 2, 1, 100, TYPE_DEL_COL, 'h161);
-      put(row_other, 2, 2, 101, TYPE_DEL_COL, 'h162);
-      put(row_other, 2, 3, 100, TYPE_DEL_CELL, 'h163);
-      put(row_other, 2, 1, 101, TYPE_PUT, 'h164);
-      put(row, 2, 0, 99, TYPE_DEL_FAM, 'h165);
-      job.add_row(0, row);
-      job.add_row(1, row_other);
-
-      // a covered marker as the row's last entry after a sent beat: the end-of-row beat without a cell
-      row = directed_row(key_base + 4, 0);
-      put(row, 0, 0, 40, TYPE_DEL_FAM, 'h170);
-      put(row, 0, 1, 50, TYPE_PUT, 'h171);
-      put(row, 0, 2, 30, TYPE_DEL_COL, 'h172);
-      put(row, 1, 1, 60, TYPE_DEL_COL, 'h173);
-      put(row, 1, 2, 70, TYPE_PUT, 'h174);
-      put(row, 1, 2, 65, TYPE_DEL_COL, 'h175);
-      put(row, 1, 2, 65, TYPE_DEL_CELL, 'h176);
-      put(row, 2, 0, 80, TYPE_DEL_FAM, 'h177);
-      put(row, 2, 0, 70, TYPE_DEL_FAM, 'h178);
-      put(row, 3, 1, 90, TYPE_DEL_CELL, 'h179);
-      put(row, 3, 2, 95, TYPE_DEL_COL, 'h17a);
-      put(row, 3, 2, 90, TYPE_DEL_CELL, 'h17b);
-      job.add_row(1, row);
-
-      // the next row starts with markers that the last row's state would cover
-      row = directed_row(key_base + 5, 0);
-      put(row, 0, 2, 25, TYPE_DEL_COL, 'h180);
-      put(row, 0, 2, 25, TYPE_DEL_CELL, 'h181);
-      put(row, 0, 3, 30, TYPE_DEL_CELL, 'h182);
-      put(row, 1, 2, 65, TYPE_DEL_CELL, 'h183);
-      put(row, 1, 2, 65, TYPE_PUT, 'h184);
-      put(row, 1, 2, 64, TYPE_PUT, 'h185);
-      put(row, 2, 0, 70, TYPE_DEL_FAM, 'h186);
-      put(row, 2, 0, 60, TYPE_DEL_FAM, 'h187);
-      put(row, 3, 2, 90, TYPE_DEL_CELL, 'h188);
-      put(row, 3, 3, 90, TYPE_DEL_COL, 'h189);
-      job.add_row(2, row);
-
-      // and after a row delete of 10: redundant in family 0, covering in families 1 and 2, alone in family 3
-      row = directed_row(key_base + 6, 10);
-      put(row, 0, 0, 70, TYPE_DEL_FAM, 'h190);
-      put(row, 1, 2, 60, TYPE_DEL_COL, 'h191);
-      put(row, 1, 3, 10, TYPE_DEL_CELL, 'h192);
-      put(row, 2, 1, 5, TYPE_DEL_COL, 'h193);
-      job.add_row(0, row);
-
-      // twelve covered markers in a row, each dropped with its credit back; a kept put or an end-of-row beat last
-      row = directed_row(key_base + 7, 0);
-      put(row, 0, 0, 1000, TYPE_DEL_FAM, 'h1a0);
-      put(row, 1, 0, 1000, TYPE_DEL_FAM, 'h1b0);
-      put(row, 2, 1, 900, TYPE_DEL_COL, 'h1c0);
-      for (int i = 0; i < 12; i++) begin
-        put(row, 0, 1 + i, 500 + i, TYPE_DEL_COL, 'h1a1 + i);
-        put(row, 1, 1 + i, 1000, TYPE_DEL_CELL, 'h1b1 + i);
-        put(row, 2, 1, 800 - i, TYPE_DEL_CELL, 'h1c1 + i);
-      end
-      put(row, 0, 13, 1001, TYPE_PUT, 'h1ad);
-      put(row, 2, 2, 1, TYPE_PUT, 'h1cd);
-      job.add_row(1, row);
-
-      // a delete family, delete column or delete cell of the reserved timestamp 0 in every family leaves its state
-      // at none, so that it covers neither the put of timestamp 0 after it nor a later delete
-      for (int k = 0; k < 3; k++) begin
-        row = directed_row(key_base + 8 + k, 0);
-        for (int f = 0; f < FAMILIES; f++) begin
-          put(row, f, k == 0 ? 0 : 1, 0, k == 0 ? TYPE_DEL_FAM : k == 1 ? TYPE_DEL_COL : TYPE_DEL_CELL,
-              'h1e0 + 4*k + f);
-          put(row, f, 1, 0, TYPE_PUT, 'h1f0 + 4*k + f);
-          put(row, f, 2, 0, k == 0 ? TYPE_DEL_CELL : TYPE_PUT, 'h200 + 4*k + f);
-        end
-        job.add_row(k, row);
-      end
-      return job;
-    endfunction
-
-    // EXPIRED DELETE MARKERS
-    // In a minor compaction a delete marker below its family's non-zero threshold is dropped, the row-delete marker
-    // included, and still updates the state; a marker at the threshold is kept. Each family has a threshold of its
-    // own (700, 450, 900 and 140), so that each family's term shows. With thresholds off, the same rows run with
-    // TTL 0 in families 0 and 2 and a TTL above the compaction time in families 1 and 3, and nothing is dropped by
-    // this rule.
-    function automatic cgm_job expired_job(bit major, bit thresholds_on, logic [47:0] key_base);
-      cgm_job job;
-      cgm_row row;
-      cgm_row row_other;
-      int     pivot [FAMILIES];
-      job = new();
-      job.major = major;
-      job.ctime = 48'd1000;
-      pivot = '{700, 450, 900, 140};
-      if (thresholds_on) begin
-        for (int f = 0; f < FAMILIES; f++) job.ttl[f] = 48'(1000 - pivot[f]);
-      end
-      else begin
-        job.ttl[1] = 48'd1001;
-        job.ttl[3] = 48'hFFFF_FFFF_FFFF;
-      end
-
-      // every marker type below, at and above the threshold, in columns of their own, and puts at and below it
-      row = directed_row(key_base + 1, 0);
-      for (int f = 0; f < FAMILIES; f++) begin
-        put(row, f, 1, pivot[f] - 1, TYPE_DEL_COL, 'h100 + 16*f);
-        put(row, f, 2, pivot[f], TYPE_DEL_COL, 'h101 + 16*f);
-        put(row, f, 3, pivot[f] + 1, TYPE_DEL_COL, 'h102 + 16*f);
-        put(row, f, 4, pivot[f] - 1, TYPE_DEL_CELL, 'h103 + 16*f);
-        put(row, f, 5, pivot[f], TYPE_DEL_CELL, 'h104 + 16*f);
-        put(row, f, 6, pivot[f] + 1, TYPE_DEL_CELL, 'h105 + 16*f);
-        put(row, f, 7, pivot[f], TYPE_PUT, 'h106 + 16*f);
-        put(row, f, 8, pivot[f] - 1, TYPE_PUT, 'h107 + 16*f);
-      end
-      job.add_row(0, row);
-
-      // a delete family below the threshold, a delete column that it covers and that is expired as well, a kept
-      // put, and an expired delete cell as the row's last entry after a sent beat
-      row = directed_row(key_base + 2, 0);
-      for (int f = 0; f < FAMILIES; f++) begin
-        put(row, f, 0, pivot[f] - 1, TYPE_DEL_FAM, 'h200 + 16*f);
-        put(row, f, 1, pivot[f] - 1, TYPE_DEL_COL, 'h201 + 16*f);
-        put(row, f, 2, pivot[f] + 3, TYPE_PUT, 'h202 + 16*f);
-        put(row, f, 3, pivot[f] - 5, TYPE_DEL_CELL, 'h203 + 16*f);
-      end
-      job.add_row(1, row);
-
-      // a delete family at the threshold, a delete column at it that the family covers, a delete cell above it
-      // and the put that the delete cell masks as the last entry
-      row = directed_row(key_base + 3, 0);
-      for (int f = 0; f < FAMILIES; f++) begin
-        put(row, f, 0, pivot[f], TYPE_DEL_FAM, 'h300 + 16*f);
-        put(row, f, 1, pivot[f], TYPE_DEL_COL, 'h301 + 16*f);
-        put(row, f, 2, pivot[f] + 1, TYPE_DEL_CELL, 'h302 + 16*f);
-        put(row, f, 2, pivot[f] + 1, TYPE_PUT, 'h303 + 16*f);
-      end
-      job.add_row(0, row);
-
-      // a delete family above the threshold from run 0 and one below it from run 1, covered and expired; a delete
-      // column above the threshold and a delete cell that it covers
-      row = directed_row(key_base + 4, 0);
-      row_other = directed_row(key_base + 4, 0);
-      for (int f = 0; f < FAMILIES; f++) begin
-        put(row, f, 0, pivot[f] + 1, TYPE_DEL_FAM, 'h400 + 16*f);
-        put(row_other, f, 0, pivot[f] - 1, TYPE_DEL_FAM, 'h401 + 16*f);
-        put(row_other, f, 1, pivot[f] + 2, TYPE_DEL_COL, 'h402 + 16*f);
-        put(row, f, 1, pivot[f] + 2, TYPE_DEL_CELL, 'h403 + 16*f);
-        put(row, f, 1, pivot[f] + 3, TYPE_PUT, 'h404 + 16*f);
-      end
-      job.add_row(0, row);
-      job.add_row(1, row_other);
-
-      // a kept put, then an expired delete cell of the same column as the last entry
-      row = directed_row(key_base + 5, 0);
-      for (int f = 0; f < FAMILIES; f++) begin
-        put(row, f, 1, pivot[f] + 7, TYPE_PUT, 'h500 + 16*f);
-        put(row, f, 1, pivot[f] - 2, TYPE_DEL_CELL, 'h501 + 16*f);
-      end
-      job.add_row(2, row);
-
-      // only expired markers: the family sends nothing
-      row = directed_row(key_base + 6, 0);
-      for (int f = 0; f < FAMILIES; f++) begin
-        put(row, f, 1, pivot[f] - 1, TYPE_DEL_COL, 'h600 + 16*f);
-        put(row, f, 2, pivot[f] - 2, TYPE_DEL_CELL, 'h601 + 16*f);
-        if (f == 3) put(row, f, 0, pivot[f] - 100, TYPE_DEL_FAM, 'h602 + 16*f);
-      end
-      job.add_row(0, row);
-
-      // copies in two runs of an expired delete cell and of a delete column at the threshold
-      row = directed_row(key_base + 7, 0);
-      row_other = directed_row(key_base + 7, 0);
-      for (int f = 0; f < FAMILIES; f++) begin
-        put(row, f, 1, pivot[f] - 1, TYPE_DEL_CELL, 'h700 + 16*f);
-        put(row_other, f, 1, pivot[f] - 1, TYPE_DEL_CELL, 'h701 + 16*f);
-        put(row, f, 2, pivot[f], TYPE_DEL_COL, 'h702 + 16*f);
-        put(row_other, f, 2, pivot[f], TYPE_DEL_COL, 'h703 + 16*f);
-        put(row_other, f, 2, pivot[f] + 9, TYPE_PUT, 'h704 + 16*f);
-      end
-      job.add_row(1, row);
-      job.add_row(2, row_other);
-
-      // a delete cell above the threshold, a put between, and an expired delete cell of the same column last
-      row = directed_row(key_base + 8, 0);
-      for (int f = 0; f < FAMILIES; f++) begin
-        put(row, f, 1, pivot[f] + 4, TYPE_DEL_CELL, 'h800 + 16*f);
-        put(row, f, 1, pivot[f], TYPE_PUT, 'h801 + 16*f);
-        put(row, f, 1, pivot[f] - 1, TYPE_DEL_CELL, 'h802 + 16*f);
-      end
-      job.add_row(0, row);
-
-      // markers of the reserved timestamp 0 lie below every non-zero threshold
-      row = directed_row(key_base + 9, 0);
-      for (int f = 0; f < FAMILIES; f++) begin
-        put(row, f, 0, 0, TYPE_DEL_FAM, 'h900 + 16*f);
-        put(row, f, 1, 0, TYPE_DEL_COL, 'h901 + 16*f);
-        put(row, f, 2, 0, TYPE_DEL_CELL, 'h902 + 16*f);
-        put(row, f, 3, pivot[f], TYPE_PUT, 'h903 + 16*f);
-      end
-      job.add_row(1, row);
-
-      // row deletes against the four thresholds. 600: the marker is expired in families 0 and 2 and kept in 1
-      // and 3; family 0 also holds a delete family below the row delete (covered and expired) and a put above
-      // the row delete and below the threshold, family 2 nothing else
-      row = directed_row(key_base + 10, 600);
-      put(row, 0, 0, 550, TYPE_DEL_FAM, 'hA00);
-      put(row, 0, 1, 750, TYPE_PUT, 'hA01);
-      put(row, 0, 1, 650, TYPE_PUT, 'hA02);
-      put(row, 1, 0, 550, TYPE_DEL_FAM, 'hA10);
-      put(row, 1, 1, 650, TYPE_PUT, 'hA11);
-      put(row, 1, 1, 580, TYPE_PUT, 'hA12);
-      job.add_row(0, row);
-
-      // 700, at family 0's threshold: kept there with the covered delete column below it; redundant in families
-      // 1 to 3, beside a delete family above, above and equal to it
-      row = directed_row(key_base + 11, 100);
-      row_other = directed_row(key_base + 11, 700);
-      put(row_other, 0, 1, 699, TYPE_DEL_COL, 'hB00);
-      put(row_other, 0, 2, 701, TYPE_PUT, 'hB01);
-      put(row, 1, 0, 800, TYPE_DEL_FAM, 'hB10);
-      put(row, 2, 0, 950, TYPE_DEL_FAM, 'hB20);
-      put(row, 3, 0, 700, TYPE_DEL_FAM, 'hB30);
-      put(row, 3, 1, 701, TYPE_PUT, 'hB31);
-      job.add_row(1, row);
-      job.add_row(2, row_other);
-
-      // 899, one below family 2's threshold: a kept put, then a delete cell that the marker covers, last
-      row = directed_row(key_base + 12, 899);
-      put(row, 2, 1, 905, TYPE_PUT, 'hC20);
-      put(row, 2, 2, 899, TYPE_DEL_CELL, 'hC21);
-      put(row, 0, 1, 900, TYPE_PUT, 'hC00);
-      job.add_row(2, row);
-
-      // 139, one below family 3's threshold and redundant there by a delete family at it, which is expired too;
-      // redundant in families 0 and 1 by delete families below and above their thresholds
-      row = directed_row(key_base + 13, 139);
-      put(row, 3, 0, 139, TYPE_DEL_FAM, 'hD30);
-      put(row, 3, 1, 141, TYPE_PUT, 'hD31);
-      put(row, 0, 0, 139, TYPE_DEL_FAM, 'hD00);
-      put(row, 1, 0, 500, TYPE_DEL_FAM, 'hD10);
-      put(row, 1, 1, 400, TYPE_DEL_COL, 'hD11);
-      job.add_row(0, row);
-
-      // 900 and 450, at the thresholds of families 2 and 1, in rows of the marker alone
-      row = directed_row(key_base + 14, 900);
-      job.add_row(1, row);
-      row = directed_row(key_base + 15, 450);
-      put(row, 1, 1, 451, TYPE_PUT, 'hF10);
-      job.add_row(2, row);
-
-      // 140, at family 3's threshold, and 140 less one in the other run, which the newest row delete replaces
-      row = directed_row(key_base + 16, 140);
-      row_other = directed_row(key_base + 16, 139);
-      put(row_other, 3, 1, 140, TYPE_PUT, 'h1030);
-      put(row_other, 3, 2, 141, TYPE_PUT, 'h1031);
-      job.add_row(0, row);
-      job.add_row(1, row_other);
-      return job;
-    endfunction
-
-    // Rows of delete markers and puts near a non-zero threshold in every family. In a wide job the compaction
-    // time, the thresholds and the distances to them spread over every byte of the timestamp.
-    function automatic logic [47:0] near_limit(logic [47:0] limit, bit wide);
-      int          pick;
-      logic [47:0] step;
-      pick = random_below(wide ? 9 : 4);
-      if (pick < 3) step = 48'(pick);
-      else if (pick == 3) step = 48'(random_range(3, 40));
-      else step = 48'h1 << (8 * (pick - 3));
-      if (step >= limit || random_below(2) == 0) return limit + step;
-      return limit - step;
-    endfunction
-
-    function automatic cgm_job threshold_job(int keys, int runs, logic [47:0] key_base, bit wide);
-      cgm_job      job;
-      logic [47:0] key;
-      logic [47:0] limit [FAMILIES];
-      job = new();
-      job.major = 0;
-      job.ctime = wide ? (random48() | 48'h8000_0000_0000) : 48'd1000;
-      for (int f = 0; f < FAMILIES; f++) begin
-        job.ttl[f] = wide ? ((random48() >> 1) | 48'h1) : 48'(random_range(300, 990));
-        limit[f] = job.ctime - job.ttl[f];
-        job.max_versions[f] = random_below(3) == 0 ? 16'(random_range(1, 3)) : 16'd0;
-      end
-      for (int r = 0; r < runs; r++) job.run_enable[r] = 1'b1;
-      key = key_base;
-      for (int k = 0; k < keys; k++) begin
-        int members;
-        bit chosen [8];
-        key += random_range(1, 2);
-        members = random_range(1, runs < 3 ? runs : 3);
-        for (int r = 0; r < 8; r++) chosen[r] = 0;
-        for (int m = 0; m < members; m++) chosen[random_below(runs)] = 1;
-        for (int r = 0; r < runs; r++) begin
-          cgm_row row;
-          if (!chosen[r]) continue;
-          row = new(key, random_below(100) < 20 ? near_limit(limit[random_below(FAMILIES)], wide) : 48'd0);
-          for (int f = 0; f < FAMILIES; f++) begin
-            int count;
-            count = random_below(100) < 25 ? 0 : random_range(1, 4);
-            for (int i = 0; i < count; i++) begin
-              int          kind;
-              logic [1:0]  cell_type;
-              logic [31:0] column;
-              kind = random_below(100);
-              cell_type = kind < 15 ? TYPE_DEL_FAM : kind < 40 ? TYPE_DEL_COL : kind < 65 ? TYPE_DEL_CELL : TYPE_PUT;
-              column = cell_type == TYPE_DEL_FAM ? 32'd0 : 32'(random_range(1, 3));
-              row.cells[f].push_back(make_desc(column, near_limit(limit[f], wide), cell_type, random48()));
-            end
-          end
-          if (row.is_empty_entry()) row.cells[random_below(4)].push_back(make_desc(1, limit[0], TYPE_PUT, random48()));
-          job.add_row(r, row);
-        end
-      end
-      return job;
-    endfunction
-
     function automatic cgm_job random_job(int keys, int runs, logic [47:0] key_base, int columns, int ts_span,
                                           bit allow_long);
       cgm_job job;
@@ -3071,18 +2484,6 @@ module cgm_tb;
       run_job(job, 3000, 1, "resolve minor");
       job = resolve_job(1, 48'h200);
       run_job(job, 3000, 1, "resolve major");
-      job = covered_job(0, 48'hA00);
-      run_job(job, 3000, 1, "covered markers minor");
-      job = covered_job(1, 48'hB00);
-      run_job(job, 3000, 1, "covered markers major");
-      job = expired_job(0, 1, 48'hC00);
-      run_job(job, 3000, 1, "expired markers minor");
-      job = expired_job(1, 1, 48'hD00);
-      run_job(job, 3000, 1, "expired markers major");
-      job = expired_job(0, 0, 48'hE00);
-      run_job(job, 3000, 1, "markers with thresholds off minor");
-      job = expired_job(1, 0, 48'hF00);
-      run_job(job, 3000, 1, "markers with thresholds off major");
       job = random_job(60, 3, 48'h300, 3, 12, 0);
       job.major = 0;
       run_job(job, 5000, 1, "resolve random minor");
@@ -3272,46 +2673,6 @@ module cgm_tb;
       if (expected_left() == 0) fail("ring reset test: the job ended before the reset");
       wait_outputs(8000, "job across a ring reset");
       wait_status(STATUS_ACK | STATUS_BUSY | STATUS_DONE, STATUS_DONE, 30, "job across a ring reset done");
-
-      // Expired markers with a non-zero threshold in every family, spread over every timestamp byte. The job keeps
-      // the thresholds of its start through TTL writes while START is 1 and through a ring reset, which sets every
-      // TTL to 0.
-      job = threshold_job(500, 3, 48'h7000, 1);
-      configure(job);
-      expect_job(job);
-      feed(job);
-      start_job();
-      repeat (100) @(posedge clk_core);
-      for (int f = 0; f < FAMILIES; f++) begin
-        ring_write(REG_TTL + 4*f + f % 3, 16'h0);
-        ring_shadow[REG_TTL + 4*f + f % 3] = job.ttl[f][16*(f % 3) +: 16];
-      end
-      expect_register(REG_TTL + 5, 16'hFFFF, ring_shadow[REG_TTL + 5], "TTL_1 written while START is 1");
-      ring_reset_alone();
-      if (expected_left() == 0) fail("expired markers across a ring reset: the job ended before the reset");
-      wait_outputs(8000, "expired markers across a ring reset");
-      wait_status(STATUS_ACK | STATUS_BUSY | STATUS_DONE, STATUS_DONE, 30, "expired markers across a ring reset done");
-      check_counters(job, "expired markers across a ring reset");
-
-      // the next job takes its thresholds as configured: TTL 0 in families 0 and 2, and in families 1 and 3 a TTL
-      // just above and far above the compaction time, so that no marker expires
-      job = threshold_job(200, 4, 48'h8000, 0);
-      job.ttl[0] = 48'd0;
-      job.ttl[1] = job.ctime + 48'd1;
-      job.ttl[2] = 48'd0;
-      job.ttl[3] = 48'hFFFF_FFFF_FFFF;
-      run_job(job, 4000, 1, "markers with every threshold at 0");
-
-      // and a threshold set again in every family
-      job = threshold_job(200, 4, 48'h9000, 0);
-      run_job(job, 4000, 1, "expired markers after thresholds at 0");
-
-      // a START queued behind a running job
-      queued_start_done();
-
-      // a START dropped by a ring reset, queued or held in a core reset
-      dropped_start_sweep(1);
-      dropped_start_sweep(0);
     endtask
 
     task automatic ring_reset_alone();
@@ -3349,399 +2710,6 @@ module cgm_tb;
       for (int i = 0; i < 3; i++) expect_register(REG_CTIME + i, 16'hFFFF, 16'h0, "CTIME after ring reset");
       for (int a = 8; a < 24; a++) expect_register(a, 16'hFFFF, 16'h0, "TTL or MAX_VERSIONS after ring reset");
       expect_register(REG_SNAPSHOT, 16'h0001, 16'h0, "SNAPSHOT after ring reset");
-      expect_register(REG_REVISION, 16'hFFFF, REVISION, "REVISION after ring reset");
-    endtask
-
-    // RING RESET EDGES
-    // Ring reset falling inside a frame, before the edge that would take its next word: a read header, or the data
-    // word of a CONTROL write (START 1, run 1) whose header was taken before the reset. Eight fall times across the
-    // ring_clk cycle and one to four edges in reset for each kind.
-    task automatic ring_reset_in_frame();
-      logic [15:0] status_before;
-      logic [15:0] status;
-      logic [15:0] value;
-
-      read_status(status_before);
-      for (int i = 0; i < 16; i++) begin
-        bit    write;
-        int    edges;
-        real   fall_ns;
-        string what;
-        write = i % 2;
-        edges = 1 + (i / 2) % 4;
-        fall_ns = 0.6 + 1.2 * (i / 2);
-        what = $sformatf("fall %0.1f ns after the edge, reset for %0d ring_clk cycles", fall_ns, edges);
-
-        @(posedge ring_clk);
-        ring_in_valid <= 1'b1;
-        if (write) begin
-          ring_in_data <= {1'b0, 4'd0, 1'b1, 2'b00, REG_CONTROL};
-          @(posedge ring_clk);
-          ring_in_data <= 16'h0201;
-        end
-        else begin
-          ring_in_data <= {1'b0, 4'd0, 1'b0, 2'b00, REG_REVISION};
-        end
-        #(fall_ns);
-        ring_rst_n = 1'b0;
-
-        // nothing leaves from the first edge in reset to the third edge after the release
-        for (int e = 1; e <= edges + 3; e++) begin
-          @(posedge ring_clk);
-          if (e == 1 && !write) begin
-            ring_in_data <= 16'h0;
-          end
-          else begin
-            ring_in_valid <= 1'b0;
-            ring_in_data <= 16'h0;
-          end
-          #1;
-          if (ring_out_valid !== 1'b0) begin
-            if (write) begin
-              fail($sformatf("ring reset in a CONTROL write: word %h left at ring_clk edge %0d from the fall (%s)",
-                             ring_out_data, e, what));
-            end
-            else begin
-              fail($sformatf("ring reset in a read frame: word %h left at ring_clk edge %0d from the fall (%s)",
-                             ring_out_data, e, what));
-            end
-          end
-          if (e == edges) begin
-            #2;
-            ring_rst_n = 1'b1;
-          end
-        end
-        ring_defaults();
-
-        // the dropped data word set no register and started no job
-        if (write) begin
-          ring_read(REG_CONTROL, value);
-          if (value !== 16'hFF00) begin
-            fail($sformatf("ring reset in a CONTROL write: CONTROL %h after the release, expected FF00 (%s)", value,
-                           what));
-          end
-          read_status(status);
-          if ((status & 16'h0007) !== (status_before & 16'h0007)) begin
-            fail($sformatf("ring reset in a CONTROL write: a job started, STATUS %h after the release, %h before (%s)",
-                           status, status_before, what));
-            core_reset(4);
-            read_status(status_before);
-          end
-        end
-      end
-    endtask
-
-    // STATUS read as the first handled frame after a ring reset, with DONE, ERROR and CAUSE[1] held by the core.
-    // The header comes at the fourth ring_clk edge after the release, then at the fifth, after one to four edges
-    // in reset.
-    task automatic status_after_ring_reset();
-      logic [15:0] status;
-      logic [15:0] out_header;
-      bit          out_valid;
-
-      // mixed TKEEP in slot 1 with no job running leaves DONE as the last job left it
-      push_cell_beat(1, {4{make_desc(5, 48'h55, TYPE_PUT, 46'h5)}}, 64'h0000_0000_0F0F_0000, 700, 1);
-      while (!cin_accept_time.exists(700)) @(posedge clk_core);
-      repeat (10) @(posedge clk_core);
-      wait_status(16'h01FF, 16'h002C, 10, "sticky status for the reads after a ring reset");
-
-      for (int i = 0; i < 8; i++) begin
-        int    edges;
-        int    arrival;
-        string what;
-        edges = 1 + i / 2;
-        arrival = 4 + i % 2;
-        what = $sformatf("header at edge %0d after the release, reset for %0d ring_clk cycles", arrival, edges);
-        @(posedge ring_clk);
-        #(1.5 + i);
-        ring_rst_n = 1'b0;
-        repeat (edges) @(posedge ring_clk);
-        #(2.5 + 0.8 * i);
-        ring_rst_n = 1'b1;
-        ring_defaults();
-
-        // ring_frame drives the header after the next edge, so it arrives at the one after
-        repeat (arrival - 2) @(posedge ring_clk);
-        ring_frame({1'b0, 4'd0, 1'b0, 2'b00, REG_STATUS}, 16'h0, out_header, status, out_valid);
-        if (!out_valid || out_header !== 16'h8002) begin
-          fail($sformatf("STATUS read after a ring reset: header left as %b %h (%s)", out_valid, out_header, what));
-        end
-        else if ((status & 16'h01FF) !== 16'h002C) begin
-          fail($sformatf("first STATUS read after a ring reset: %h, expected 002C (%s)", status, what));
-        end
-      end
-      core_reset(6);
-    endtask
-
-    // QUEUED STARTS
-    // STATUS read in back-to-back frames, one every two ring_clk cycles, until a read shows ACK or the frames run
-    // out. The held row-index entry goes to the sender at marker_ns after stream edge marker_edge.
-    task automatic status_stream(input int frames, input int marker_edge, input real marker_ns, input row_beat_t marker,
-                                 output logic [15:0] reads [$]);
-      int sent;
-      bit stop;
-      reads.delete();
-      sent = 0;
-      stop = 0;
-      @(posedge ring_clk);
-      for (int e = 0; ; e++) begin
-        // the outputs of the last edge: header of frame (e - 2) / 2, or data of frame (e - 3) / 2
-        if (e >= 2 && e % 2 == 0 && (e - 2) / 2 < sent) begin
-          if (ring_out_valid !== 1'b1 || ring_out_data !== 16'h8002) begin
-            fail($sformatf("back-to-back STATUS read %0d: header left as %b %h", (e - 2) / 2, ring_out_valid,
-                           ring_out_data));
-          end
-        end
-        if (e >= 3 && e % 2 == 1 && (e - 3) / 2 < sent) begin
-          reads.push_back(ring_out_data);
-          if (ring_out_data[0]) stop = 1;
-        end
-        if (reads.size() == sent && (stop || sent == frames)) break;
-
-        if (e % 2 == 0 && !stop && sent < frames) begin
-          ring_in_valid <= 1'b1;
-          ring_in_data <= {1'b0, 4'd0, 1'b0, 2'b00, REG_STATUS};
-          sent++;
-        end
-        else if (e % 2 == 1 && e / 2 < sent) begin
-          ring_in_valid <= 1'b1;
-          ring_in_data <= 16'h0;
-        end
-        else begin
-          ring_in_valid <= 1'b0;
-          ring_in_data <= 16'h0;
-        end
-        if (e == marker_edge) begin
-          #(marker_ns);
-          rin_pending[marker.run].push_back(marker);
-        end
-        @(posedge ring_clk);
-      end
-      ring_in_valid <= 1'b0;
-      ring_in_data <= 16'h0;
-    endtask
-
-    // Jobs of three one-cell rows on run 0, each started while the one before runs. The running job's last
-    // row-index entry is sent during the reads, at nine phases of ring_clk spread over both read slots, so that it
-    // ends at each of them. Every job's DONE must reach STATUS before the next job's ACK.
-    task automatic queued_start_done();
-      cgm_job      job;
-      cgm_job      next_job;
-      row_beat_t   held_row;
-      logic [15:0] reads [$];
-
-      job = balanced_job(3, 1, 0, 1, 48'hA000);
-      job.ctime = 48'h100;
-      configure(job);
-      expect_job(job);
-      feed(job);
-      held_row = rin_pending[0].pop_back();
-      start_job();
-      write_changed(REG_CONTROL, ring_shadow[REG_CONTROL] & ~16'h1);
-      wait_status(STATUS_ACK, 16'h0, 20, "queued START: first job's ACK release");
-
-      for (int j = 0; j < 9; j++) begin
-        real   marker_ns;
-        bit    done_seen;
-        bit    ack_seen;
-        string what;
-        marker_ns = 0.3 + 1.15 * j;
-        what = $sformatf("last row sent %0.2f ns after read edge %0d", marker_ns, 2 + j % 2);
-
-        // the next job's configuration, and its START while the running job waits for its last row
-        next_job = balanced_job(3, 1, 0, 1, 48'hA100 + 48'h100 * j);
-        next_job.ctime = 48'h200 + 48'h100 * j;
-        configure(next_job);
-        ring_write(REG_CONTROL, ring_shadow[REG_CONTROL] | 16'h1);
-        status_stream(30, 2 + j % 2, marker_ns, held_row, reads);
-
-        if (reads[0][2:0] !== 3'b010) begin
-          fail($sformatf("queued START: STATUS %h at the first read, expected the running job busy (%s)", reads[0],
-                         what));
-        end
-        done_seen = 0;
-        ack_seen = 0;
-        foreach (reads[i]) begin
-          if (reads[i][0]) begin
-            ack_seen = 1;
-            break;
-          end
-          if (reads[i][2]) done_seen = 1;
-        end
-        if (!ack_seen) begin
-          fail($sformatf("queued START: the queued job's ACK did not show in %0d reads (%s)", reads.size(), what));
-        end
-        else if (!done_seen) begin
-          fail($sformatf("queued START: no STATUS read showed DONE before the queued job's ACK, %0d reads (%s)",
-                         reads.size(), what));
-        end
-
-        // the running job is done, so the next one's beats may go
-        expect_job(next_job);
-        feed(next_job);
-        held_row = rin_pending[0].pop_back();
-        write_changed(REG_CONTROL, ring_shadow[REG_CONTROL] & ~16'h1);
-        wait_status(STATUS_ACK, 16'h0, 20, {"queued START: ACK release, ", what});
-      end
-
-      rin_pending[0].push_back(held_row);
-      wait_outputs(2000, "queued START: last job");
-      wait_status(STATUS_ACK | STATUS_BUSY | STATUS_DONE, STATUS_DONE, 20, "queued START: last job done");
-    endtask
-
-    // Major compaction of runs 0 and 1 with CTIME 0x1234 and TTL_0 0x34, so a threshold of 0x1200 in family 0. On
-    // the defaults (minor, every run, no threshold) the job would wait for runs 2 and up, and keep the delete marker
-    // and the expired put.
-    function automatic cgm_job configured_job();
-      cgm_job job;
-      cgm_row row;
-      job = new();
-      row = new(48'hB00, 0);
-      row.cells[0].push_back(make_desc(1, 48'h100, TYPE_PUT, 46'h11));
-      row.cells[0].push_back(make_desc(2, 48'h2000, TYPE_PUT, 46'h12));
-      row.cells[1].push_back(make_desc(3, 48'h3000, TYPE_DEL_COL, 46'h13));
-      row.cells[1].push_back(make_desc(3, 48'h2000, TYPE_PUT, 46'h14));
-      row.cells[1].push_back(make_desc(4, 48'h2000, TYPE_PUT, 46'h15));
-      job.add_row(0, row);
-      row = new(48'hB00, 0);
-      row.cells[2].push_back(make_desc(1, 48'h2000, TYPE_PUT, 46'h16));
-      row.cells[3].push_back(make_desc(1, 48'h2000, TYPE_PUT, 46'h17));
-      job.add_row(1, row);
-      job.major = 1;
-      job.ctime = 48'h1234;
-      job.ttl[0] = 48'h34;
-      return job;
-    endfunction
-
-    // Configuration and START in one CONTROL write, which START 0 allows
-    task automatic configure_and_start(cgm_job job);
-      write_changed(REG_CTIME, job.ctime[15:0]);
-      write_changed(REG_TTL, job.ttl[0][15:0]);
-      ring_write(REG_CONTROL, {job.run_enable, 6'b0, job.major, 1'b1});
-    endtask
-
-    // After a ring reset that dropped a START, either no job runs and STATUS shows idle_status, or the job runs with
-    // the configuration written for it
-    task automatic expect_configured_job(cgm_job job, input logic [15:0] idle_status, input string what,
-                                         output bit started);
-      logic [15:0] status;
-      int          errors_before;
-      int          waited;
-
-      read_status(status);
-      started = status[1];
-      if (!started) begin
-        if ((status & 16'h01FF) !== idle_status) begin
-          fail($sformatf("%s: STATUS %h with no job running, expected %h", what, status, idle_status));
-        end
-        return;
-      end
-
-      errors_before = errors;
-      expect_job(job);
-      feed(job);
-      waited = 0;
-      while (expected_left() != 0 && waited < 400) begin
-        @(posedge clk_core);
-        waited++;
-      end
-      if (expected_left() != 0) begin
-        fail($sformatf("%s: a job started without its configuration, %0d of its beats never left", what,
-                       expected_left()));
-        core_reset(4);
-        return;
-      end
-      wait_status(STATUS_ACK | STATUS_BUSY | STATUS_DONE, STATUS_DONE, 10, {what, ": job done"});
-      if (errors != errors_before) fail($sformatf("%s: the job's beats did not follow its configuration", what));
-    endtask
-
-    // Job B configured and started, and a ring reset falling 83 ns after a ring_clk edge for two edges. With queued
-    // set, job A on run 0 runs meanwhile and its end marker goes to the sender offset_ns after that edge. Otherwise
-    // the core is held in reset and released offset_ns after it.
-    task automatic dropped_start(input bit queued, input real offset_ns, output bit started);
-      cgm_job    first;
-      cgm_job    second;
-      row_beat_t marker;
-      string     what;
-
-      if (queued) begin
-        what = $sformatf("ring reset with START queued, end marker at %0.2f ns", offset_ns);
-        first = new();
-        first.run_enable = 8'h01;
-        expect_job(first);
-        feed(first);
-        marker = rin_pending[0].pop_back();
-        write_changed(REG_CONTROL, 16'h0101);
-        wait_status(STATUS_ACK, STATUS_ACK, 20, {what, ": first job's ACK"});
-        write_changed(REG_CONTROL, 16'h0100);
-        wait_status(STATUS_ACK, 16'h0, 20, {what, ": first job's ACK release"});
-      end
-      else begin
-        what = $sformatf("ring reset with START held in a core reset, release at %0.2f ns", offset_ns);
-        @(posedge clk_core);
-        #(core_period_ns * 0.4);
-        rst_core_n = 1'b0;
-        check_ready_high = 0;
-        repeat (2) @(posedge clk_core);
-        @(negedge clk_core);
-        flush_expected();
-      end
-
-      second = configured_job();
-      configure_and_start(second);
-      @(posedge ring_clk);
-      fork
-        begin
-          #83;
-          ring_rst_n = 1'b0;
-          #20;
-          ring_rst_n = 1'b1;
-        end
-        begin
-          #(offset_ns);
-          if (queued) begin
-            rin_pending[0].push_back(marker);
-          end
-          else begin
-            rst_core_n = 1'b1;
-            wait_core_ready();
-          end
-        end
-      join
-      ring_defaults();
-      repeat (40) @(posedge clk_core);
-      repeat (2) @(posedge ring_clk);
-      expect_configured_job(second, queued ? STATUS_DONE : 16'h0, what, started);
-    endtask
-
-    // The offset at which the dropped START stops starting a job is found by halving between 0 and 130 ns. The core
-    // would take START while the ring resets the configuration just before that offset, so the 6 ns before it are
-    // stepped through in half nanoseconds.
-    task automatic dropped_start_sweep(input bit queued);
-      string kind;
-      real   early;
-      real   late;
-      bit    started;
-      kind = "with START held in a core reset";
-      if (queued) kind = "with START queued";
-      early = 0.0;
-      late = 130.0;
-      dropped_start(queued, early, started);
-      if (!started) begin
-        $display("ring reset %s: no job started at offset 0, so there is no edge to step across", kind);
-        return;
-      end
-      dropped_start(queued, late, started);
-      if (started) fail($sformatf("ring reset %s: a job started after the reset had dropped START", kind));
-      while (late - early > 1.0) begin
-        real middle;
-        middle = (early + late) / 2;
-        dropped_start(queued, middle, started);
-        if (started) early = middle;
-        else late = middle;
-      end
-      $display("ring reset %s: the last job started at %0.2f ns", kind, early);
-      for (int i = 0; i < 14; i++) dropped_start(queued, late - 6.0 + 0.5 * i, started);
     endtask
 
     // JOB ERRORS
@@ -3926,7 +2894,6 @@ module cgm_tb;
       repeat (4) @(posedge ring_clk);
       expect_register(REG_STATUS, 16'h01FF, 16'h0000, "STATUS during a core reset");
       expect_register(REG_ID, 16'hFFFF, 16'h4347, "ID during a core reset");
-      expect_register(REG_REVISION, 16'hFFFF, REVISION, "REVISION during a core reset");
       ring_write(REG_SNAPSHOT, 16'h1);
       repeat (6) begin
         read_status(status);
@@ -3955,7 +2922,6 @@ module cgm_tb;
       ring_reset_alone();
       wait_outputs(6000, "job across a ring reset");
       wait_status(STATUS_ACK | STATUS_BUSY | STATUS_DONE, STATUS_DONE, 30, "job across a ring reset done");
-      status_after_ring_reset();
 
       // TAP reset alone mid-job, TDO low at once
       job = balanced_job(300, 2, 20, 4, 48'h4000);
@@ -3992,72 +2958,6 @@ module cgm_tb;
         tap_read_idcode("after a TAP reset alone");
       end
       finish_job(job, 6000, 1, "job across a TAP reset");
-
-      // Core reset with a row held in the row merge. START is cleared first, as software must, so no job
-      // starts at the release, and the reset must leave no row to grant and every counter at 0. The wait is
-      // on the row-index sender running out of credits, so the reset finds a held row at any clock period.
-      begin
-        cgm_job      held_job;
-        cgm_job      after_job;
-        logic [31:0] rows;
-        logic [31:0] cells_in [4];
-        logic [31:0] cells_out [4];
-        int          beats_before;
-        int          waited;
-
-        held_job = balanced_job(48, 1, 0, 1, 48'h5000);
-        for (int f = 0; f < FAMILIES; f++) ready_percent[f] = 0;
-        beats_before = total_cell_beats;
-        configure(held_job);
-        expect_job(held_job);
-        feed(held_job);
-        start_job();
-        waited = 0;
-        while (!(rin_credit[0] == 0 && rin_pending[0].size() != 0) && waited < 2000) begin
-          @(posedge clk_core);
-          waited++;
-        end
-        if (!(rin_credit[0] == 0 && rin_pending[0].size() != 0)) begin
-          fail("held-row reset test: the row-index queue never filled behind the held rows");
-        end
-        repeat (50) @(posedge clk_core);
-        if (total_cell_beats != beats_before) fail("held-row reset test: a beat left with every tready low");
-
-        // software clears START, then resets the core
-        write_changed(REG_CONTROL, ring_shadow[REG_CONTROL] & ~16'h1);
-        wait_status(STATUS_ACK, 16'h0, 20, "held-row reset test: ACK release before the core reset");
-        @(posedge clk_core);
-        #(core_period_ns * 0.4);
-        rst_core_n = 1'b0;
-        check_ready_high = 0;
-        repeat (2) @(posedge clk_core);
-        @(negedge clk_core);
-        flush_expected();
-        for (int f = 0; f < FAMILIES; f++) ready_percent[f] = 100;
-        repeat (6) @(posedge clk_core);
-        @(negedge clk_core);
-        #(core_period_ns * 0.2);
-        rst_core_n = 1'b1;
-        wait_core_ready();
-
-        // nothing from before the reset may reach the sequencer: no row granted, every counter still 0
-        repeat (40) @(posedge clk_core);
-        read_counters(rows, cells_in, cells_out);
-        if (rows !== 32'd0) begin
-          fail($sformatf("held-row reset test: ROWS %0d after a core reset with no job started, expected 0", rows));
-        end
-        for (int f = 0; f < FAMILIES; f++) begin
-          if (cells_in[f] !== 32'd0 || cells_out[f] !== 32'd0) begin
-            fail($sformatf("held-row reset test: CELLS_IN_%0d %0d, CELLS_OUT_%0d %0d after the core reset, expected 0",
-                           f, cells_in[f], f, cells_out[f]));
-          end
-        end
-        expect_register(REG_STATUS, 16'h00FF, 16'h0000, "held-row reset test: STATUS after the core reset");
-
-        // and the next job runs from 16 credits with exact counters
-        after_job = balanced_job(60, 2, 20, 3, 48'h6000);
-        run_job(after_job, 3000, 1, "job after a core reset with a row waiting in the row merge");
-      end
     endtask
 
     // CONTROL RING
@@ -4066,7 +2966,7 @@ module cgm_tb;
       logic [15:0] out_header;
       logic [15:0] out_data;
       bit          out_valid;
-      logic [7:0]  unmapped [11];
+      logic [7:0]  unmapped [8];
       cgm_job      job;
 
       expect_register(REG_ID, 16'hFFFF, 16'h4347, "ID");
@@ -4074,26 +2974,13 @@ module cgm_tb;
       expect_register(REG_ID, 16'hFFFF, 16'h4347, "ID after a write");
       expect_register(REG_CONTROL, 16'hFF03, 16'hFF00, "CONTROL reset value");
       expect_register(REG_STATUS, 16'h01FF, 16'h0000, "STATUS after reset");
-      ring_reset_in_frame();
 
-      // REVISION is read-only, and a write changes nothing
-      expect_register(REG_REVISION, 16'hFFFF, REVISION, "REVISION");
-      ring_write(REG_REVISION, 16'hFFFF);
-      expect_register(REG_REVISION, 16'hFFFF, REVISION, "REVISION after a write of FFFF");
-      ring_write(REG_REVISION, 16'h0000);
-      expect_register(REG_REVISION, 16'hFFFF, REVISION, "REVISION after a write of 0");
-      ring_write(REG_REVISION, ~REVISION);
-      expect_register(REG_REVISION, 16'hFFFF, REVISION, "REVISION after a write of its complement");
-      expect_register(REG_CTIME + 2, 16'hFFFF, 16'h0, "CTIME word 2 beside REVISION");
-      expect_register(REG_TTL, 16'hFFFF, 16'h0, "TTL_0 beside REVISION");
-
-      // unmapped addresses, among them those that differ from REVISION's in the high address bits alone
-      unmapped = '{8'h18, 8'h1F, 8'h32, 8'h37, 8'h40, 8'h47, 8'h80, 8'h87, 8'hC3, 8'hC7, 8'hFF};
+      // unmapped addresses
+      unmapped = '{8'h07, 8'h18, 8'h1F, 8'h32, 8'h40, 8'h80, 8'hC3, 8'hFF};
       foreach (unmapped[i]) begin
         ring_write(unmapped[i], 16'hFFFF);
         expect_register(unmapped[i], 16'hFFFF, 16'h0, "unmapped address");
       end
-      expect_register(REG_REVISION, 16'hFFFF, REVISION, "REVISION after writes to unmapped addresses");
 
       // every read-write register, two patterns
       for (int a = 4; a < 24; a++) begin
@@ -4131,15 +3018,6 @@ module cgm_tb;
         ring_frame(header, 16'h1230 + hop, out_header, out_data, out_valid);
         if (!out_valid || out_header !== {1'b0, 4'(hop - 1), 1'b0, 2'b00, REG_ID} || out_data !== 16'h1230 + hop) begin
           fail($sformatf("hop %0d read frame left as %b %h %h", hop, out_valid, out_header, out_data));
-        end
-      end
-      for (int hop = 1; hop < 16; hop += 7) begin
-        logic [15:0] header;
-        header = {1'b0, 4'(hop), 1'b0, 2'b00, REG_REVISION};
-        ring_frame(header, 16'h7700 + hop, out_header, out_data, out_valid);
-        if (!out_valid || out_header !== {1'b0, 4'(hop - 1), 1'b0, 2'b00, REG_REVISION} ||
-            out_data !== 16'h7700 + hop) begin
-          fail($sformatf("hop %0d REVISION read frame left as %b %h %h", hop, out_valid, out_header, out_data));
         end
       end
       for (int hop = 0; hop < 16; hop += 5) begin
@@ -4212,7 +3090,6 @@ module cgm_tb;
       feed(job);
       start_job();
       repeat (300) @(posedge clk_core);
-      expect_register(REG_REVISION, 16'hFFFF, REVISION, "REVISION during a job");
       begin
         logic [31:0] rows [2];
         logic [31:0] cells_in [2][4];
@@ -4274,7 +3151,6 @@ module cgm_tb;
       logic [3:0]  captured;
       logic [31:0] value;
       logic [11:0] status;
-      logic [11:0] result;
       int          polls;
       cgm_job      job;
 
@@ -4312,24 +3188,16 @@ module cgm_tb;
       end while (!status[0] && polls < 20);
       if (status !== 12'h001) fail($sformatf("MBIST status %h, expected DONE with no fail", status));
       else $display("MBIST: all ten macros pass after about %0d cycles", polls * 1500);
-      result = status;
       tap_mbist_status(status);
-      if (status !== result) fail($sformatf("MBIST DONE not held while START is high: status %h", status));
-
-      // START shifted to 0 returns the engine to idle, and DONE and the fail bits hold until the next start
+      if (status !== 12'h001) fail($sformatf("MBIST DONE not held while START is high: status %h", status));
       tap_mbist_start(1'b0);
       repeat (50) @(posedge clk_core);
       tap_mbist_status(status);
-      if (status !== result) begin
-        fail($sformatf("MBIST result not held after START was shifted to 0: status %h, expected %h", status, result));
-      end
+      if (status[0] !== 1'b0) fail($sformatf("MBIST DONE held after START fell: status %h", status));
 
-      // test_mode lowered in the march stops it, and raised again with START still high it runs a whole march. The
-      // capture right after the start comes about 220 cycles into a march of at least 768.
+      // test_mode lowered in the march stops it, and raised again with START still high it runs a whole march
       tap_mbist_start(1'b1);
-      tap_mbist_status(status);
-      if (status !== 12'h0) fail($sformatf("MBIST result not cleared at the next start: status %h", status));
-      repeat (100) @(posedge clk_core);
+      repeat (300) @(posedge clk_core);
       test_mode = 1'b0;
       repeat (1500) @(posedge clk_core);
       tap_mbist_status(status);
@@ -4363,10 +3231,6 @@ module cgm_tb;
       if (status !== 12'h001) fail($sformatf("MBIST after a core reset: status %h, expected DONE", status));
       tap_mbist_start(1'b0);
       repeat (50) @(posedge clk_core);
-
-      // A start clears the last result, so DONE is low for the next case whatever a core reset does to it
-      tap_mbist_start(1'b1);
-      tap_mbist_start(1'b0);
 
       // Review case 3: trst_n with tck stopped clears a start left in the TAP. A march would overwrite the cells
       // queued for the next job, and the TAP clears its start at the first tck edge anyway, so the job's output
@@ -4432,20 +3296,6 @@ module cgm_tb;
                  rin_gap_percent);
         run_job(job, 12000, j == 0, $sformatf("random job %0d", j));
       end
-
-      // markers near a non-zero threshold in every family, in a minor compaction and in a major one
-      for (int j = 0; j < 3; j++) begin
-        int runs;
-        runs = random_range(2, 6);
-        job = threshold_job(110, runs, 48'h1000 * (j + 5), j == 1);
-        job.major = j == 2;
-        for (int f = 0; f < FAMILIES; f++) ready_percent[f] = random_range(40, 100);
-        cin_gap_percent = random_range(0, 30);
-        rin_gap_percent = random_range(0, 30);
-        $display("threshold job %0d: %0d runs, major %0d, thresholds %0d/%0d/%0d/%0d", j, runs, job.major,
-                 job.threshold(0), job.threshold(1), job.threshold(2), job.threshold(3));
-        run_job(job, 12000, 1, $sformatf("threshold job %0d", j));
-      end
       for (int f = 0; f < FAMILIES; f++) ready_percent[f] = 100;
       cin_gap_percent = 0;
       rin_gap_percent = 0;
@@ -4481,11 +3331,6 @@ module cgm_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ seed;
     errors = 0;
-    mask_checks = 0;
-    mask_rows = 0;
-    mask_failures = 0;
-    mask_limited = 0;
-    mask_ready = 0;
     fanin = 8;
     feed_seq = 1;
     tck_run = 1;
