@@ -2,7 +2,7 @@
 Release 1.4 layout runs
 =========================
 
-Release 1.4 mends five faults at the ports of release 1.3 in the RTL (Chabahar-CGM design review, R-01 to R-05) and the placement stage's check of unconstrained endpoints (R-06). The RTL change adds registers and a crossing, so it is a new layout run from ``rtl/`` and not an ECO. ``rtl/`` and ``tb/`` first took release 1.3's sources, with both patch sets of ``eco/`` folded in (``f310b97``). The flow is release 1.1's, from synthesis to the hold ECO (``7_eco``), and a new stage ``8_spares`` places release 1.2's spare clusters into the routed database, routes their tie nets and repeats the released hold repair. The ECO stages of releases 1.2 and 1.3 stay in the tree and run at ``3384923``.
+Release 1.4 mends five faults at the ports of release 1.3 in the RTL (Chabahar-CGM design review, R-01 to R-05) and the placement stage's check of unconstrained endpoints (R-06). The RTL change adds registers and a crossing, so it is a new layout run from ``rtl/`` and not an ECO. ``rtl/`` first took release 1.3's RTL, with both patch sets of ``eco/`` folded in (``f310b97``). ``tb/`` stays the locked bench, and its changes of releases 1.2 to 1.4 are applied as patches to copies under ``build/bench/src``. The flow is release 1.1's, from synthesis to the hold ECO (``7_eco``), and a new stage ``8_spares`` places release 1.2's spare clusters into the routed database, routes their tie nets and repeats the released hold repair. The ECO stages of releases 1.2 and 1.3 stay in the tree and run at ``3384923``.
 
 All runs are ``make place cts route eco spares`` at 1,000 MHz in ``build/cgm`` with eight threads. Slacks are the layout tool's, at SS for setup and FF for hold, in mode func.
 
