@@ -59,7 +59,7 @@ Clocks and resets
 
 A core reset is also the only recovery from a job error, so the same reset must reach the channel's decompressors and encoders for that case too.
 
-``ring_rst_n`` is the reset of the chip's ring domain, shared by every node on the ring. A frame in flight during a ring reset is dropped by every node alike. ``trst_n`` comes from the chip's test controller and must be asserted at power-up. It resets the TAP even with ``tck`` stopped, so MBIST cannot start by itself. ``test_mode`` and ``scan_en`` are 0 in functional use.
+``ring_rst_n`` is the reset of the chip's ring domain, shared by every node on the ring. A frame in flight during a ring reset is dropped by every node alike: ``ring_out_valid`` and ``ring_out_data`` fall as ``ring_rst_n`` falls, without a ``ring_clk`` edge. A ring reset does not clear STATUS, so the first read after it shows the core's state. ``trst_n`` comes from the chip's test controller and must be asserted at power-up. It resets the TAP even with ``tck`` stopped, so MBIST cannot start by itself. ``test_mode`` and ``scan_en`` are 0 in functional use.
 
 Each copy has its own TAP pins and answers with the same IDCODE. How the chip chains or selects the four TAPs is the chip's choice.
 
@@ -123,6 +123,19 @@ The change is a metal-only ECO on release 1.2's layout. Every cell, its place an
 
 Every path class but the resolver's, hold at FF and the worst setup of each grade are those of release 1.2. The resolver's worst path now ends at a keep-delete register through the new term, with +93.4 ps at 1,000 MHz against +106.3 ps before. The ring's new paths run at 100 MHz. The hot spots of the grid are those of release 1.2 (``runs/ir_hotspots.rst``, Release 1.3 layout). The ECO record is ``runs/metal.rst``.
 
+
+Release 1.4
+===========
+
+Release 1.4 mends five faults at the ports of release 1.3 (Chabahar-CGM design review, R-01 to R-05). What the chip and its software see:
+
+* During a ring reset the node takes no frame and passes none from the moment ``ring_rst_n`` falls, and START and SNAP_REQ fall at the first ``ring_clk`` edge. STATUS keeps showing the core's state through a ring reset.
+* The core raises ACK four ``clk_core`` cycles later than before, and starts a job only if START is still high then. A START that a ring reset drops while it waits starts no job or the job with its own configuration.
+* A START written during a job starts the next job only once the ring has seen the running job's DONE, so DONE stays in STATUS for at least two ``ring_clk`` cycles. The next job clears the counters, so a driver that needs a job's final counts takes a snapshot before it writes the next START.
+* The MBIST result holds after START is shifted to 0, until the next start or a core reset.
+* ``REVISION`` reads 0x0104.
+
+Throughput, latency, the ports, the registers' layout and the resolver rules are those of release 1.3. The RTL change adds six flip-flops and a crossing, so release 1.4 is a new layout run of the whole block on the outline, pins, bumps and macros of release 1.0, and every hand-off view is new. The run places release 1.2's spare clusters again (876 gates and 146 ties on the 14 um grid), all of them free. There is no mask relation to release 1.3. The layout record is ``runs/release_1_4.rst``.
 
 Hand-off views
 ==============

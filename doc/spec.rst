@@ -497,7 +497,7 @@ We therefore correct the requirements' estimate of about 50,000 placed cells to 
 RTL freeze and the frozen outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-RTL freeze is declared at the RTL of commit ``7c0d489``, the RTL of every layout and sign-off run since. The first whole sign-off run and the runs after it asked for no RTL change: their misses were the macro power, the port buffers and the record, all outside the RTL. From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. One change has followed: the lane's read choice of commit ``ce00c88``, for the rate of rows shared by several runs (Chabahar-CGM design review, C-1). Synthesis then gave 89,922 cells, and release run R3 placed 107,250 at 58.2% in the same outline.
+RTL freeze is declared at the RTL of commit ``7c0d489``, the RTL of every layout and sign-off run since. The first whole sign-off run and the runs after it asked for no RTL change: their misses were the macro power, the port buffers and the record, all outside the RTL. From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. One change has followed: the lane's read choice of commit ``ce00c88``, for the rate of rows shared by several runs (Chabahar-CGM design review, C-1). Synthesis then gave 89,922 cells, and release run R3 placed 107,250 at 58.2% in the same outline. The resolver rules of releases 1.2 and 1.3 followed as ECOs, and release 1.4's mends of review findings R-01 to R-05 as a new layout run on the same outline.
 
 Synthesis at ``FANIN`` = 6 gave 89,888 standard cells, 23,658 of them registers, and the ten macros. The outline was sized from that cell area and the macros at a starting utilization of 53%, with a height of 1.5 times the width, rounded to whole rows and sites. Since the freeze the floorplan settings hold it as fixed numbers. The floorplan prints the starting utilization that a netlist gives in it and stops when the cells and macros fill more than 56% of the core, the top of the floorplan check's band. The frozen outline is:
 
