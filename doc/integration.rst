@@ -123,6 +123,8 @@ The change is a metal-only ECO on release 1.2's layout. Every cell, its place an
 
 Every path class but the resolver's, hold at FF and the worst setup of each grade are those of release 1.2. The resolver's worst path now ends at a keep-delete register through the new term, with +93.4 ps at 1,000 MHz against +106.3 ps before. The ring's new paths run at 100 MHz. The hot spots of the grid are those of release 1.2 (``runs/ir_hotspots.rst``, Release 1.3 layout). The ECO record is ``runs/metal.rst``.
 
+Release 1.3 is commit ``3384923``, signed off as ``cgm_metal`` and ``cgm_metal_1000`` with the release bars by release run R14 (``runs/signoff.rst``, Release 1.3).
+
 
 Hand-off views
 ==============
@@ -210,7 +212,7 @@ Hand-off views
      - ``handoff``
      - ``handoff.mk``
 
-The manifest begins with the commit of the tree that ran ``make handoff``, whether that tree was clean, and the path of the database. It records the commit of the hand-off run and not of the layout, so a set for the chip must be made from a clean tree at the commit that built the layout, as ``make signoff`` does. After writing the manifest, ``make handoff`` checks every file against it, and the chip can repeat that check with ``sha256sum``. The set of release 1.0 was written by release run R5 from a clean clone at commit ``265c235``; its manifest gives ``cgm.gds`` 181,149,812 bytes with SHA-256 ``435d25230af73e9af10e779f16374b5b8f57a9464aa9f58a03ccd982dc3f5285`` and ``cgm.odb`` ``b3024e28e120fbe0e7d7fd3b498dc8e512d2a235455b7dc6b5ee61a49816c1a2``. The set of release 1.1 was written by release run R10 from a clean clone at commit ``354f90c``. Its manifest gives ``cgm.gds`` 181,417,586 bytes with SHA-256 ``001e527e9796832a0c335aa2648da4bfe1087681fb009d121fe0d28bfab5c9f0`` and ``cgm.odb`` ``fb87df6be0dfa5c78d37261e3dd93bf4b650d7bde69626636032d5283026dc42``, the database byte-equal to that of R8. The set of release 1.2 was written by release run R12 from a clean clone at commit ``3a507fc``. Its manifest gives ``cgm.gds`` 181,651,868 bytes with SHA-256 ``5e7bfa256908b75722a6aa18e052cf4077f4c3642094a4c97106b50c2b2cb027``, ``cgm.odb`` ``c869da5250b6b1b7e03f56935e642da7e996e6f2a9bf0e01eb373974293d9633`` and ``cgm_spare_cells.csv`` ``2bdcd6ea3118fcc6a47bbfcd84e53457cb9a3227988956795faaa8e9367083da``; every file but the GDS is byte-equal to that of recording run R11. The build folder is not kept in the repository: ``make signoff`` at that commit writes the set again. The same ECO stage, run on a copy of R4's build before R5, gave a database, DEF and netlist byte-equal to R5's, while its GDS differed only in the time stamps that the stream writer puts in its header and cell records, so a rebuilt GDS has another checksum.
+The manifest begins with the commit of the tree that ran ``make handoff``, whether that tree was clean, and the path of the database. It records the commit of the hand-off run and not of the layout, so a set for the chip must be made from a clean tree at the commit that built the layout, as ``make signoff`` does. After writing the manifest, ``make handoff`` checks every file against it, and the chip can repeat that check with ``sha256sum``. The set of release 1.0 was written by release run R5 from a clean clone at commit ``265c235``; its manifest gives ``cgm.gds`` 181,149,812 bytes with SHA-256 ``435d25230af73e9af10e779f16374b5b8f57a9464aa9f58a03ccd982dc3f5285`` and ``cgm.odb`` ``b3024e28e120fbe0e7d7fd3b498dc8e512d2a235455b7dc6b5ee61a49816c1a2``. The set of release 1.1 was written by release run R10 from a clean clone at commit ``354f90c``. Its manifest gives ``cgm.gds`` 181,417,586 bytes with SHA-256 ``001e527e9796832a0c335aa2648da4bfe1087681fb009d121fe0d28bfab5c9f0`` and ``cgm.odb`` ``fb87df6be0dfa5c78d37261e3dd93bf4b650d7bde69626636032d5283026dc42``, the database byte-equal to that of R8. The set of release 1.2 was written by release run R12 from a clean clone at commit ``3a507fc``. Its manifest gives ``cgm.gds`` 181,651,868 bytes with SHA-256 ``5e7bfa256908b75722a6aa18e052cf4077f4c3642094a4c97106b50c2b2cb027``, ``cgm.odb`` ``c869da5250b6b1b7e03f56935e642da7e996e6f2a9bf0e01eb373974293d9633`` and ``cgm_spare_cells.csv`` ``2bdcd6ea3118fcc6a47bbfcd84e53457cb9a3227988956795faaa8e9367083da``; every file but the GDS is byte-equal to that of recording run R11. The set of release 1.3 was written by release run R14 from a clean clone at commit ``3384923``. Its manifest gives ``cgm.gds`` 181,679,088 bytes with SHA-256 ``d468df0a8baef6b397ef6c38f88463e40762b86c7b0bf57644352ddb49cdd33e``, ``cgm.odb`` ``7c613b42f12a7883528ce98d8ddfd802d0ee1ed84687f74234d3d6ca8a684041`` and ``cgm_spare_cells.csv`` ``dc4795515537a5059130182afbe0df5bd206d0df6f6697f17b70c2f79c45db59``. The build folder is not kept in the repository: ``make signoff`` at that commit writes the set again. The same ECO stage, run on a copy of R4's build before R5, gave a database, DEF and netlist byte-equal to R5's, while its GDS differed only in the time stamps that the stream writer puts in its header and cell records, so a rebuilt GDS has another checksum.
 
 Each power report holds the timer's table by group (sequential, combinational, clock, macro, pad) and the 25 instances with the most power, and ends with three lines: the standard cells with their sequential, combinational and clock parts, the macros, and the share of nets with activity. The table's macro row comes from the register file's Liberty, whose energies are placeholders. The macro line therefore gives the ten macros at the specified figure of the grade, 2.0 mW each at 1,000 MHz and 1.8 mW at 900 MHz (Chabahar-CGM specification, Power grid and IR), beside their Liberty figure, and the chip should budget the former. The specification gives no idle figure for the macros.
 

@@ -525,6 +525,8 @@ Release 1.1 is commit ``354f90c``, the RTL of release 1.0 laid out at 1,000 MHz 
 
 Release 1.2 is commit ``3a507fc``: release 1.1's routed database with the covered-delete rule of the resolver (Resolver, rule 5) added by an ECO stage, with spare cells, and no cell of release 1.1 moved, removed or resized. Release run R12, ``make signoff`` from a clean clone with an empty HOME at that commit, signed off configurations ``cgm_eco`` and ``cgm_eco_1000`` on its one GDS, with the frozen check against release 1.1's DEF and every own check passed, and ``signoff run ... --release`` of both configurations on R12's build passed (``runs/signoff.rst``, Release 1.2; ``runs/eco.rst``).
 
+Release 1.3 is commit ``3384923``: release 1.2's routed database with the expired-marker rule of the resolver (Resolver, rule 5) and the ``REVISION`` register, wired from release 1.2's spare gates by a metal-only ECO, with no cell added, removed, resized or moved. Release run R14, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone with an empty HOME at that commit, signed off configurations ``cgm_metal`` and ``cgm_metal_1000`` on its one GDS with the release bars, the frozen check against release 1.2's DEF and the record of R13, and every own check passed (``runs/signoff.rst``, Release 1.3; ``runs/metal.rst``).
+
 The 1,000 MHz grade
 ~~~~~~~~~~~~~~~~~~~
 

@@ -85,6 +85,18 @@ Each whole run is ``make signoff`` from a clean clone of the repository, with an
      - ``3a507fc``
      - ``cgm_eco`` PASS, ``cgm_eco_1000`` PASS
      - ``signoff run signoff/cgm_eco.toml --release`` and ``signoff run signoff/cgm_eco_1000.toml --release`` on the build of R12, one after the other, in its clean clone with an empty HOME.
+   * - R13
+     - ``bfd730f``
+     - ``cgm_metal_1000`` PASS, ``cgm_metal`` killed for memory, own checks all pass
+     - ``make signoff SIGNOFF_FLAGS=--record``: release 1.1's layout and release 1.2's ECO rebuilt to their checksums, and the metal ECO of release 1.3. Wrote the ``cgm_metal_1000`` rows of ``runs/signoff.csv``.
+   * - R13b
+     - ``bfd730f``
+     - ``cgm_metal`` PASS
+     - ``signoff run signoff/cgm_metal.toml --record`` on R13's build. Wrote the ``cgm_metal`` rows.
+   * - R14
+     - ``3384923``
+     - ``cgm_metal`` PASS, ``cgm_metal_1000`` PASS, both with the release bars, own checks all pass
+     - ``make signoff SIGNOFF_FLAGS=--release``: the record of both metal configurations compared with R13's and R13b's rows, and the release bars in the same runs. Release 1.3.
 
 The layout trials between S1 and R1 are in ``index.rst``.
 
@@ -109,7 +121,14 @@ R13b is ``signoff run signoff/cgm_metal.toml --record`` on R13's build, from the
 
    SIGNOFF PASS cgm_metal: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-The frozen check gives the counts of ``cgm_metal_1000``. ``cgm_metal`` gives setup +118.6 ps (release 1.2: +117.3 ps), hold +4.77 ps, 67.33 mW and a static drop of 1.06%, with the default mutant draw at 28 of 30 and 20 of 20 (survivors 18 and 27). Its constraint audits ended 4,085 s after its start. R13 and R13b together are the record of release 1.3. A whole clean-clone ``make signoff`` of both configurations against it, and the ``--release`` checks, have not run yet.
+The frozen check gives the counts of ``cgm_metal_1000``. ``cgm_metal`` gives setup +118.6 ps (release 1.2: +117.3 ps), hold +4.77 ps, 67.33 mW and a static drop of 1.06%, with the default mutant draw at 28 of 30 and 20 of 20 (survivors 18 and 27). Its constraint audits ended 4,085 s after its start. R13 and R13b together are the record of release 1.3.
+
+R14 is ``make signoff SIGNOFF_FLAGS=--release`` at ``3384923``, from a clean clone with an empty HOME, 01:44 to 04:23 UTC on 2026-12-25 (159 minutes). Release 1.4's bench runs and simulations ran beside it from its start, and its layout runs, partial sign-offs and CI run C22 from its 50th minute, none of them beside another sign-off's first 20 minutes. The release flag adds the release bars to the same runs, so the record comparison and the release checks of each configuration ran once instead of twice. Release 1.1's and release 1.2's databases, DEFs and netlists matched ``eco/release_1.1.sha256`` and ``eco/release_1.2.sha256`` again, and the metal ECO was applied to them. Verdict lines::
+
+   SIGNOFF PASS cgm_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cgm_metal_1000: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Both reports give ``"release": true``, and the record compared 26 of 26 figures in each with R13's and R13b's rows. ``cgm_metal`` gives setup +118.6 ps, hold +4.77 ps, 67.33 mW and a static drop of 1.06%, and ``cgm_metal_1000`` +44.5 ps, +4.77 ps, 74.75 mW and 1.18%, the figures of R13b and R13. The default mutant draw caught 28 of 30 and 20 of 20 in both. The constraint audits ended 3,967 s and 4,253 s after each run's start. Every own check then passed and rejected its bad case, and the hand-off set held 27 files: idle ratio 2.41% at 900 MHz and 2.34% at 1,000 MHz, drop at 1.25 times 1.62% on VDD and 1.50% on VSS, views with hold +21.1 ps (SS) and +5.7 ps (FF) without the inputs' driving cell, and the mask comparison with its moved cell, as in R13. Release 1.3 is commit ``3384923`` on R14.
 
 Release 1.2
 ===========

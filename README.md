@@ -6,14 +6,13 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ![Layout of metal ECO run E2 on release 1.2's database, 154 x 230 um: placement density from blue (empty) to red (full), spare clusters as cyan dots, release 1.2's covered-delete cells in red, the 18 spares used by release 1.3 as magenta diamonds, pins by bus](doc/layout_metal.png)
 
-## Release 1.3, in progress
+## Release 1.3: targets and results
 
 Release 1.3 drops, in a minor compaction, every delete marker whose timestamp is below its family's non-zero TTL threshold, and maps `REVISION` (0x0103) at ring address 0x07, so that software can tell it from release 1.2, where 0x07 reads 0 (Chabahar-CGM specification, Resolver, rule 5; Chabahar-CGM interface, Register map). Release 1.2 was taped out, so the change is a metal-only ECO on its layout. The RTL, model and bench changes are a second set of patches in `eco/`, applied after release 1.2's to copies under `build/`. The stage `flow/scripts/9_metal.tcl` runs on release 1.2's routed database, which make first checks against `eco/release_1.2.sha256`, and connects 18 of release 1.2's spare gates. No cell is added, removed, resized or moved, the fill stays, and every clock net keeps its wiring (`runs/metal.rst`). It is signed off as `cgm_metal` (900 MHz limits) and `cgm_metal_1000` (1,000 MHz limits) on one GDS.
 
-Release 1.3 is not declared yet. Recording run R13 signed off `cgm_metal_1000` and ran every own check; its `cgm_metal` run was killed for memory while other runs shared the machine, and R13b signed it off and recorded it on R13's build. The clean-clone `make signoff` against the record and the two `--release` checks are still to run.
+Release 1.3 is commit `3384923`, signed off by release run R14 with the release bars. The commits after it change documents only. The figures come from these runs:
 
-The figures come from these runs:
-
+- **R14**: `make signoff SIGNOFF_FLAGS=--release` at `3384923`, from a clean clone with an empty HOME (`runs/signoff.rst`, Release 1.3): `SIGNOFF PASS cgm_metal` and `SIGNOFF PASS cgm_metal_1000` with the release bars (29 checks passed in each, frozen among them; the record compared 26 of 26 figures in each with R13's and R13b's rows; `"release": true` in both reports; lock, antenna, rebuilt, levels and faults not applicable), then every own check passed with its bad case rejected and the hand-off set held 27 files (01:44 to 04:23 UTC on 2026-12-25). Release 1.1's and 1.2's databases matched their checksums again.
 - **R13**: `make signoff SIGNOFF_FLAGS=--record` at `bfd730f`, from a clean clone with an empty HOME (`runs/signoff.rst`, Release 1.3): `SIGNOFF PASS cgm_metal_1000` (28 checks passed, frozen among them; lock, antenna, rebuilt, levels, faults and record not applicable), and every own check passed with its bad case rejected. The `cgm_metal` run was killed for memory and gave no verdict, so make failed on it alone. Its release 1.2 database matched `eco/release_1.2.sha256`, and its `9_metal` database, DEF, netlist and spare list are byte-equal to E2's.
 - **R13b**: `signoff run signoff/cgm_metal.toml --record` on R13's build, alone on the machine: `SIGNOFF PASS cgm_metal` (28 checks passed; the same not applicable). R13 and R13b wrote the `cgm_metal_1000` and `cgm_metal` rows of `runs/signoff.csv`.
 - **E2**, **F2**, **P2**, **K2**, **G1**, **Q3**, **L1**, **L2**: the net search, the metal stage, its frozen check, a partial sign-off, the path classes, the mask comparison and probes (`runs/metal.rst`).
@@ -28,26 +27,25 @@ The figures come from these runs:
 | Spare gates used | | 18 of 876 (858 free, at least 3 of each kind near every unit) | | E2 |
 | Masks that differ from release 1.2's GDS | | 12: M2 to M7 and V1 to V6; no base layer, not M1 | | G1 |
 | Clock nets rewired | | 0 of 1,767 | 0 | E2 |
-| `clk_core` setup at SS, sign-off | 0 | +44.5 ps (1,000 MHz), +118.6 ps (900 MHz) | +44.6 ps, +117.3 ps | R13, R13b |
-| Hold at FF, sign-off | 0 | +4.77 ps in both | +4.77 ps | R13, R13b |
-| Hold in the hand-off views, without the driving cell | 0 | +21.1 ps (SS view), +5.7 ps (FF view) | +21.1 ps, +5.2 ps | R13 |
-| Power at the virus workload, TT | | 74.75 mW (1,000 MHz), 67.33 mW (900 MHz) | 74.75 mW, 67.33 mW | R13, R13b |
-| Static IR drop at the virus power, sign-off | 2.4% | 1.18% (1,000 MHz), 1.06% (900 MHz) | 1.18%, 1.06% | R13, R13b |
-| Idle ratio, own | 15% | 2.34% (1,000 MHz), 2.41% (900 MHz) | the same | R13 |
+| `clk_core` setup at SS, sign-off | 0 | +44.5 ps (1,000 MHz), +118.6 ps (900 MHz) | +44.6 ps, +117.3 ps | R14 (R13, R13b) |
+| Hold at FF, sign-off | 0 | +4.77 ps in both | +4.77 ps | R14 (R13, R13b) |
+| Hold in the hand-off views, without the driving cell | 0 | +21.1 ps (SS view), +5.7 ps (FF view) | +21.1 ps, +5.2 ps | R14, R13 |
+| Power at the virus workload, TT | | 74.75 mW (1,000 MHz), 67.33 mW (900 MHz) | 74.75 mW, 67.33 mW | R14 (R13, R13b) |
+| Static IR drop at the virus power, sign-off | 2.4% | 1.18% (1,000 MHz), 1.06% (900 MHz) | 1.18%, 1.06% | R14 (R13, R13b) |
+| Idle ratio, own | 15% | 2.34% (1,000 MHz), 2.41% (900 MHz) | the same | R14, R13 |
 | Worst setup, layout tool, SS | 0 | +35.5 ps (1,000 MHz), +116.4 ps (900 MHz) | the same | K2 |
 | Resolver class | | +93.4 ps (1,000 MHz), +204.4 ps (900 MHz), through the new term | +106.3 ps, +217.3 ps | K2 |
 | Worst path through the used spares | | +93.4 ps (1,000 MHz), +204.4 ps (900 MHz) | | K2 |
 | Hold at FF, layout tool, hand-off constraints | 5 ps kept | +5.7 ps | +5.7 ps | E2 |
 | Workload, shared rows steady and start-up, virus, latency | 3,990, 3,990, 3,990, 11 | 3,994 and 3,991, 3,999 and 3,985, 4,000, 8 | the same | B5 |
-| Mutants, default draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 in both | the same | R13, R13b, B5, C20 |
+| Mutants, default draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 in both | the same | R14, R13, R13b, B5, C20 |
 | Mutants, seeds 2, 3 and 4 | 26 of 30, 14 of 20 | 27 and 18, 26 and 18, 28 and 19 (28 and 18 at 1,000 MHz) | | B5 |
 | Coverage | 90% lines and branches | 100% lines, 95.9% branches | the same | B5 |
-| Own static drop at 1.25 times the virus power, 1,000 MHz | 3% | 1.62% VDD, 1.50% VSS, at the hot spots of release 1.0 | the same | R13, H2 |
+| Own static drop at 1.25 times the virus power, 1,000 MHz | 3% | 1.62% VDD, 1.50% VSS, at the hot spots of release 1.0 | the same | R14, R13, H2 |
 | CI, alone on the machine | 20 minutes | 1,050 s (17.5 minutes) | 1,459 s (C19) | C21 |
 
 Open in release 1.3:
 
-- The clean-clone `make signoff` against R13's record and the `--release` checks of both configurations have not run, so release 1.3 is not signed off.
 - The detailed router leaves the changed nets' guides (M1 to M3) and reaches up to M7, so the fix changes 12 masks. A lower top layer stopped the router or made it route the block again (`runs/metal.rst`, Layers).
 - Seed 3 of the mutant draw sits at the bar (26 of 30) in both grades, with two mutants whose proofs hit the command's time limit under load and count as survivors (`runs/bench.rst`).
 - The state update of a dropped expired marker cannot be seen at the ports, and the threshold condition (design review M-03) spans jobs, which the bench does not model.
