@@ -412,8 +412,8 @@ Registers are 16 bits wide. f is the family, 0 to 3.
    * - 0x07
      - REVISION
      - RO
-     - 0x0103
-     - Release of the block, major in [15:8] and minor in [7:0] (release 1.3; 0x07 is unmapped and reads 0 in releases 1.0 to 1.2)
+     - 0x0104
+     - Release of the block, major in [15:8] and minor in [7:0] (release 1.4; 0x0103 in release 1.3, and 0x07 is unmapped and reads 0 in releases 1.0 to 1.2)
    * - 0x08+4f to 0x0A+4f
      - TTL_f
      - RW
