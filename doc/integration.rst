@@ -137,7 +137,7 @@ Release 1.4 mends five faults at the ports of release 1.3 (Chabahar-CGM design r
 * The MBIST result holds after START is shifted to 0, until the next start or a core reset.
 * ``REVISION`` reads 0x0104.
 
-Throughput, latency, the ports, the registers' layout and the resolver rules are those of release 1.3. The RTL change adds six flip-flops and a crossing, so release 1.4 is a new layout run of the whole block on the outline, pins, bumps and macros of release 1.0, and every hand-off view is new. The run places release 1.2's spare clusters again (876 gates and 146 ties on the 14 um grid), all of them free. There is no mask relation to release 1.3. The layout record is ``runs/release_1_4.rst``.
+Throughput, latency, the ports, the registers' layout and the resolver rules are those of release 1.3. The RTL change adds six flip-flops and a crossing, so release 1.4 is a new layout run of the whole block on the outline, pins, bumps and macros of release 1.0, and every hand-off view is new. The run places release 1.2's spare clusters again (876 gates and 146 ties on the 14 um grid), all of them free. There is no mask relation to release 1.3. The layout record is ``runs/release_1_4.rst``. Recording run R15 signed it off as ``cgm`` and ``cgm_1000`` (``runs/signoff.rst``, Release 1.4). Its hand-off set, written at commit ``9243b6e`` in a tree that held the run's own record and maps, gives ``cgm.gds`` 184,714,928 bytes with SHA-256 ``26aae1067a63bee4fdb7c6255d97c6e0f51756bf0a863d83a38e9ac0c3e182e3``, ``cgm.odb`` ``bf0606f643687c262c3abd076a85accbf4e922d682e76c3b9addb8780280850d`` and ``cgm_spare_cells.csv`` ``16cafe4edc9079fe45af754c13b2c9280d28ee98ac19b111805e318d81aeaba1``; release 1.4's set for the chip comes from its release run.
 
 Hand-off views
 ==============

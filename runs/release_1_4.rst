@@ -79,4 +79,4 @@ Checks on N3
 
 On N3's build we ran ``make check-floorplan check-floorplan-bad outline-bad eco-sdc-bad port-buffers port-buffers-bad unconstrained-bad`` and ``make netlist-checks netlist-checks-bad extra-bench fault-bench-bad equiv-place``. All passed, and every bad case was rejected: the scan shift through 16 chains, the four-state reset check on the synthesized and placed netlists, MBIST through the TAP on the placed netlist, the SLVT share (7.3%), the pin order, the row-merge flush bench, the five bench bad cases and the proof of the placed netlist against the RTL.
 
-Not run on N3 before the recording run: the sign-off command's checks other than those of X1 (on N1), the power and IR checks and the hand-off.
+Before the recording run we also ran the power ratio, the IR maps and the hand-off on N3's build, which passed. Recording run R15 then rebuilt the same layout byte for byte and ran every check of the sign-off command and every own check on it (``signoff.rst``, Release 1.4).

@@ -1,5 +1,5 @@
 name,figure,value
-cgm,bench_cells_per_kcycle,3991
+cgm,bench_cells_per_kcycle,3994
 cgm,bench_latency_cycles,8
 cgm,bench_long_row_cells_per_kcycle,4000
 cgm,bench_one_cell_rows_cells_per_kcycle,4000
@@ -9,44 +9,44 @@ cgm,bench_shared_rows_startup_cells_per_kcycle,3985
 cgm,bench_short_rows_cells_per_kcycle,4000
 cgm,bench_virus_cells_per_kcycle,4000
 cgm,bench_virus_end_ns,7911
-cgm,bench_virus_start_ns,239
-cgm,cell_area_um2,17326.3
+cgm,bench_virus_start_ns,242
+cgm,cell_area_um2,17512.8
 cgm,core_area_um2,34705.7
 cgm,die_area_um2,35531.8
-cgm,excepted_endpoints,3774
+cgm,excepted_endpoints,3780
 cgm,exceptions,16
-cgm,hold_slack_ns,0.004773
+cgm,hold_slack_ns,0.006948
 cgm,max_delays_ns,1.111
 cgm,period_ns,1.111
-cgm,power_mw,67.3245
-cgm,setup_slack_ns,0.115797
-cgm,synth_cells,91798
-cgm,timed_endpoints,147327
-cgm,wire_length_um,707657
-cgm_1000,bench_cells_per_kcycle,3994
+cgm,power_mw,67.273
+cgm,setup_slack_ns,0.095988
+cgm,synth_cells,92882
+cgm,timed_endpoints,147364
+cgm,wire_length_um,737163
+cgm_1000,bench_cells_per_kcycle,3995
 cgm_1000,bench_latency_cycles,8
 cgm_1000,bench_long_row_cells_per_kcycle,4000
 cgm_1000,bench_one_cell_rows_cells_per_kcycle,4000
 cgm_1000,bench_recovered_one_cell_rows_cells_per_kcycle,4000
 cgm_1000,bench_shared_rows_cells_per_kcycle,3999
-cgm_1000,bench_shared_rows_startup_cells_per_kcycle,3985
+cgm_1000,bench_shared_rows_startup_cells_per_kcycle,3987
 cgm_1000,bench_short_rows_cells_per_kcycle,4000
 cgm_1000,bench_virus_cells_per_kcycle,4000
 cgm_1000,bench_virus_end_ns,7135
-cgm_1000,bench_virus_start_ns,232
-cgm_1000,cell_area_um2,17326.3
+cgm_1000,bench_virus_start_ns,235
+cgm_1000,cell_area_um2,17512.8
 cgm_1000,core_area_um2,34705.7
 cgm_1000,die_area_um2,35531.8
-cgm_1000,excepted_endpoints,3774
+cgm_1000,excepted_endpoints,3780
 cgm_1000,exceptions,16
-cgm_1000,hold_slack_ns,0.004773
+cgm_1000,hold_slack_ns,0.006948
 cgm_1000,max_delays_ns,1
 cgm_1000,period_ns,1
-cgm_1000,power_mw,74.7446
-cgm_1000,setup_slack_ns,0.044601
-cgm_1000,synth_cells,91798
-cgm_1000,timed_endpoints,147327
-cgm_1000,wire_length_um,707657
+cgm_1000,power_mw,74.6809
+cgm_1000,setup_slack_ns,0.036751
+cgm_1000,synth_cells,92882
+cgm_1000,timed_endpoints,147364
+cgm_1000,wire_length_um,737163
 cgm_eco,bench_cells_per_kcycle,3991
 cgm_eco,bench_latency_cycles,8
 cgm_eco,bench_long_row_cells_per_kcycle,4000

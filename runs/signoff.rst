@@ -97,8 +97,35 @@ Each whole run is ``make signoff`` from a clean clone of the repository, with an
      - ``3384923``
      - ``cgm_metal`` PASS, ``cgm_metal_1000`` PASS, both with the release bars, own checks all pass
      - ``make signoff SIGNOFF_FLAGS=--release``: the record of both metal configurations compared with R13's and R13b's rows, and the release bars in the same runs. Release 1.3.
+   * - R15
+     - ``9243b6e``
+     - ``cgm`` PASS, ``cgm_1000`` PASS, own checks all pass
+     - ``make signoff SIGNOFF_FLAGS=--record``: release 1.4's new layout from ``rtl/`` with the spare stage, signed off as ``cgm`` and ``cgm_1000``. Wrote the ``cgm`` and ``cgm_1000`` rows of ``runs/signoff.csv``.
 
 The layout trials between S1 and R1 are in ``index.rst``.
+
+Release 1.4
+===========
+
+R15 is ``make signoff SIGNOFF_FLAGS=--record`` at ``9243b6e``, from a clean clone with an empty HOME, 04:09 to 06:32 UTC on 2026-12-25 (143 minutes). It built release 1.4's layout from ``rtl/`` through ``8_spares``, whose database, DEF, netlist and spare list are byte-equal to those of run N3 (``release_1_4.rst``), and signed it off as ``cgm`` and ``cgm_1000`` one after the other. Mutant seeds 2 to 4 ran beside its first configuration's constraint audits, and nothing else heavy. Verdict lines::
+
+   SIGNOFF PASS cgm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cgm_1000: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Each run wrote its 24 recorded figures to ``runs/signoff.csv``, in place of release 1.1's rows of the same configurations:
+
+================================  ==============  ==============  ==========================
+Figure                            ``cgm``         ``cgm_1000``    Release 1.3 (R14)
+================================  ==============  ==============  ==========================
+Setup at SS                       +96.0 ps        +36.8 ps        +118.6 ps, +44.5 ps
+Hold at FF                        +6.95 ps        +6.95 ps        +4.77 ps
+Power at the virus workload, TT   67.27 mW        74.68 mW        67.33 mW, 74.75 mW
+Static IR drop at the virus       0.97%           1.08%           1.06%, 1.18%
+Synthesis cells                   92,882          92,882          91,798
+Workload, cells per 1,000 cycles  3,994           3,995           3,991, 3,994
+================================  ==============  ==============  ==========================
+
+The crossings check passed with the DONE echo's entry, equivalence was proved against the RTL, and the default mutant draw caught 28 of 30 and 20 of 20 in both, with survivors 18 and 27. The constraint audits ended 3,936 s and 3,954 s after each run's start. Every own check then passed and rejected its bad case: the unconstrained endpoint among them, scan shift through 16 chains, four-state reset, MBIST and TAP on the final netlist, idle ratio 2.22% at 900 MHz and 2.17% at 1,000 MHz, drop at 1.25 times 1.28% on VDD and 1.46% on VSS, and the hand-off set of 25 files with the spare list, whose views read hold +22.6 ps (SS) and +6.2 ps (FF) without the inputs' driving cell. Setup at 1,000 MHz is 7.7 ps under release 1.3's, in the lane loop, where the new run's placement and repair landed differently; hold at FF rose by 2.2 ps. A clean-clone ``make signoff`` against this record with the release bars has not run, so release 1.4 is not declared.
 
 Release 1.3
 ===========

@@ -4,13 +4,65 @@ Chabahar-CGM (block `cgm`) is the column-group compaction merger of a database o
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the chip-level notes in `doc/integration.rst` and the review table in `doc/design_review.rst`.
 
-![Layout of metal ECO run E2 on release 1.2's database, 154 x 230 um: placement density from blue (empty) to red (full), spare clusters as cyan dots, release 1.2's covered-delete cells in red, the 18 spares used by release 1.3 as magenta diamonds, pins by bus](doc/layout_metal.png)
+![Layout of release 1.4, run N3 (byte-equal to R15's), 154 x 230 um: placement density from blue (empty) to red (full), the macro column on the west, spare clusters as cyan dots, pins by bus](doc/layout_1_4.png)
+
+## Release 1.4, in progress
+
+Release 1.4 mends five faults that release 1.3 shows at its ports, and the placement stage's check of unconstrained endpoints (Chabahar-CGM design review, R-01 to R-06):
+
+- A ring reset now stops the node from the first `ring_clk` edge: `START` and `SNAP_REQ` reset from the synchronized reset itself, and `ring_out_valid` and `ring_out_data` fall with `ring_rst_n`.
+- STATUS is not cleared by a ring reset, so the first handled read after one shows the core's state.
+- The MBIST result holds after START is shifted to 0, until the next start or a core reset.
+- A START queued behind a running job waits until the ring has seen that job's DONE, which comes back to the core through its own synchronizer, so DONE stays in STATUS for at least two `ring_clk` cycles.
+- The core commits a job four cycles after it copies the configuration, and only if `START` is still high, and the ring resets the configuration one edge after `START`. A ring reset therefore never starts a job with a configuration that is being reset.
+- The placement stage stops on a single unconstrained endpoint as on several, and CI holds a bad case with one.
+
+`REVISION` reads 0x0104 (Chabahar-CGM interface, Register map). The RTL change adds six flip-flops and a crossing, so release 1.4 is a new layout run from `rtl/`, which now holds release 1.3's RTL with the patches of releases 1.2 and 1.3 folded in. `tb/` stays the locked bench, and the bench changes of releases 1.2, 1.3 and 1.4 are patches in `eco/` that make applies to copies under `build/bench/src`. The flow runs from synthesis to the hold ECO and a new stage, `flow/scripts/8_spares.tcl`, that places release 1.2's spare clusters into the routed database. The ECO stages of releases 1.2 and 1.3 (`scripts/eco.mk`, `scripts/metal.mk` and their stages, benches and checks) stay in the tree outside the build and CI, and run at commit `3384923`. Release 1.4 is signed off as `cgm` (900 MHz limits) and `cgm_1000` (1,000 MHz limits) on one GDS.
+
+The figures come from these runs:
+
+- **R15**: `make signoff SIGNOFF_FLAGS=--record` at `9243b6e`, from a clean clone with an empty HOME (`runs/signoff.rst`, Release 1.4): `SIGNOFF PASS cgm` and `SIGNOFF PASS cgm_1000` (27 checks passed in each; lock, frozen, antenna, rebuilt, levels, faults and record not applicable, the record being written), then every own check passed with its bad case rejected and the hand-off set held 25 files (04:09 to 06:32 UTC on 2026-12-25, 143 minutes). It wrote the `cgm` and `cgm_1000` rows of `runs/signoff.csv`.
+- **N1** to **N3**, **X1**: the new layout runs and a partial sign-off of crossings, structure and RTL equivalence on N1 (`runs/release_1_4.rst`). N3 passed every floorplan, netlist, port, bench and proof check, and R15's layout is byte-equal to it.
+- **B6**: the bench cases of the five faults on release 1.3's RTL and on the mended RTL, their bad cases, coverage and the default mutant draw (`runs/bench.rst`, Release 1.4 bench).
+- **C22**: `.ci/run` from a clean clone with an empty HOME at `9243b6e`, beside release run R14: passed in 1,106 s. The commits after it change documents, pictures and the record only.
+
+| Figure | Limit or goal | Release 1.4: `cgm_1000` at 1,000 MHz, `cgm` at 900 MHz | Release 1.3 | Run |
+|---|---|---|---|---|
+| `clk_core` setup at SS, sign-off | 0 | +36.8 ps (1,000 MHz), +96.0 ps (900 MHz) | +44.5 ps, +118.6 ps | R15 |
+| Hold at FF, sign-off | 0 | +6.95 ps in both | +4.77 ps | R15 |
+| Hold in the hand-off views, without the driving cell | 0 | +22.6 ps (SS view), +6.2 ps (FF view) | +21.1 ps, +5.7 ps | R15 |
+| Power at the virus workload, TT | | 74.68 mW (1,000 MHz), 67.27 mW (900 MHz) | 74.75 mW, 67.33 mW | R15 |
+| Static IR drop at the virus power, sign-off | 2.4% | 1.08% (1,000 MHz), 0.97% (900 MHz) | 1.18%, 1.06% | R15 |
+| Own static drop at 1.25 times the virus power, 1,000 MHz | 3% | 1.28% VDD, 1.46% VSS | 1.62%, 1.50% | R15 |
+| Idle ratio, own | 15% | 2.17% (1,000 MHz), 2.22% (900 MHz) | 2.34%, 2.41% | R15 |
+| Worst setup, layout tool, SS, 1,000 MHz | 0 | +29.6 ps | +35.5 ps | N3 |
+| Hold at FF, layout tool | 5 ps kept | +7.0 ps | +5.7 ps | N3 |
+| Synthesis cells and flops | | 92,882 and 23,610 | 91,798 and 23,604 (release 1.1's run) | N3 |
+| Spare gates | about 1% | 876 and 146 ties, all free | 876, 18 used | N3 |
+| Workload, shared rows steady and start-up, virus, latency | 3,990, 3,990, 3,990, 11 | 3,994 (3,995 at 1.0 ns), 3,999 and 3,985, 4,000, 8 | 3,991 (3,994), 3,999 and 3,985, 4,000, 8 | B6 |
+| Mutants, default draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 in both (survivors 18 and 27) | the same | R15, B6, C22 |
+| Mutants, seeds 2, 3 and 4 | 26 of 30, 14 of 20 | 27 and 18, 25 and 19, 28 and 19 | 27 and 18, 26 and 18, 28 and 19 | B6 |
+| Coverage | 90% lines and branches | 100% lines, 96.0% branches | 100%, 95.9% | R15, B6 |
+| CI | 20 minutes | 1,106 s beside a sign-off | 1,050 s alone (C21) | C22 |
+
+The workload's rate moved from 3,991 to 3,994 because ACK and the job start come three to four cycles later, which shifts the phase of its window; a copy of the RTL with the old start timing gave 3,991 again (`runs/bench.rst`, Release 1.4 bench).
+
+Open in release 1.4:
+
+- Release 1.4 is not declared: R15 wrote the record, and a clean-clone `make signoff` against it with the release bars has not run.
+- A START queued behind a job is held until the ring has seen DONE, so DONE shows in STATUS for at least two `ring_clk` cycles. A driver that reads STATUS less often can miss it and must take the next job's ACK as the end of the job before; the finished job's counts need a snapshot before the next START (Chabahar-CGM interface, Job control).
+- The bench catches the ring-reset start fault only with both of its guards removed, the configuration's later reset and the commit check, because a zero-delay simulation cannot produce the skew of the reset's assertion that the commit check covers (`runs/bench.rst`). The ring reset cases place the reset by `ring_clk` and search the window on the assumption that the outcome changes once.
+- `START`, `SNAP_REQ` and the ring's output gates take the reset's asynchronous assertion without timing, as the core's port gates do; a reset that falls in `START`'s setup window can leave it metastable, with about 9 ns to settle.
+- The ring's status synchronizers have no reset, so in a four-state simulation STATUS is unknown until two `ring_clk` edges after the core's levels are defined. The own four-state check passes, as it checks the control outputs and STATUS is data.
+- Every march passes, so the held MBIST fail bits are checked only at 0.
+- Seed 3 of the mutant draw catches 25 of 30, one under the bar of 26 that the sign-off command holds for the default draw. Its new survivor moves the clear of the macros' fail bits within the MBIST sequence, which only a failing macro could show, and the macro model never fails (`runs/bench.rst`, Release 1.4 bench). Seeds 2 and 4 give release 1.3's counts.
+- The open items of release 1.1 and 1.0 below that concern the layout and its figures still stand: hold at FF near 5 ps with no flat chip timing run, DRC sampled on 77 of 384 windows, time stamps in the GDS, the shared-row start-up rate under its goal and estimates for the macros.
 
 ## Release 1.3: targets and results
 
 Release 1.3 drops, in a minor compaction, every delete marker whose timestamp is below its family's non-zero TTL threshold, and maps `REVISION` (0x0103) at ring address 0x07, so that software can tell it from release 1.2, where 0x07 reads 0 (Chabahar-CGM specification, Resolver, rule 5; Chabahar-CGM interface, Register map). Release 1.2 was taped out, so the change is a metal-only ECO on its layout. The RTL, model and bench changes are a second set of patches in `eco/`, applied after release 1.2's to copies under `build/`. The stage `flow/scripts/9_metal.tcl` runs on release 1.2's routed database, which make first checks against `eco/release_1.2.sha256`, and connects 18 of release 1.2's spare gates. No cell is added, removed, resized or moved, the fill stays, and every clock net keeps its wiring (`runs/metal.rst`). It is signed off as `cgm_metal` (900 MHz limits) and `cgm_metal_1000` (1,000 MHz limits) on one GDS.
 
-Release 1.3 is commit `3384923`, signed off by release run R14 with the release bars. The commits after it change documents only. The figures come from these runs:
+Release 1.3 is commit `3384923`, signed off by release run R14 with the release bars. The commits after it belong to release 1.4, and `make signoff` at `3384923` rebuilds release 1.3. The figures come from these runs:
 
 - **R14**: `make signoff SIGNOFF_FLAGS=--release` at `3384923`, from a clean clone with an empty HOME (`runs/signoff.rst`, Release 1.3): `SIGNOFF PASS cgm_metal` and `SIGNOFF PASS cgm_metal_1000` with the release bars (29 checks passed in each, frozen among them; the record compared 26 of 26 figures in each with R13's and R13b's rows; `"release": true` in both reports; lock, antenna, rebuilt, levels and faults not applicable), then every own check passed with its bad case rejected and the hand-off set held 27 files (01:44 to 04:23 UTC on 2026-12-25). Release 1.1's and 1.2's databases matched their checksums again.
 - **R13**: `make signoff SIGNOFF_FLAGS=--record` at `bfd730f`, from a clean clone with an empty HOME (`runs/signoff.rst`, Release 1.3): `SIGNOFF PASS cgm_metal_1000` (28 checks passed, frozen among them; lock, antenna, rebuilt, levels, faults and record not applicable), and every own check passed with its bad case rejected. The `cgm_metal` run was killed for memory and gave no verdict, so make failed on it alone. Its release 1.2 database matched `eco/release_1.2.sha256`, and its `9_metal` database, DEF, netlist and spare list are byte-equal to E2's.
@@ -136,7 +188,7 @@ Release 1.1 is signed off in two configurations on one GDS: `cgm` with the 900 M
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | R10 |
 | Coverage | 90% lines and branches | 100% lines, 95.9% branches | the same | R10 |
 
-IR maps per rail at 1.25 times the virus power at 1,000 MHz on release 1.3's metal ECO layout (R13, made by `scripts/ir_map.py` through `make ir-maps`; release 1.2's maps, from R11, are in these files at commit `3a507fc`, and release 1.1's, from R10, at commit `0e889df`):
+IR maps per rail at 1.25 times the virus power at 1,000 MHz on release 1.4's layout (R15, made by `scripts/ir_map.py` through `make ir-maps`; release 1.3's maps, from R13, are in these files at commit `3384923`, release 1.2's, from R11, at `3a507fc`, and release 1.1's, from R10, at `0e889df`):
 
 ![VDD drop](doc/ir_vdd.png) ![VSS drop](doc/ir_vss.png)
 
@@ -238,8 +290,8 @@ The test command, which `.ci/run` runs in CI:
 make -k ci
 ```
 
-It runs, on the current release only, the sign-off command's lock, design, bench, coverage and mutants checks of `cgm_metal` and lock, design and bench of `cgm_metal_1000`, synthesis and the flow through placement with the floorplan, frozen-outline and port checks, the equivalence proof of the placed netlist, the early sign-off of `cgm_metal` and `cgm_metal_1000` (one configuration of each grade) on the placed DEF, the netlist checks, the extra bench of the row merge's flush (`make extra-bench`) and the masked-set bad cases of release 1.3's bench (`make metal-bench-bad`). Release 1.3 moved out of CI the checks of the released configurations: lock, design and bench of `cgm`, `cgm_1000`, `cgm_eco` and `cgm_eco_1000` run in their sign-off targets (`make signoff-1.1`, `make signoff-1.2`), their early sign-off in `make early-released`, and release 1.2's bad case `make eco-bench-bad` in `make signoff-1.2`.
+It runs the sign-off command's lock, design, bench, coverage and mutants checks of `cgm` and lock, design and bench of `cgm_1000` on the bench copies of `build/bench/src`, synthesis and the flow through placement with the floorplan, frozen-outline, port and unconstrained-endpoint checks and their bad cases, the equivalence proof of the placed netlist, the early sign-off of `cgm` and `cgm_1000` on the placed DEF, the netlist checks, the extra bench of the row merge's flush (`make extra-bench`) and the bench bad cases of release 1.4 (`make fault-bench-bad`).
 
-`make signoff` builds release 1.1's layout, closed at 1,000 MHz, checks its database against `eco/release_1.1.sha256`, applies the ECO of release 1.2 (`make patch`), checks that database against `eco/release_1.2.sha256`, applies the metal ECO of release 1.3 (`make metal`), signs the result off as `cgm_metal` and `cgm_metal_1000` one after the other, and then runs every own check on the final netlist and database, among them the net searches', the clock wiring's and the mask comparison's bad cases. `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. `make signoff-1.2` signs off release 1.2's database as `cgm_eco` and `cgm_eco_1000`, `make signoff-1.1` release 1.1's own database as `cgm` and `cgm_1000`, and `make signoff-1.1 FLOW_GRADE=900` the 900 MHz layout of release 1.0.1 as `cgm` alone. A whole `make signoff` takes about two hours and a half, and two sign-off runs must not run side by side on a 47 GB machine. `make handoff`, `make power-ratio`, `make ir-maps`, `make path-classes`, `make masks` and `make layout-picture` (`LAYOUT_VIEW=metal` marks the used spares) run alone on a built layout. `make sim` runs the bench in the simulator, `make eco-bench` release 1.2's bench and `make metal-bench` release 1.3's.
+`make signoff` builds the layout from `rtl/`, closed at 1,000 MHz, through the spare stage, signs it off as `cgm` and `cgm_1000` one after the other, and then runs every own check on the final netlist and database. `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. A whole `make signoff` takes about two hours, and two sign-off runs must not run side by side on a 47 GB machine. `make handoff`, `make power-ratio`, `make ir-maps` and `make layout-picture` (`LAYOUT_VIEW=eco` marks the spare clusters) run alone on a built layout, and `make sim` runs the bench in the simulator. Releases 1.2 and 1.3 are rebuilt and signed off by `make signoff` at commit `3384923`.
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS signs the design off. The tools of synthesis, layout, simulation and equivalence, their versions and the steps they run are listed in `tools/README.rst`; everything that names them lives in `tools/`. OpenROAD draws the pictures and KLayout merges the GDS. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7` (`/opt/orfs/flow` by default). `build/` holds every result and is never committed.
