@@ -24,7 +24,8 @@ The figures come from these runs:
 - **R15**: `make signoff SIGNOFF_FLAGS=--record` at `9243b6e`, from a clean clone with an empty HOME (`runs/signoff.rst`, Release 1.4): `SIGNOFF PASS cgm` and `SIGNOFF PASS cgm_1000` (27 checks passed in each; lock, frozen, antenna, rebuilt, levels, faults and record not applicable, the record being written), then every own check passed with its bad case rejected and the hand-off set held 25 files (04:09 to 06:32 UTC on 2026-12-25, 143 minutes). It wrote the `cgm` and `cgm_1000` rows of `runs/signoff.csv`.
 - **N1** to **N3**, **X1**: the new layout runs and a partial sign-off of crossings, structure and RTL equivalence on N1 (`runs/release_1_4.rst`). N3 passed every floorplan, netlist, port, bench and proof check, and R15's layout is byte-equal to it.
 - **B6**: the bench cases of the five faults on release 1.3's RTL and on the mended RTL, their bad cases, coverage and the default mutant draw (`runs/bench.rst`, Release 1.4 bench).
-- **C22**: `.ci/run` from a clean clone with an empty HOME at `9243b6e`, beside release run R14: passed in 1,106 s. The commits after it change documents, pictures and the record only.
+- **C22**: `.ci/run` from a clean clone with an empty HOME at `9243b6e`, beside release run R14: passed in 1,106 s.
+- **C23**: `.ci/run` from a clean clone with an empty HOME at `fe6a6b6`, alone on the machine: passed in 777 s. The commit after it changes this file only.
 
 | Figure | Limit or goal | Release 1.4: `cgm_1000` at 1,000 MHz, `cgm` at 900 MHz | Release 1.3 | Run |
 |---|---|---|---|---|
@@ -43,7 +44,7 @@ The figures come from these runs:
 | Mutants, default draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 in both (survivors 18 and 27) | the same | R15, B6, C22 |
 | Mutants, seeds 2, 3 and 4 | 26 of 30, 14 of 20 | 27 and 18, 25 and 19, 28 and 19 | 27 and 18, 26 and 18, 28 and 19 | B6 |
 | Coverage | 90% lines and branches | 100% lines, 96.0% branches | 100%, 95.9% | R15, B6 |
-| CI | 20 minutes | 1,106 s beside a sign-off | 1,050 s alone (C21) | C22 |
+| CI | 20 minutes | 777 s alone, 1,106 s beside a sign-off | 1,050 s alone (C21) | C23, C22 |
 
 The workload's rate moved from 3,991 to 3,994 because ACK and the job start come three to four cycles later, which shifts the phase of its window; a copy of the RTL with the old start timing gave 3,991 again (`runs/bench.rst`, Release 1.4 bench).
 
