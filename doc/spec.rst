@@ -188,7 +188,7 @@ A read never addresses an entry in the cycle it is written, because ``qcount`` c
 
 The rest of the loss in the shared rows is set by the input and not by the read choice. The input port carries one cell per family and cycle, which is the rate at which a lane pops, and the testbench's sender streams cells in global row order. The sender's lead over a lane (the cells held or queued there) therefore grows by one in each cycle without a pop, and in these rows it never shrinks. A run whose next row lies beyond that lead has an empty queue. When such a run is popped while every run with queued cells holds two cells, nothing can be read, and the lane's storage stays one cell short in total until a cycle without a pop lets a read catch up. The read choice decides only which run is short. The lane holds at most 12 cells (two for each of six runs), so over a long job it loses about one cycle for each of these pops, whatever it reads. In the barrier run's 4,000-cycle window there were 59 of them over the four lanes, matched by 29 stalls and 30 cycles of waiting at the row barrier behind another lane's stall. Every lane lost 15 cycles and its lead grew from 38 to 53 cells. These counts come from a traced copy of the RTL and testbench, not from the sign-off command. In the same copy, a job of the same kind with 6,000 rows lost 20 cycles in the first 6,000 cycles of a 20,000-cycle window and 4 in the last 10,000, while the lead grew from 39 to 67 cells. Doing better while the lead builds would take a third cell of storage per run, which was not built. Once the lead has built, the lanes keep full rate: in a steady window from 14,000 to 18,000 cycles after the first beat of a 4,000-row job of these rows, the bench measures 3,999 cells per 1,000 cycles (``shared_rows_cells_per_kcycle``).
 
-The start-up figure depends on how full the queues are when the job starts. The bench's job has 4,000 rows, each in two or three runs with two puts per family from each, and its sender sends as far ahead of START as its credits allow. Over the window from 200 to 4,200 cycles after the first output beat it measures 3,985 (``shared_rows_startup_cells_per_kcycle``), and over the first 4,000 cycles from that beat 3,981. When the sender starts only after ACK, so that every queue is empty at the start, the same job gives 3,978 and 3,949 over the same windows, and 3,998 in the steady window (``runs/bench.rst``, Start-up with empty queues). Both start-up figures stay under the goal of 3,990.
+The start-up figure depends on how full the queues are when the job starts and on the draw of the job's rows. The bench's job has 4,000 rows, each in two or three runs with two puts per family from each, and its sender sends row indices and cells as far ahead of START as its credits allow. Over the window from 200 to 4,200 cycles after the first output beat it measures 3,985 for the bench's draw (``shared_rows_startup_cells_per_kcycle``), and 3,979 to 3,990 over twelve draws of the same job. When the row indices go ahead of START and the cells only after ACK, so that the cell queues are empty at the start and the row-index queues are not, the same twelve draws give 3,964 to 3,974 in that window and 3,940 to 3,949 over the first 4,000 cycles from the first beat; with the row indices also sent after ACK, so that every queue is empty, they give 3,967 to 3,978 and 3,940 to 3,949. The figure varies with the draw, by up to 11 cells per 1,000 cycles for one sender and window, and every draw runs at 3,996 or more in the steady window (``runs/bench.rst``, Start-up with empty queues). The start-up goal of 3,990 is reached by one draw with the bench's sender and missed by every other draw and sender.
 
 Loop timing
 -----------

@@ -25,7 +25,8 @@ The figures come from these runs:
 - **N1** to **N3**, **X1**: the new layout runs and a partial sign-off of crossings, structure and RTL equivalence on N1 (`runs/release_1_4.rst`). N3 passed every floorplan, netlist, port, bench and proof check, and R15's layout is byte-equal to it.
 - **B6**: the bench cases of the five faults on release 1.3's RTL and on the mended RTL, their bad cases, coverage and the default mutant draw (`runs/bench.rst`, Release 1.4 bench).
 - **C22**: `.ci/run` from a clean clone with an empty HOME at `9243b6e`, beside release run R14: passed in 1,106 s.
-- **C23**: `.ci/run` from a clean clone with an empty HOME at `fe6a6b6`, alone on the machine: passed in 777 s. The commit after it changes this file only.
+- **C23**: `.ci/run` from a clean clone with an empty HOME at `fe6a6b6`, alone on the machine: passed in 777 s.
+- **B7**: the shared-row job's start-up over twelve draws of its rows and three senders, at `FANIN` 6 and 8, with a probe copy of the bench outside the repository at `a317cce` (`runs/bench.rst`, Start-up with empty queues). The commits after `a317cce` change documents only.
 
 | Figure | Limit or goal | Release 1.4: `cgm_1000` at 1,000 MHz, `cgm` at 900 MHz | Release 1.3 | Run |
 |---|---|---|---|---|
@@ -57,6 +58,7 @@ Open in release 1.4:
 - The ring's status synchronizers have no reset, so in a four-state simulation STATUS is unknown until two `ring_clk` edges after the core's levels are defined. The own four-state check passes, as it checks the control outputs and STATUS is data.
 - Every march passes, so the held MBIST fail bits are checked only at 0.
 - Seed 3 of the mutant draw catches 25 of 30, one under the bar of 26 that the sign-off command holds for the default draw. Its new survivor moves the clear of the macros' fail bits within the MBIST sequence, which only a failing macro could show, and the macro model never fails (`runs/bench.rst`, Release 1.4 bench). Seeds 2 and 4 give release 1.3's counts.
+- The bench's start-up guard of 3,980 on the shared-row job holds for the bench's own draw; two of eleven other draws with the same sender give 3,979 (B7, `runs/bench.rst`, Start-up with empty queues).
 - The open items of release 1.1 and 1.0 below that concern the layout and its figures still stand: hold at FF near 5 ps with no flat chip timing run, DRC sampled on 77 of 384 windows, time stamps in the GDS, the shared-row start-up rate under its goal and estimates for the macros.
 
 ## Release 1.3: targets and results
@@ -203,7 +205,7 @@ Open in release 1.1:
 - Mutant 107 of the default draw (the reset and flush term of the row merge's `out_valid` held at 0) survives the bench at the 1.0 ns clock of `cgm_1000` and is caught at 1.111 ns. An extra bench, `tests/row_merge_flush_tb.sv` run by `make extra-bench` in CI, catches it at 1.0 ns and fails on that mutant (`runs/bench.rst`, Mutant 107 at 1.0 ns); the sign-off command does not run it.
 - The IR hot spots were analysed by kind of cell on the layout of release 1.0 (`runs/ir_hotspots.rst`) and not again on this one.
 - The own IR maps at 1.25 times ran at 1,000 MHz only, the grade with the higher power.
-- Still open from release 1.0 (listed there): `lock` is N/A in a clean clone; the shared-row job's start-up window runs at 3,985 with the sender ahead of START and 3,978 from empty queues; seed 3 of the mutant draw sits at the bar; the chip must place the top bump row; sign-off's DRC samples 77 of 384 windows; the GDS carries time stamps. The macro timing, power and IR figures are estimates, as there.
+- Still open from release 1.0 (listed there): `lock` is N/A in a clean clone; the shared-row job's start-up window runs under its goal, at 3,985 for the bench's draw with the sender ahead of START and lower with empty cell queues, by an amount that varies with the draw (Chabahar-CGM specification, Lane select loop); seed 3 of the mutant draw sits at the bar; the chip must place the top bump row; sign-off's DRC samples 77 of 384 windows; the GDS carries time stamps. The macro timing, power and IR figures are estimates, as there.
 
 ## Release 1.0.1
 
@@ -265,7 +267,7 @@ Estimates, not signed-off figures:
 Open, with figures:
 
 - `lock` is N/A in a clean clone, which has no lock folder beside it. In the working repository beside the lock folder, `signoff run signoff/cgm.toml --only lock` passed (2 of 2 items) at commit `14c63a0`, and for both configurations (3 of 3 items each) at `133e12a`.
-- The shared-row job's start-up window (200 to 4,200 cycles after the first output beat) runs at 3,985 cells per 1,000 cycles while the sender's lead over the lanes builds, with the bench's sender sending ahead of START as far as credits allow (steady window 3,999). From empty queues, with the sender starting after ACK, it runs at 3,978, and the first 4,000 cycles from the first beat at 3,949 (`runs/bench.rst`, Start-up with empty queues). The start-up goal of 3,990 is missed either way. A third cell per run would hold it higher and does not fit the frozen outline (`runs/lane_throughput.rst`). The workload is at 3,991, one cell in 1,000 cycles above its goal, and its window also starts early in its job.
+- The shared-row job's start-up window (200 to 4,200 cycles after the first output beat) runs at 3,985 cells per 1,000 cycles while the sender's lead over the lanes builds, with the bench's sender sending ahead of START as far as credits allow (steady window 3,999). With the cell queues empty when the job starts it runs lower, and the figure varies with the draw of the job's rows; the specification gives the measured ranges (Chabahar-CGM specification, Lane select loop). The start-up goal of 3,990 is missed but for one draw with the bench's sender. A third cell per run would hold it higher and does not fit the frozen outline (`runs/lane_throughput.rst`). The workload is at 3,991, one cell in 1,000 cycles above its goal, and its window also starts early in its job.
 - The mutant draw with seed 3 sits exactly at the bar (26 of 30); survivors and their reasons are listed in `runs/bench.rst`.
 - Hold at FF is +6.6 ps at sign-off and +7.0 ps in the FF view, on scan paths inside the block. The ECO keeps 5 ps at every end because flat timing of a chip can read hold inside a block a few picoseconds worse than the block alone; the chip's flat timing has not been run here (`runs/eco_hold.rst`).
 - The bump row at y = 225 um feeds the block through landings cut at the core's edge. The chip must place those three bumps and keep the other rail's metal from under their landings (`doc/integration.rst`, IR budget share).
