@@ -188,7 +188,14 @@ A read never addresses an entry in the cycle it is written, because ``qcount`` c
 
 The rest of the loss in the shared rows is set by the input and not by the read choice. The input port carries one cell per family and cycle, which is the rate at which a lane pops, and the testbench's sender streams cells in global row order. The sender's lead over a lane (the cells held or queued there) therefore grows by one in each cycle without a pop, and in these rows it never shrinks. A run whose next row lies beyond that lead has an empty queue. When such a run is popped while every run with queued cells holds two cells, nothing can be read, and the lane's storage stays one cell short in total until a cycle without a pop lets a read catch up. The read choice decides only which run is short. The lane holds at most 12 cells (two for each of six runs), so over a long job it loses about one cycle for each of these pops, whatever it reads. In the barrier run's 4,000-cycle window there were 59 of them over the four lanes, matched by 29 stalls and 30 cycles of waiting at the row barrier behind another lane's stall. Every lane lost 15 cycles and its lead grew from 38 to 53 cells. These counts come from a traced copy of the RTL and testbench, not from the sign-off command. In the same copy, a job of the same kind with 6,000 rows lost 20 cycles in the first 6,000 cycles of a 20,000-cycle window and 4 in the last 10,000, while the lead grew from 39 to 67 cells. Doing better while the lead builds would take a third cell of storage per run, which was not built. Once the lead has built, the lanes keep full rate: in a steady window from 14,000 to 18,000 cycles after the first beat of a 4,000-row job of these rows, the bench measures 3,999 cells per 1,000 cycles (``shared_rows_cells_per_kcycle``).
 
-The start-up figure depends on how full the queues are when the job starts and on the draw of the job's rows. The bench's job has 4,000 rows, each in two or three runs with two puts per family from each, and its sender sends row indices and cells as far ahead of START as its credits allow. Over the window from 200 to 4,200 cycles after the first output beat it measures 3,985 for the bench's draw (``shared_rows_startup_cells_per_kcycle``), and 3,979 to 3,990 over twelve draws of the same job. When the row indices go ahead of START and the cells only after ACK, so that the cell queues are empty at the start and the row-index queues are not, the same twelve draws give 3,964 to 3,974 in that window and 3,940 to 3,949 over the first 4,000 cycles from the first beat; with the row indices also sent after ACK, so that every queue is empty, they give 3,967 to 3,978 and 3,940 to 3,949. The figure varies with the draw, by up to 11 cells per 1,000 cycles for one sender and window, and every draw runs at 3,996 or more in the steady window (``runs/bench.rst``, Start-up with empty queues). The start-up goal of 3,990 is reached by one draw with the bench's sender and missed by every other draw and sender.
+The start-up figure depends on how full the queues are when the job starts, on the draw of the job's rows and on the sender. The bench's job has 4,000 rows, each in two or three consecutive runs of the six with two puts per family from each. The bench's sender queues the job's row indices and cells and writes START at once, so it is still filling the queues when the job starts; it sends in row order, skipping a run that has no credit. For this job the lanes take at least the following, in cells per 1,000 cycles, where the start-up window runs from 200 to 4,200 cycles after the first output beat and the steady window from 14,000 to 18,000:
+
+* with the bench's sender: 3,970 in the start-up window, where the bench's draw measures 3,985 (``shared_rows_startup_cells_per_kcycle``);
+* with the cell queues empty at START, whether or not the row indices were sent ahead: 3,950 in the start-up window and 3,925 over the first 4,000 cycles from the first output beat;
+* with every queue filled to its credits before START: 3,990 in the start-up window and over the first 4,000 cycles;
+* with any of these senders: 3,985 in the steady window.
+
+These are bounds, not measurements. Each lies 5 to 10 cells per 1,000 cycles under the lowest of 1,000 draws of the job measured with the project's generator, and none is proven for every draw (``runs/bench.rst``, Start-up bounds over draws). The start-up goal of 3,990 is met when every queue is full at START and missed from empty cell queues: every measured draw from empty cell queues stays under it over the first 4,000 cycles, and in the start-up window all but five of 2,000 do (the five had every queue empty). The steady goal of 3,990 is not held by the bound: every measured draw meets it, and the lowest measured draw meets it with no margin.
 
 Loop timing
 -----------

@@ -27,6 +27,7 @@ The figures come from these runs:
 - **C22**: `.ci/run` from a clean clone with an empty HOME at `9243b6e`, beside release run R14: passed in 1,106 s.
 - **C23**: `.ci/run` from a clean clone with an empty HOME at `fe6a6b6`, alone on the machine: passed in 777 s.
 - **B7**: the shared-row job's start-up over twelve draws of its rows and three senders, at `FANIN` 6 and 8, with a probe copy of the bench outside the repository at `a317cce` (`runs/bench.rst`, Start-up with empty queues). The commits after `a317cce` change documents only.
+- **B8**: the shared-row job over 1,000 draws of its rows with four senders at `FANIN` 6, draws 0 to 199 also at `FANIN` 8, with B7's probe copy of the bench and one more sender, at `8506070` (`runs/bench.rst`, Start-up bounds over draws). It sets the bounds in the Chabahar-CGM specification, Lane select loop.
 - **C24**: `.ci/run` from a clean clone with an empty HOME at `ea8f30c`, alone on the machine: passed in 781 s. The commit after it changes this file only.
 
 | Figure | Limit or goal | Release 1.4: `cgm_1000` at 1,000 MHz, `cgm` at 900 MHz | Release 1.3 | Run |
@@ -59,8 +60,9 @@ Open in release 1.4:
 - The ring's status synchronizers have no reset, so in a four-state simulation STATUS is unknown until two `ring_clk` edges after the core's levels are defined. The own four-state check passes, as it checks the control outputs and STATUS is data.
 - Every march passes, so the held MBIST fail bits are checked only at 0.
 - Seed 3 of the mutant draw catches 25 of 30, one under the bar of 26 that the sign-off command holds for the default draw. Its new survivor moves the clear of the macros' fail bits within the MBIST sequence, which only a failing macro could show, and the macro model never fails (`runs/bench.rst`, Release 1.4 bench). Seeds 2 and 4 give release 1.3's counts.
-- The bench's start-up guard of 3,980 on the shared-row job holds for the bench's own draw; two of eleven other draws with the same sender give 3,979 (B7, `runs/bench.rst`, Start-up with empty queues).
-- The open items of release 1.1 and 1.0 below that concern the layout and its figures still stand: hold at FF near 5 ps with no flat chip timing run, DRC sampled on 77 of 384 windows, time stamps in the GDS, the shared-row start-up rate under its goal and estimates for the macros.
+- The bench's start-up guard of 3,980 on the shared-row job holds for the bench's own draw; 8 of 1,000 draws with the same sender give 3,978 or 3,979 (B8, `runs/bench.rst`, Start-up bounds over draws).
+- The shared-row job's steady window meets its goal of 3,990 on each of 1,000 draws with each sender, one draw with no margin (3,990), and the bound that the specification gives with margin under every draw, 3,985, lies under the goal (Chabahar-CGM specification, Lane select loop; B8).
+- The open items of release 1.1 and 1.0 below that concern the layout and its figures still stand: hold at FF near 5 ps with no flat chip timing run, DRC sampled on 77 of 384 windows, time stamps in the GDS, the shared-row start-up rate under its goal unless every queue is full at START, and estimates for the macros.
 
 ## Release 1.3: targets and results
 
@@ -172,7 +174,7 @@ Release 1.1 is signed off in two configurations on one GDS: `cgm` with the 900 M
 | Hold in the hand-off views, without the driving cell (this project's) | 0 | one set of views for both grades, written with the 1,000 MHz constraints | +21.1 ps (SS view), +5.7 ps (FF view) | R10 (`make handoff`) |
 | Clock skew, port skew, clock slew | port skew 55.6 ps (900), 50.0 ps (1,000); slew 60 ps | 28.7 ps, 14.9 ps, 28.0 ps | the same | R10 |
 | Sustained workload, `cells_per_kcycle` | goal 3,990 | 3,991 | 3,994 | R10 |
-| Rows shared by two or three runs, steady window | goal 3,990 (this project's) | 3,999; start-up window 3,985 (sender ahead of START) | the same | R10 |
+| Rows shared by two or three runs, steady window | goal 3,990 (this project's) | 3,999; start-up window 3,985 (bench's sender) | the same | R10 |
 | Power virus, `virus_cells_per_kcycle` | goal 3,990 | 4,000 | 4,000 | R10 |
 | Latency, `latency_cycles` | at most 11 | 8 | 8 | R10 |
 | Die area | 35,531 to 35,532 um2 | 35,531.8 um2 | the same | R10 |
@@ -206,7 +208,7 @@ Open in release 1.1:
 - Mutant 107 of the default draw (the reset and flush term of the row merge's `out_valid` held at 0) survives the bench at the 1.0 ns clock of `cgm_1000` and is caught at 1.111 ns. An extra bench, `tests/row_merge_flush_tb.sv` run by `make extra-bench` in CI, catches it at 1.0 ns and fails on that mutant (`runs/bench.rst`, Mutant 107 at 1.0 ns); the sign-off command does not run it.
 - The IR hot spots were analysed by kind of cell on the layout of release 1.0 (`runs/ir_hotspots.rst`) and not again on this one.
 - The own IR maps at 1.25 times ran at 1,000 MHz only, the grade with the higher power.
-- Still open from release 1.0 (listed there): `lock` is N/A in a clean clone; the shared-row job's start-up window runs under its goal, at 3,985 for the bench's draw with the sender ahead of START and lower with empty cell queues, by an amount that varies with the draw (Chabahar-CGM specification, Lane select loop); seed 3 of the mutant draw sits at the bar; the chip must place the top bump row; sign-off's DRC samples 77 of 384 windows; the GDS carries time stamps. The macro timing, power and IR figures are estimates, as there.
+- Still open from release 1.0 (listed there): `lock` is N/A in a clean clone; the shared-row job's start-up window meets its goal when every queue is full at START and misses it from empty cell queues, and the bench's draw with the bench's sender measures 3,985 (Chabahar-CGM specification, Lane select loop, gives the bounds); seed 3 of the mutant draw sits at the bar; the chip must place the top bump row; sign-off's DRC samples 77 of 384 windows; the GDS carries time stamps. The macro timing, power and IR figures are estimates, as there.
 
 ## Release 1.0.1
 
@@ -235,7 +237,7 @@ The figures of releases 1.0 and 1.0.1 come from these runs, each from a clean cl
 | Hold in the hand-off views, without the driving cell (this project's) | 0 | +21.5 ps (SS view), +7.0 ps (FF view) (R4: -10.6 ps, -4.0 ps) | R5 (`make handoff`) |
 | Clock skew, port skew, clock slew | port skew 55.6 ps, slew 60 ps | 29.1 ps, 10.9 ps, 28.4 ps | R5 |
 | Sustained workload, `cells_per_kcycle` | goal 3,990 | 3,991 | R5 |
-| Rows shared by two or three runs, steady window | goal 3,990 (this project's) | 3,999; start-up window 3,985 (sender ahead of START) | R5 |
+| Rows shared by two or three runs, steady window | goal 3,990 (this project's) | 3,999; start-up window 3,985 (bench's sender) | R5 |
 | Power virus, `virus_cells_per_kcycle` | goal 3,990 | 4,000 | R5 |
 | Latency, `latency_cycles` | at most 11 | 8 | R5 |
 | Die area | 35,531 to 35,532 um2 | 35,531.8 um2 | R5 |
@@ -268,7 +270,7 @@ Estimates, not signed-off figures:
 Open, with figures:
 
 - `lock` is N/A in a clean clone, which has no lock folder beside it. In the working repository beside the lock folder, `signoff run signoff/cgm.toml --only lock` passed (2 of 2 items) at commit `14c63a0`, and for both configurations (3 of 3 items each) at `133e12a`.
-- The shared-row job's start-up window (200 to 4,200 cycles after the first output beat) runs at 3,985 cells per 1,000 cycles while the sender's lead over the lanes builds, with the bench's sender sending ahead of START as far as credits allow (steady window 3,999). With the cell queues empty when the job starts it runs lower, and the figure varies with the draw of the job's rows; the specification gives the measured ranges (Chabahar-CGM specification, Lane select loop). The start-up goal of 3,990 is missed but for one draw with the bench's sender. A third cell per run would hold it higher and does not fit the frozen outline (`runs/lane_throughput.rst`). The workload is at 3,991, one cell in 1,000 cycles above its goal, and its window also starts early in its job.
+- The shared-row job's start-up window (200 to 4,200 cycles after the first output beat) runs at 3,985 cells per 1,000 cycles for the bench's draw while the sender's lead over the lanes builds (steady window 3,999). The bench's sender queues the data and writes START at once, so its queues are still filling when the job starts. The figure depends on the draw of the job's rows and on how full the queues are at START, and the specification gives bounds for each case (Chabahar-CGM specification, Lane select loop). The start-up goal of 3,990 is met when every queue is full at START and missed from empty cell queues. A third cell per run would hold it higher and does not fit the frozen outline (`runs/lane_throughput.rst`). The workload is at 3,991, one cell in 1,000 cycles above its goal, and its window also starts early in its job.
 - The mutant draw with seed 3 sits exactly at the bar (26 of 30); survivors and their reasons are listed in `runs/bench.rst`.
 - Hold at FF is +6.6 ps at sign-off and +7.0 ps in the FF view, on scan paths inside the block. The ECO keeps 5 ps at every end because flat timing of a chip can read hold inside a block a few picoseconds worse than the block alone; the chip's flat timing has not been run here (`runs/eco_hold.rst`).
 - The bump row at y = 225 um feeds the block through landings cut at the core's edge. The chip must place those three bumps and keep the other rail's metal from under their landings (`doc/integration.rst`, IR budget share).
