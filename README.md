@@ -28,7 +28,8 @@ The figures come from these runs:
 - **C23**: `.ci/run` from a clean clone with an empty HOME at `fe6a6b6`, alone on the machine: passed in 777 s.
 - **B7**: the shared-row job's start-up over twelve draws of its rows and three senders, at `FANIN` 6 and 8, with a probe copy of the bench outside the repository at `a317cce` (`runs/bench.rst`, Start-up with empty queues). The commits after `a317cce` change documents only.
 - **B8**: the shared-row job over 1,000 draws of its rows with four senders at `FANIN` 6, draws 0 to 199 also at `FANIN` 8, with B7's probe copy of the bench and one more sender, at `8506070` (`runs/bench.rst`, Start-up bounds over draws). It sets the bounds in the Chabahar-CGM specification, Lane select loop.
-- **C24**: `.ci/run` from a clean clone with an empty HOME at `ea8f30c`, alone on the machine: passed in 781 s. The commit after it changes this file only.
+- **C24**: `.ci/run` from a clean clone with an empty HOME at `ea8f30c`, alone on the machine: passed in 781 s.
+- **C25**: `.ci/run` from a clean clone with an empty HOME at `f009713`, alone on the machine: passed in 995 s. The commit after it changes this file only.
 
 | Figure | Limit or goal | Release 1.4: `cgm_1000` at 1,000 MHz, `cgm` at 900 MHz | Release 1.3 | Run |
 |---|---|---|---|---|
@@ -47,7 +48,7 @@ The figures come from these runs:
 | Mutants, default draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 in both (survivors 18 and 27) | the same | R15, B6, C22 |
 | Mutants, seeds 2, 3 and 4 | 26 of 30, 14 of 20 | 27 and 18, 25 and 19, 28 and 19 | 27 and 18, 26 and 18, 28 and 19 | B6 |
 | Coverage | 90% lines and branches | 100% lines, 96.0% branches | 100%, 95.9% | R15, B6 |
-| CI | 20 minutes | 781 s alone, 1,106 s beside a sign-off | 1,050 s alone (C21) | C24, C22 |
+| CI | 20 minutes | 781 s and 995 s alone, 1,106 s beside a sign-off | 1,050 s alone (C21) | C24, C25, C22 |
 
 The workload's rate moved from 3,991 to 3,994 because ACK and the job start come three to four cycles later, which shifts the phase of its window; a copy of the RTL with the old start timing gave 3,991 again (`runs/bench.rst`, Release 1.4 bench).
 
